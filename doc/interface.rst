@@ -234,8 +234,9 @@ For output channel ``k`` at column ``x`` and line ``y``::
 
 ``W[t][c][k]`` is byte ``k`` of weight word ``t * 16 + c``, signed. Biases,
 accumulators and ``v`` are 24-bit two's complement and wrap. ``scale``,
-``mult`` and ``skip_shift`` are unsigned. The product ``v * scale`` is exact
-(32 bits), ``>>`` is an arithmetic shift and ``sat8`` clamps to -128 to 127.
+``mult`` and ``skip_shift`` are unsigned. The product ``v * scale`` and the
+sum with ``round`` are exact (33 bits with sign), ``>>`` is an arithmetic
+shift and ``sat8`` clamps to -128 to 127.
 ``(in * mult2) << skip_shift`` is at most 23 bits with sign, so it is exact.
 
 The output pixel stream has exactly the input's geometry. The tile outputs
@@ -468,6 +469,13 @@ even when the configured height is larger than the camera's.
 A word with ``fin_packet`` low before a packet's last payload word ends the
 packet. The writes already sent stand, ``PACKET_BAD`` is flagged, and the
 word is taken as a pixel.
+
+A malformed header is discarded with its packet and flagged ``PACKET_BAD``
+wherever it arrives. Inside a frame it neither closes nor pads the frame,
+whatever its ``dest``. A pixel at column ``W - 1`` of line ``H - 1`` closes
+its frame even with ``fin_line`` low, and the pixels after it are surplus
+(``FRAME_LONG`` on the next frame). Register bits outside the listed fields
+are ignored.
 
 Trunk registers
 ---------------
