@@ -1,7 +1,7 @@
 package npu_pkg;
 
   // lanes per convolution; a slot is 2304 / MAC_LANES cycles
-  localparam int MAC_LANES = 16;
+  localparam int MAC_LANES = 8;
   localparam int SLOT_CYCLES = 2304 / MAC_LANES;
 
   // conv2 accumulator close to output register, in cycles

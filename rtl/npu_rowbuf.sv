@@ -1,0 +1,81 @@
+module npu_rowbuf (
+  input  logic         clk,
+  input  logic         data_clk,
+  input  logic         rst_n,
+  input  logic         rd,
+  input  logic         rd_sel,
+  input  logic [7:0]   rd_addr,
+  input  logic         wr,
+  input  logic         wr_sel,
+  input  logic [7:0]   wr_addr,
+  input  logic [127:0] wr_data,
+  output logic [127:0] rd_data
+);
+
+  logic [1:0]   ce_q;
+  logic         we_q;
+  logic [7:0]   addr_q;
+  logic         op_rd_q;
+  logic         op_sel_q;
+  logic         capture_q;
+  logic         capture_sel_q;
+  logic [127:0] row0_data;
+  logic [127:0] row1_data;
+
+  // macro controls, registered beside the macros
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ce_q <= 2'b00;
+      we_q <= 1'b0;
+      op_rd_q <= 1'b0;
+      capture_q <= 1'b0;
+    end else begin
+      ce_q[0] <= (rd && !rd_sel) || (wr && !wr_sel);
+      ce_q[1] <= (rd && rd_sel) || (wr && wr_sel);
+      we_q <= wr;
+      op_rd_q <= rd;
+      capture_q <= op_rd_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    addr_q <= wr ? wr_addr : rd_addr;
+    op_sel_q <= rd_sel;
+    capture_sel_q <= op_sel_q;
+  end
+
+  npu_sram_256x128 u_row0 (
+    .clk(clk),
+    .ce(ce_q[0]),
+    .we(we_q),
+    .addr(addr_q),
+    .wdata(wr_data),
+    .rdata(row0_data)
+  );
+
+  npu_sram_256x128 u_row1 (
+    .clk(clk),
+    .ce(ce_q[1]),
+    .we(we_q),
+    .addr(addr_q),
+    .wdata(wr_data),
+    .rdata(row1_data)
+  );
+
+  // read data is taken only in the cycle after a read
+  always_ff @(posedge data_clk) begin
+    if (capture_q) begin
+      rd_data <= capture_sel_q ? row1_data : row0_data;
+    end
+  end
+
+  // one port per macro: a write never meets a read
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(rd && wr && (rd_sel == wr_sel) && (rd_addr == wr_addr)))
+    else $error("row buffer write and read of one address in one cycle");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(rd && wr))
+    else $error("row buffer read and write requested in one cycle");
+
+endmodule

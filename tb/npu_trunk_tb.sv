@@ -1,0 +1,1112 @@
+module npu_trunk_tb;
+
+  import npu_pkg::*;
+
+  localparam int MAX_WORDS = 262144;
+  localparam int MAX_PHASES = 32;
+  localparam int CORE_RESET_CYCLES = 32;
+  localparam int FABRIC_RESET_CYCLES = 8;
+  localparam int TILES = 8;
+  localparam longint CYCLE_LIMIT = 64'd6000000;
+
+  localparam int SINK_DROP = 0;
+  localparam int SINK_CHECK = 1;
+  localparam int SINK_COUNT_DIFF = 2;
+
+  localparam int RESET_CORE = 1;
+  localparam int RESET_FABRIC = 2;
+  localparam int RESET_BOTH = 3;
+
+  localparam int CHANNEL_AW = 0;
+  localparam int CHANNEL_W = 1;
+
+  real period_ns;
+  realtime core_half;
+  realtime fabric_half;
+  string test_name;
+  string case_dir;
+  int unsigned seed;
+
+  logic core_clk;
+  logic core_rst_n;
+  logic fabric_clk;
+  logic fabric_rst_n;
+
+  logic         fin_valid;
+  logic         fin_ready;
+  logic [127:0] fin_data;
+  logic         fin_frame;
+  logic         fin_line;
+  logic         fin_packet;
+
+  logic         fout_valid;
+  logic         fout_ready;
+  logic [127:0] fout_data;
+  logic         fout_frame;
+  logic         fout_line;
+  logic         fout_packet;
+
+  logic         axn_awvalid;
+  logic         axn_awready;
+  logic [7:0]   axn_awid;
+  logic [39:0]  axn_awaddr;
+  logic [7:0]   axn_awlen;
+  logic [2:0]   axn_awsize;
+  logic [1:0]   axn_awburst;
+  logic         axn_awlock;
+  logic [3:0]   axn_awcache;
+  logic [2:0]   axn_awprot;
+  logic [3:0]   axn_awqos;
+  logic [3:0]   axn_awregion;
+  logic         axn_wvalid;
+  logic         axn_wready;
+  logic [511:0] axn_wdata;
+  logic [63:0]  axn_wstrb;
+  logic         axn_wlast;
+
+  logic         axs_awvalid;
+  logic         axs_awready;
+  logic [7:0]   axs_awid;
+  logic [39:0]  axs_awaddr;
+  logic [7:0]   axs_awlen;
+  logic [2:0]   axs_awsize;
+  logic [1:0]   axs_awburst;
+  logic         axs_awlock;
+  logic [3:0]   axs_awcache;
+  logic [2:0]   axs_awprot;
+  logic [3:0]   axs_awqos;
+  logic [3:0]   axs_awregion;
+  logic         axs_wvalid;
+  logic         axs_wready;
+  logic [511:0] axs_wdata;
+  logic [63:0]  axs_wstrb;
+  logic         axs_wlast;
+
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  npu_trunk dut (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .fabric_clk   (fabric_clk),
+    .fabric_rst_n (fabric_rst_n),
+    .fin_valid    (fin_valid),
+    .fin_ready    (fin_ready),
+    .fin_data     (fin_data),
+    .fin_frame    (fin_frame),
+    .fin_line     (fin_line),
+    .fin_packet   (fin_packet),
+    .fout_valid   (fout_valid),
+    .fout_ready   (fout_ready),
+    .fout_data    (fout_data),
+    .fout_frame   (fout_frame),
+    .fout_line    (fout_line),
+    .fout_packet  (fout_packet),
+    .axn_awvalid  (axn_awvalid),
+    .axn_awready  (axn_awready),
+    .axn_awid     (axn_awid),
+    .axn_awaddr   (axn_awaddr),
+    .axn_awlen    (axn_awlen),
+    .axn_awsize   (axn_awsize),
+    .axn_awburst  (axn_awburst),
+    .axn_awlock   (axn_awlock),
+    .axn_awcache  (axn_awcache),
+    .axn_awprot   (axn_awprot),
+    .axn_awqos    (axn_awqos),
+    .axn_awregion (axn_awregion),
+    .axn_wvalid   (axn_wvalid),
+    .axn_wready   (axn_wready),
+    .axn_wdata    (axn_wdata),
+    .axn_wstrb    (axn_wstrb),
+    .axn_wlast    (axn_wlast),
+    .axs_awvalid  (axs_awvalid),
+    .axs_awready  (axs_awready),
+    .axs_awid     (axs_awid),
+    .axs_awaddr   (axs_awaddr),
+    .axs_awlen    (axs_awlen),
+    .axs_awsize   (axs_awsize),
+    .axs_awburst  (axs_awburst),
+    .axs_awlock   (axs_awlock),
+    .axs_awcache  (axs_awcache),
+    .axs_awprot   (axs_awprot),
+    .axs_awqos    (axs_awqos),
+    .axs_awregion (axs_awregion),
+    .axs_wvalid   (axs_wvalid),
+    .axs_wready   (axs_wready),
+    .axs_wdata    (axs_wdata),
+    .axs_wstrb    (axs_wstrb),
+    .axs_wlast    (axs_wlast),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // case data
+  logic [31:0]  count_mem [0:4*MAX_PHASES];
+  logic [130:0] in_mem    [0:MAX_WORDS-1];
+  logic [130:0] out_mem   [0:MAX_WORDS-1];
+  int phase_count;
+  int phase_reset [MAX_PHASES];
+  int phase_in    [MAX_PHASES];
+  int phase_out   [MAX_PHASES];
+  string case_name;
+  int phase;
+
+  // source state
+  int  source_total;
+  int  source_index;
+  bit  source_hold;
+  bit  source_random;
+  int  source_gap;
+
+  // sink state
+  int  sink_mode;
+  int  sink_total;
+  int  sink_index;
+  bit  sink_random;
+  int  sink_left;
+  int  diff_count;
+  int  frame_offset;
+  int  status_count;
+  bit  pixel_timing;
+  longint last_pixel_cycle;
+  longint interval_sum;
+  longint interval_count;
+
+  // core side bookkeeping
+  bit  core_reset_done;
+  int  core_low_edges;
+  int  core_high_edges;
+  bit  fin_ready_seen;
+  bit  fout_held;
+  logic [130:0] fout_held_word;
+  longint cycle_count;
+  longint progress_count;
+  longint progress_limit;
+  bit  failed;
+
+  // axi state
+  logic [76:0]  aw_queue [$];
+  logic [576:0] w_queue [$];
+  int  aw_lossy;
+  int  w_lossy;
+  bit  aw_hold;
+  bit  w_hold;
+  bit  aw_first;
+  bit  w_first;
+  bit  axs_aw_held;
+  bit  axs_w_held;
+  logic [76:0]  axs_aw_held_word;
+  logic [576:0] axs_w_held_word;
+  int  axi_valid_pct;
+  int  axi_ready_pct;
+  bit  axi_stop;
+  bit  axi_full_rate;
+  int  axi_full_cycles;
+  int  aw_sent;
+  int  w_sent;
+  int  aw_received;
+  int  w_received;
+  int  aw_lost;
+  int  w_lost;
+  longint fabric_cycles;
+  bit  fabric_reset_done;
+  int  fabric_low_edges;
+  int  fabric_high_edges;
+  bit  fabric_ready_pending;
+  bit  axn_awready_seen;
+  bit  axn_wready_seen;
+
+  // reset requests served by the axi process
+  int  request_kind;
+  int  request_channel;
+  int  request_phase;
+  bit  request_late;
+  bit  pulse_busy;
+  int  pulse_kind;
+  realtime pulse_offset;
+  int  pulses_done;
+
+  // clocks; fabric starts at an odd offset so that its edges drift against the core's
+  initial begin
+    core_clk = 1'b0;
+    period_ns = 0.9259;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.9259;
+    end
+    core_half = $rtoi(period_ns * 500.0 + 0.5) * 1ps;
+    forever begin
+      #(core_half);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    fabric_clk = 1'b0;
+    fabric_half = 625ps;
+    #(317ps);
+    forever begin
+      #(fabric_half);
+      fabric_clk = ~fabric_clk;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+    end else begin
+      core_high_edges++;
+      core_low_edges = 0;
+    end
+  end
+
+  always @(posedge fabric_clk) begin
+    if (!fabric_rst_n) begin
+      fabric_low_edges++;
+      fabric_high_edges = 0;
+    end else begin
+      fabric_high_edges++;
+      fabric_low_edges = 0;
+    end
+  end
+
+  function automatic string hex_word(logic [130:0] word);
+    return $sformatf("%01h_%032h", word[130:128], word[127:0]);
+  endfunction
+
+  task automatic fail(string message);
+    if (!failed) begin
+      $display("BENCH FAIL %s", message);
+    end
+    failed = 1'b1;
+    $finish;
+  endtask
+
+  function automatic string where_now();
+    return $sformatf("case %s phase %0d", case_name, phase);
+  endfunction
+
+  function automatic int unsigned pick(int unsigned low, int unsigned high);
+    return low + ($urandom % (high - low + 1));
+  endfunction
+
+  function automatic int pick_stall();
+    int unsigned roll;
+    roll = $urandom % 100;
+    if (roll < 50) return pick(1, 3);
+    if (roll < 80) return pick(4, 60);
+    if (roll < 94) return pick(150, 900);
+    if (roll < 98) return pick(900, 2500);
+    return pick(3000, 8000);
+  endfunction
+
+  function automatic int pick_run();
+    int unsigned roll;
+    roll = $urandom % 100;
+    if (roll < 40) return pick(1, 4);
+    if (roll < 75) return pick(5, 300);
+    return pick(300, 2000);
+  endfunction
+
+  function automatic int pick_gap();
+    int unsigned roll;
+    roll = $urandom % 100;
+    if (roll < 70) return 0;
+    if (roll < 90) return pick(1, 4);
+    if (roll < 98) return pick(5, 160);
+    return pick(160, 700);
+  endfunction
+
+  // data lines of a case file, or -1 when it is missing
+  function automatic int count_words(string path);
+    int fd;
+    int words;
+    string text;
+    fd = $fopen(path, "r");
+    if (fd == 0) return -1;
+    words = 0;
+    while ($fgets(text, fd) != 0) begin
+      if (text.len() > 0 && (text[0] inside {["0":"9"], ["a":"f"], ["A":"F"]})) words++;
+    end
+    $fclose(fd);
+    return words;
+  endfunction
+
+  task automatic read_words(string file, int expected_words);
+    string path;
+    int words;
+    path = $sformatf("%s/trunk/%s/%s", case_dir, case_name, file);
+    words = count_words(path);
+    if (words < 0) fail($sformatf("%s: missing %s", where_now(), path));
+    if (words != expected_words) fail($sformatf("%s: %s holds %0d words, count.hex gives %0d", where_now(), path, words, expected_words));
+  endtask
+
+  // case files
+  task automatic load_case(string name);
+    string path;
+    case_name = name;
+    phase = 0;
+    path = $sformatf("%s/trunk/%s/count.hex", case_dir, name);
+    if (count_words(path) < 1) fail($sformatf("case %s: missing or empty %s", name, path));
+    for (int i = 0; i <= 4 * MAX_PHASES; i++) count_mem[i] = '1;
+    $readmemh(path, count_mem);
+    phase_count = int'(count_mem[0]);
+    if (phase_count < 1 || phase_count > MAX_PHASES) begin
+      fail($sformatf("case %s: count.hex gives %0d phases", name, phase_count));
+    end
+    for (int p = 0; p < phase_count; p++) begin
+      phase_reset[p] = int'(count_mem[1 + 4 * p]);
+      phase_in[p] = int'(count_mem[3 + 4 * p]);
+      phase_out[p] = int'(count_mem[4 + 4 * p]);
+      if (phase_reset[p] > 1 || count_mem[2 + 4 * p] != 0 || phase_in[p] > MAX_WORDS || phase_out[p] > MAX_WORDS) begin
+        fail($sformatf("case %s: count.hex phase %0d out of range", name, p));
+      end
+    end
+  endtask
+
+  task automatic load_phase(int p);
+    string path;
+    phase = p;
+    if (phase_in[p] > 0) begin
+      read_words($sformatf("in_%0d.hex", p), phase_in[p]);
+      path = $sformatf("%s/trunk/%s/in_%0d.hex", case_dir, case_name, p);
+      $readmemh(path, in_mem);
+    end
+    if (phase_out[p] > 0) begin
+      read_words($sformatf("out_%0d.hex", p), phase_out[p]);
+      path = $sformatf("%s/trunk/%s/out_%0d.hex", case_dir, case_name, p);
+      $readmemh(path, out_mem);
+    end
+  endtask
+
+  // the longest line in the phase sets how long the chain may take to fill
+  task automatic set_progress_limit(int p);
+    int run;
+    int width;
+    run = 0;
+    width = 3;
+    for (int i = 0; i < phase_in[p]; i++) begin
+      if (!in_mem[i][130]) begin
+        if (in_mem[i][128]) run = 0;
+        run++;
+        if (in_mem[i][129]) begin
+          if (run > width) width = run;
+          run = 0;
+        end
+      end
+    end
+    if (run > width) width = run;
+    if (width > 240) width = 240;
+    progress_limit = longint'(TILES * (2 * width + 4) + 64) * SLOT_CYCLES;
+  endtask
+
+  task automatic arm_source(int count);
+    source_total = count;
+    source_index = 0;
+    source_hold = 1'b0;
+    source_gap = 0;
+  endtask
+
+  // frame numbers of a phase replayed without a core reset follow on from the frames before
+  task automatic arm_sink(int mode, int count, int offset);
+    sink_mode = mode;
+    sink_total = count;
+    sink_index = 0;
+    diff_count = 0;
+    frame_offset = offset;
+    last_pixel_cycle = -1;
+  endtask
+
+  // one core cycle: check what the trunk shows, drive the next edge, account the transfers
+  task automatic cycle();
+    logic [130:0] word;
+    @(negedge core_clk);
+    cycle_count++;
+    if (cycle_count > CYCLE_LIMIT) fail($sformatf("%s: watchdog, run exceeds %0d cycles", where_now(), CYCLE_LIMIT));
+
+    if (core_reset_done && $isunknown({fin_ready, fout_valid, fout_frame, fout_line, fout_packet})) begin
+      fail($sformatf("%s: unknown value on fin_ready, fout_valid or sideband at cycle %0d", where_now(), cycle_count));
+    end
+    if (!core_rst_n && core_low_edges >= 3 && (fin_ready || fout_valid)) begin
+      fail($sformatf("%s: fin_ready %0b fout_valid %0b %0d cycles into a core reset", where_now(), fin_ready, fout_valid, core_low_edges));
+    end
+    if (core_rst_n && fin_ready) fin_ready_seen = 1'b1;
+    if (core_rst_n && !fin_ready_seen && core_high_edges >= 24) begin
+      fail($sformatf("%s: fin_ready still low 24 cycles after core reset", where_now()));
+    end
+    word = {fout_packet, fout_line, fout_frame, fout_data};
+    if (core_rst_n && fout_held && (!fout_valid || word !== fout_held_word)) begin
+      fail($sformatf("%s: fout changed while stalled at output %0d: held %s, now valid %0b %s",
+                     where_now(), sink_index, hex_word(fout_held_word), fout_valid, hex_word(word)));
+    end
+    if (core_rst_n && sink_mode != SINK_DROP && fout_valid && sink_index >= sink_total) begin
+      fail($sformatf("%s: unexpected output after all %0d expected: %s", where_now(), sink_total, hex_word(word)));
+    end
+
+    // source
+    if (!core_rst_n) begin
+      fin_valid = 1'b0;
+      source_hold = 1'b0;
+    end else if (!source_hold) begin
+      fin_valid = 1'b0;
+      if (source_index < source_total) begin
+        if (source_gap > 0) begin
+          source_gap--;
+        end else begin
+          fin_valid = 1'b1;
+          {fin_packet, fin_line, fin_frame, fin_data} = in_mem[source_index];
+          if (source_random) source_gap = pick_gap();
+        end
+      end
+    end
+
+    // sink
+    if (sink_random) begin
+      if (sink_left == 0) begin
+        fout_ready = ~fout_ready;
+        sink_left = fout_ready ? pick_run() : pick_stall();
+      end
+      sink_left--;
+    end else begin
+      fout_ready = 1'b1;
+    end
+
+    // transfers at the coming edge
+    if (core_rst_n && fout_ready && (fin_valid || sink_index < sink_total)) progress_count++;
+    if (core_rst_n && fin_valid && fin_ready) begin
+      source_index++;
+      source_hold = 1'b0;
+      progress_count = 0;
+    end else begin
+      source_hold = fin_valid;
+    end
+    if (core_rst_n && fout_valid && fout_ready) begin
+      progress_count = 0;
+      take_output(word);
+    end
+    fout_held = core_rst_n && fout_valid && !fout_ready;
+    fout_held_word = word;
+    if (progress_count > progress_limit) begin
+      fail($sformatf("%s: watchdog, no transfer for %0d cycles (input %0d of %0d, output %0d of %0d)",
+                     where_now(), progress_limit, source_index, source_total, sink_index, sink_total));
+    end
+  endtask
+
+  task automatic take_output(logic [130:0] word);
+    logic [130:0] expected;
+    if (sink_mode == SINK_DROP) return;
+    if (sink_index >= sink_total) fail($sformatf("%s: unexpected output %s", where_now(), hex_word(word)));
+    expected = out_mem[sink_index];
+    if (expected[130]) begin
+      expected[31:0] = expected[31:0] + 32'(frame_offset);
+      status_count++;
+    end
+    if (word !== expected) begin
+      if (sink_mode == SINK_COUNT_DIFF && !expected[130] && word[130:128] === expected[130:128]) begin
+        diff_count++;
+      end else begin
+        fail($sformatf("%s: output word %0d expected %s actual %s", where_now(), sink_index, hex_word(expected), hex_word(word)));
+      end
+    end
+
+    // pixel spacing: only gaps between two pixels of one frame count, so the fill before each
+    // frame's first pixel, the status words and any bubble between frames are left out
+    if (!word[130]) begin
+      if (pixel_timing && !word[128] && last_pixel_cycle >= 0) begin
+        interval_sum += cycle_count - last_pixel_cycle;
+        interval_count++;
+      end
+      last_pixel_cycle = cycle_count;
+    end
+    sink_index++;
+  endtask
+
+  // a reset edge exactly on a clock edge would leave the edge counts to scheduling order
+  task automatic clear_of_edges();
+    longint now_ps;
+    longint core_ps;
+    longint core_phase;
+    longint fabric_phase;
+    core_ps = longint'($rtoi(core_half / 1ps));
+    for (int step = 0; step < 100; step++) begin
+      now_ps = longint'($rtoi($realtime / 1ps + 0.5));
+      core_phase = now_ps % core_ps;
+      fabric_phase = (now_ps + 1250 - 317) % 625;
+      if (core_phase >= 3 && core_phase <= core_ps - 3 && fabric_phase >= 3 && fabric_phase <= 622) break;
+      #(4ps);
+    end
+  endtask
+
+  // resets: the fall lands at a random point of a cycle, and the low time is exactly the minimum
+  task automatic reset_pulse();
+    int kind;
+    kind = pulse_kind;
+    #(pulse_offset);
+    clear_of_edges();
+    if (kind & RESET_FABRIC) begin
+      fabric_rst_n = 1'b0;
+      aw_lossy = aw_queue.size();
+      w_lossy = w_queue.size();
+    end
+    if (kind & RESET_CORE) begin
+      core_rst_n = 1'b0;
+      status_count = 0;
+    end
+    fork
+      begin
+        if (kind & RESET_FABRIC) begin
+          #(2 * FABRIC_RESET_CYCLES * fabric_half);
+          fabric_end();
+          fabric_rst_n = 1'b1;
+        end
+      end
+      begin
+        if (kind & RESET_CORE) begin
+          #(2 * CORE_RESET_CYCLES * core_half);
+          fin_ready_seen = 1'b0;
+          core_rst_n = 1'b1;
+        end
+      end
+    join
+    pulses_done++;
+    pulse_busy = 1'b0;
+  endtask
+
+  // transfers in flight when the fabric reset fell are lost; the slices hold none once it ends
+  task automatic fabric_end();
+    aw_lost += aw_queue.size();
+    w_lost += w_queue.size();
+    aw_queue.delete();
+    w_queue.delete();
+    aw_lossy = 0;
+    w_lossy = 0;
+    fabric_ready_pending = 1'b1;
+    axn_awready_seen = 1'b0;
+    axn_wready_seen = 1'b0;
+  endtask
+
+  task automatic start_pulse(int kind, realtime offset);
+    pulse_busy = 1'b1;
+    pulse_kind = kind;
+    pulse_offset = offset;
+    fork
+      reset_pulse();
+    join_none
+  endtask
+
+  task automatic core_reset_now();
+    start_pulse(RESET_CORE, pick(5, 2 * $rtoi(core_half / 1ps) - 5) * 1ps);
+    while (core_rst_n) cycle();
+  endtask
+
+  task automatic wait_pulses();
+    while (pulse_busy || request_kind != 0) cycle();
+  endtask
+
+  // axi payloads
+  function automatic logic [76:0] random_aw();
+    logic [95:0] bits;
+    for (int i = 0; i < 3; i++) bits[32 * i +: 32] = $urandom;
+    return bits[76:0];
+  endfunction
+
+  function automatic logic [576:0] random_w();
+    logic [607:0] bits;
+    for (int i = 0; i < 19; i++) bits[32 * i +: 32] = $urandom;
+    return bits[576:0];
+  endfunction
+
+  function automatic logic [76:0] axn_aw_word();
+    return {axn_awid, axn_awaddr, axn_awlen, axn_awsize, axn_awburst, axn_awlock, axn_awcache, axn_awprot, axn_awqos, axn_awregion};
+  endfunction
+
+  function automatic logic [76:0] axs_aw_word();
+    return {axs_awid, axs_awaddr, axs_awlen, axs_awsize, axs_awburst, axs_awlock, axs_awcache, axs_awprot, axs_awqos, axs_awregion};
+  endfunction
+
+  function automatic logic [576:0] axs_w_word();
+    return {axs_wdata, axs_wstrb, axs_wlast};
+  endfunction
+
+  function automatic bit phase_seen(int channel, int which);
+    logic in_valid;
+    logic in_ready;
+    logic out_valid;
+    logic out_ready;
+    if (channel == CHANNEL_AW) begin
+      in_valid = axn_awvalid;
+      in_ready = axn_awready;
+      out_valid = axs_awvalid;
+      out_ready = axs_awready;
+    end else begin
+      in_valid = axn_wvalid;
+      in_ready = axn_wready;
+      out_valid = axs_wvalid;
+      out_ready = axs_wready;
+    end
+    case (which)
+      1: return in_valid && !in_ready;
+      2: return in_valid && in_ready;
+      3: return out_valid && !out_ready;
+      default: return out_valid && out_ready;
+    endcase
+  endfunction
+
+  // one fabric cycle: checks, random traffic and the scoreboard of both channels
+  task automatic axi_cycle();
+    logic [76:0] aw_word;
+    logic [576:0] w_word;
+    @(negedge fabric_clk);
+    fabric_cycles++;
+
+    if (fabric_reset_done && $isunknown({axn_awready, axn_wready, axs_awvalid, axs_wvalid})) begin
+      fail($sformatf("unknown value on axn ready or axs valid at fabric cycle %0d", fabric_cycles));
+    end
+    if (!fabric_rst_n && fabric_low_edges >= 3 && (axn_awready || axn_wready || axs_awvalid || axs_wvalid)) begin
+      fail($sformatf("axn_awready %0b axn_wready %0b axs_awvalid %0b axs_wvalid %0b %0d cycles into a fabric reset",
+                     axn_awready, axn_wready, axs_awvalid, axs_wvalid, fabric_low_edges));
+    end
+    if (fabric_rst_n && fabric_ready_pending) begin
+      if (axn_awready) axn_awready_seen = 1'b1;
+      if (axn_wready) axn_wready_seen = 1'b1;
+      if (axn_awready_seen && axn_wready_seen) fabric_ready_pending = 1'b0;
+      else if (fabric_high_edges >= 4) fail("axn ready still low 4 cycles after fabric reset");
+    end
+    aw_word = axs_aw_word();
+    w_word = axs_w_word();
+    if (fabric_rst_n && axs_aw_held && (!axs_awvalid || aw_word !== axs_aw_held_word)) begin
+      fail($sformatf("axs AW changed while stalled after %0d transfers", aw_received));
+    end
+    if (fabric_rst_n && axs_w_held && (!axs_wvalid || w_word !== axs_w_held_word)) begin
+      fail($sformatf("axs W changed while stalled after %0d transfers", w_received));
+    end
+
+    // sources
+    if (!fabric_rst_n) begin
+      axn_awvalid = 1'b0;
+      axn_wvalid = 1'b0;
+      aw_hold = 1'b0;
+      w_hold = 1'b0;
+      aw_first = 1'b1;
+      w_first = 1'b1;
+    end else begin
+      if (!aw_hold) begin
+        axn_awvalid = 1'b0;
+        if (!axi_stop && (aw_first || axi_full_rate || ($urandom % 100) < axi_valid_pct)) begin
+          axn_awvalid = 1'b1;
+          {axn_awid, axn_awaddr, axn_awlen, axn_awsize, axn_awburst, axn_awlock, axn_awcache, axn_awprot, axn_awqos, axn_awregion} = random_aw();
+        end
+      end
+      if (!w_hold) begin
+        axn_wvalid = 1'b0;
+        if (!axi_stop && (w_first || axi_full_rate || ($urandom % 100) < axi_valid_pct)) begin
+          axn_wvalid = 1'b1;
+          {axn_wdata, axn_wstrb, axn_wlast} = random_w();
+        end
+      end
+      aw_first = 1'b0;
+      w_first = 1'b0;
+    end
+
+    // sinks
+    axs_awready = axi_stop || axi_full_rate || ($urandom % 100) < axi_ready_pct;
+    axs_wready = axi_stop || axi_full_rate || ($urandom % 100) < axi_ready_pct;
+
+    // full rate: after the first few cycles both slices must take and give a transfer every cycle
+    if (axi_full_rate) begin
+      axi_full_cycles++;
+      if (axi_full_cycles > 4 && fabric_rst_n && !(axn_awready && axn_wready && axs_awvalid && axs_wvalid)) begin
+        fail($sformatf("axi slices below one transfer per cycle at full rate, cycle %0d", axi_full_cycles));
+      end
+    end
+
+    // reset request, fired in the chosen phase of a transfer before or after its edge
+    if (request_kind != 0 && !pulse_busy && fabric_rst_n && core_rst_n && phase_seen(request_channel, request_phase)) begin
+      start_pulse(request_kind, (request_late ? pick(640, 1240) : pick(10, 610)) * 1ps);
+      request_kind = 0;
+    end
+
+    // transfers at the coming edge
+    if (axn_awvalid && axn_awready) begin
+      aw_queue.push_back(axn_aw_word());
+      aw_sent++;
+      aw_hold = 1'b0;
+    end else begin
+      aw_hold = axn_awvalid;
+    end
+    if (axn_wvalid && axn_wready) begin
+      w_queue.push_back({axn_wdata, axn_wstrb, axn_wlast});
+      w_sent++;
+      w_hold = 1'b0;
+    end else begin
+      w_hold = axn_wvalid;
+    end
+    if (axs_awvalid && axs_awready) begin
+      while (aw_lossy > 0 && aw_queue.size() > 0 && aw_queue[0] !== aw_word) begin
+        void'(aw_queue.pop_front());
+        aw_lossy--;
+        aw_lost++;
+      end
+      if (aw_queue.size() == 0) fail($sformatf("axs AW transfer %0d with none outstanding", aw_received));
+      if (aw_queue[0] !== aw_word) fail($sformatf("axs AW transfer %0d expected %h actual %h", aw_received, aw_queue[0], aw_word));
+      void'(aw_queue.pop_front());
+      if (aw_lossy > 0) aw_lossy--;
+      aw_received++;
+    end
+    if (axs_wvalid && axs_wready) begin
+      while (w_lossy > 0 && w_queue.size() > 0 && w_queue[0] !== w_word) begin
+        void'(w_queue.pop_front());
+        w_lossy--;
+        w_lost++;
+      end
+      if (w_queue.size() == 0) fail($sformatf("axs W transfer %0d with none outstanding", w_received));
+      if (w_queue[0] !== w_word) fail($sformatf("axs W transfer %0d expected %h actual %h", w_received, w_queue[0], w_word));
+      void'(w_queue.pop_front());
+      if (w_lossy > 0) w_lossy--;
+      w_received++;
+    end
+    axs_aw_held = fabric_rst_n && axs_awvalid && !axs_awready;
+    axs_w_held = fabric_rst_n && axs_wvalid && !axs_wready;
+    axs_aw_held_word = aw_word;
+    axs_w_held_word = w_word;
+  endtask
+
+  initial begin : axi_process
+    wait (fabric_reset_done);
+    forever axi_cycle();
+  end
+
+  // every transfer taken must come out once traffic stops
+  task automatic axi_drain();
+    axi_stop = 1'b1;
+    repeat (400) begin
+      cycle();
+      if (aw_queue.size() == 0 && w_queue.size() == 0 && !axs_awvalid && !axs_wvalid && !aw_hold && !w_hold) break;
+    end
+    if (aw_queue.size() != 0 || w_queue.size() != 0) begin
+      fail($sformatf("axi: %0d AW and %0d W transfers never left the slices", aw_queue.size(), w_queue.size()));
+    end
+    if (aw_received < 20 || w_received < 20) begin
+      fail($sformatf("axi: only %0d AW and %0d W transfers checked", aw_received, w_received));
+    end
+    $display("axi: %0d AW and %0d W transfers checked, %0d and %0d lost to fabric resets", aw_received, w_received, aw_lost, w_lost);
+  endtask
+
+  // sequencing
+  task automatic wait_stream();
+    while (source_index < source_total || sink_index < sink_total) cycle();
+    repeat (32) cycle();
+  endtask
+
+  task automatic run_phase(int p, int mode);
+    load_phase(p);
+    set_progress_limit(p);
+    if (phase_reset[p] != 0) begin
+      repeat (1500) cycle();
+      arm_sink(SINK_DROP, 0, 0);
+      arm_source(0);
+      core_reset_now();
+    end
+    arm_sink(mode, phase_out[p], 0);
+    arm_source(phase_in[p]);
+    wait_stream();
+  endtask
+
+  // frame number of a phase's first status word in the case file
+  function automatic int first_frame_number(int p);
+    for (int i = 0; i < phase_out[p]; i++) begin
+      if (out_mem[i][130]) return int'(out_mem[i][31:0]);
+    end
+    return 0;
+  endfunction
+
+  task automatic run_case(string name);
+    load_case(name);
+    core_reset_now();
+    for (int p = 0; p < phase_count; p++) run_phase(p, SINK_CHECK);
+    $display("case %s: %0d phases pass at cycle %0d", name, phase_count, cycle_count);
+  endtask
+
+  // tests
+  task automatic test_workload();
+    longint start_cycle;
+    load_case("k_workload");
+    core_reset_now();
+    start_cycle = cycle_count;
+    pixel_timing = 1'b1;
+    for (int p = 0; p < phase_count; p++) run_phase(p, SINK_CHECK);
+    pixel_timing = 1'b0;
+    if (interval_count == 0) fail("case k_workload: no pixel interval measured");
+    $display("FIGURE mac_lanes %0d", MAC_LANES);
+    $display("FIGURE pixel_cycles %0.2f", real'(interval_sum) / real'(interval_count));
+    $display("FIGURE cycles %0d", cycle_count - start_cycle);
+  endtask
+
+  task automatic test_stalls();
+    source_random = 1'b1;
+    sink_random = 1'b1;
+    run_case("k_workload");
+    source_random = 1'b0;
+    sink_random = 1'b0;
+  endtask
+
+  task automatic test_config();
+    run_case("k_single");
+    run_case("k_bringup");
+    run_case("k_identity");
+    for (int p = 0; p < phase_count; p++) begin
+      int o;
+      load_phase(p);
+      o = 0;
+      for (int i = 0; i < phase_in[p]; i++) begin
+        if (!in_mem[i][130]) begin
+          while (o < phase_out[p] && out_mem[o][130]) o++;
+          if (o >= phase_out[p] || in_mem[i][127:0] !== out_mem[o][127:0]) begin
+            fail($sformatf("%s: identity case file differs from its input at pixel word %0d", where_now(), i));
+          end
+          o++;
+        end
+      end
+    end
+  endtask
+
+  task automatic test_malformed();
+    run_case("k_malformed");
+    run_case("k_packet_in_frame");
+    run_case("k_close_by_packet");
+    run_case("k_flags");
+  endtask
+
+  task automatic test_geometry();
+    run_case("k_geometry");
+  endtask
+
+  // core reset in mid-traffic of the case's last phase, then that phase again from the start
+  task automatic core_reset_in_traffic(int kind, int channel, int which, bit late, longint span);
+    int last;
+    longint trigger;
+    last = phase_count - 1;
+    load_phase(last);
+    set_progress_limit(last);
+    arm_sink(SINK_CHECK, phase_out[last], status_count - first_frame_number(last));
+    arm_source(phase_in[last]);
+    trigger = cycle_count + longint'(pick(1, int'(span) * 9 / 10));
+    while (cycle_count < trigger && (source_index < source_total || sink_index < sink_total)) cycle();
+    request_channel = channel;
+    request_phase = which;
+    request_late = late;
+    request_kind = kind;
+    while (core_rst_n) begin
+      cycle();
+      if (request_kind != 0 && cycle_count > trigger + 20000) fail("axi transfer phase for the reset never seen");
+    end
+    $display("case %s: reset %0d at cycle %0d in axi phase %0d of channel %0d, input %0d, output %0d",
+             case_name, kind, cycle_count, which, channel, source_index, sink_index);
+
+    // outputs in flight are lost; the phase is offered again in the first cycle after the reset
+    arm_sink(SINK_CHECK, phase_out[last], 0);
+    arm_source(phase_in[last]);
+    wait_stream();
+    wait_pulses();
+    $display("case %s: phase %0d passes after the reset at cycle %0d", case_name, last, cycle_count);
+  endtask
+
+  task automatic test_resets();
+    int last;
+    longint start_cycle;
+    longint span;
+    load_case("k_reset_params");
+    core_reset_now();
+    for (int p = 0; p < phase_count; p++) begin
+      start_cycle = cycle_count;
+      run_phase(p, SINK_CHECK);
+      span = cycle_count - start_cycle;
+    end
+    last = phase_count - 1;
+    $display("case k_reset_params: %0d phases pass at cycle %0d", phase_count, cycle_count);
+
+    // fabric resets alone in every phase of a transfer on both channels, trunk traffic running
+    load_phase(last);
+    arm_sink(SINK_CHECK, phase_out[last], status_count - first_frame_number(last));
+    arm_source(phase_in[last]);
+    for (int request = 0; request < 16; request++) begin
+      while (pulse_busy) cycle();
+      repeat (pick(20, 60)) cycle();
+      request_channel = request / 8;
+      request_phase = 1 + (request / 2) % 4;
+      request_late = request % 2;
+      request_kind = RESET_FABRIC;
+      for (int waited = 0; request_kind != 0; waited++) begin
+        cycle();
+        if (waited > 20000) fail("axi transfer phase for a fabric reset never seen");
+      end
+    end
+    wait_pulses();
+    wait_stream();
+    $display("case k_reset_params: phase %0d passes through 16 fabric resets at cycle %0d", last, cycle_count);
+
+    // core resets alone and both together, each at a random point of the phase
+    for (int round = 0; round < 6; round++) begin
+      core_reset_in_traffic(round < 4 ? RESET_CORE : RESET_BOTH, round % 2, 1 + round % 4, round / 2 % 2, span);
+    end
+  endtask
+
+  task automatic test_axi();
+    int segment;
+    fork
+      begin
+        run_case("k_single");
+      end
+      begin
+        for (int part = 0; part < 24; part++) begin
+          segment = part % 6;
+          axi_full_rate = 1'b0;
+          case (segment)
+            0: begin axi_valid_pct = 100; axi_ready_pct = 100; end
+            1: begin axi_valid_pct = 90;  axi_ready_pct = 10;  end
+            2: begin axi_valid_pct = 10;  axi_ready_pct = 90;  end
+            3: begin axi_valid_pct = 50;  axi_ready_pct = 50;  end
+            4: begin axi_full_cycles = 0; axi_full_rate = 1'b1; end
+            default: begin axi_valid_pct = pick(1, 100); axi_ready_pct = pick(1, 100); end
+          endcase
+          repeat (pick(100, 400)) @(negedge fabric_clk);
+        end
+        axi_full_rate = 1'b0;
+        axi_valid_pct = 40;
+        axi_ready_pct = 70;
+      end
+    join
+  endtask
+
+  task automatic test_wrong_offset();
+    load_case("k_wrong_offset");
+    core_reset_now();
+    for (int p = 0; p < phase_count; p++) begin
+      run_phase(p, SINK_COUNT_DIFF);
+      $display("case k_wrong_offset phase %0d: %0d of %0d outputs differ from the correct output", p, diff_count, phase_out[p]);
+    end
+    if (diff_count == 0) fail("case k_wrong_offset: every output matches the correct output");
+  endtask
+
+  initial begin
+    failed = 1'b0;
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    fin_valid = 1'b0;
+    fin_data = '0;
+    fin_frame = 1'b0;
+    fin_line = 1'b0;
+    fin_packet = 1'b0;
+    fout_ready = 1'b0;
+    axn_awvalid = 1'b0;
+    {axn_awid, axn_awaddr, axn_awlen, axn_awsize, axn_awburst, axn_awlock, axn_awcache, axn_awprot, axn_awqos, axn_awregion} = '0;
+    axn_wvalid = 1'b0;
+    {axn_wdata, axn_wstrb, axn_wlast} = '0;
+    axs_awready = 1'b0;
+    axs_wready = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    source_total = 0;
+    source_index = 0;
+    source_hold = 1'b0;
+    source_random = 1'b0;
+    source_gap = 0;
+    sink_mode = SINK_DROP;
+    sink_total = 0;
+    sink_index = 0;
+    sink_random = 1'b0;
+    sink_left = 0;
+    diff_count = 0;
+    frame_offset = 0;
+    status_count = 0;
+    pixel_timing = 1'b0;
+    last_pixel_cycle = -1;
+    interval_sum = 0;
+    interval_count = 0;
+    core_reset_done = 1'b0;
+    core_low_edges = 0;
+    core_high_edges = 0;
+    fin_ready_seen = 1'b1;
+    fout_held = 1'b0;
+    fout_held_word = '0;
+    cycle_count = 0;
+    progress_count = 0;
+    progress_limit = longint'(TILES * (2 * 240 + 4) + 64) * SLOT_CYCLES;
+    aw_lossy = 0;
+    w_lossy = 0;
+    aw_hold = 1'b0;
+    w_hold = 1'b0;
+    aw_first = 1'b0;
+    w_first = 1'b0;
+    axs_aw_held = 1'b0;
+    axs_w_held = 1'b0;
+    axs_aw_held_word = '0;
+    axs_w_held_word = '0;
+    axi_valid_pct = 40;
+    axi_ready_pct = 70;
+    axi_stop = 1'b0;
+    axi_full_rate = 1'b0;
+    axi_full_cycles = 0;
+    aw_sent = 0;
+    w_sent = 0;
+    aw_received = 0;
+    w_received = 0;
+    aw_lost = 0;
+    w_lost = 0;
+    fabric_cycles = 0;
+    fabric_reset_done = 1'b0;
+    fabric_low_edges = 0;
+    fabric_high_edges = 0;
+    fabric_ready_pending = 1'b0;
+    axn_awready_seen = 1'b0;
+    axn_wready_seen = 1'b0;
+    request_kind = 0;
+    request_channel = 0;
+    request_phase = 1;
+    request_late = 1'b0;
+    pulse_busy = 1'b0;
+    pulse_kind = 0;
+    pulse_offset = 0;
+    pulses_done = 0;
+    case_name = "none";
+    phase = 0;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("case_dir=%s", case_dir)) case_dir = "tests/cases";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+
+    // power-on resets; checks start once they have acted
+    repeat (CORE_RESET_CYCLES + 8) @(negedge core_clk);
+    fabric_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    fabric_reset_done = 1'b1;
+    core_reset_done = 1'b1;
+    fabric_ready_pending = 1'b1;
+    fin_ready_seen = 1'b0;
+
+    case (test_name)
+      "workload":     test_workload();
+      "reset_bypass": run_case("k_reset_bypass");
+      "config":       test_config();
+      "stalls":       test_stalls();
+      "malformed":    test_malformed();
+      "geometry":     test_geometry();
+      "resets":       test_resets();
+      "axi":          test_axi();
+      "wrong_offset": test_wrong_offset();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_pulses();
+    axi_drain();
+    if (!failed) begin
+      $display("test %s seed %0d: %0d core cycles, %0d fabric cycles", test_name, seed, cycle_count, fabric_cycles);
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
