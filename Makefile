@@ -13,6 +13,7 @@ include model/model.mk
 include flow/tile/tile.mk
 include flow/trunk/trunk.mk
 include signoff/signoff.mk
+include flow/lib/checks.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -35,8 +35,12 @@ module npu_skid #(
     end
   end
 
+  // the output word resets too, so that sideband carried in it is never
+  // unknown after reset
   always_ff @(posedge clk) begin
-    if (out_free) begin
+    if (!rst_n) begin
+      out_data <= '0;
+    end else if (out_free) begin
       if (skid_valid) begin
         out_data <= skid_data;
       end else if (take) begin
