@@ -296,8 +296,8 @@ Writes with ``cfg_target`` = 0. Indices not listed are ignored.
      - ``SKIP``
      - 8 to 0
      - 483
-     - ``skip_offset``: skip FIFO read distance in slots, 1 to 511;
-       software writes ``2W + 3``
+     - ``skip_offset``: skip FIFO read distance in slots; software writes
+       ``2W + 3``, and only 1 to 511 give a defined result
    * -
      -
      - 18 to 16
@@ -354,7 +354,8 @@ SRAM read during a write
 
 Each macro has one port. In a write cycle, and in every cycle without a read,
 its read data is unknown. Read data is captured only in the cycle after a
-read. A row-buffer write uses an address in the cycle after its last read.
+read. A row-buffer write to an address comes after the last read of that
+address, and never in the same cycle as a read.
 
 Trunk function
 --------------

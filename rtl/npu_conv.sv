@@ -20,10 +20,9 @@ module npu_conv
   input  logic                    tap_zero,
 
   input  logic                    delay_shift,
-  input  logic [127:0]            delay_in,
-  input  logic                    byte_we,
-  input  logic [3:0]              byte_index,
-  input  logic [7:0]              byte_in,
+  input  logic                    newest_load,
+  input  logic [15:0]             newest_bytes,
+  input  logic [127:0]            newest_in,
   output logic [127:0]            newest,
 
   input  logic                    weight_rd,
@@ -36,7 +35,7 @@ module npu_conv
 
   output logic                    closing,
   output logic                    close,
-  output logic [95:0]             acc_first,
+  output logic [191:0]            acc_lanes,
   output logic [383:0]            hold_out,
   output logic [127:0]            scale_out,
   output logic [79:0]             shift_out,
@@ -46,10 +45,12 @@ module npu_conv
   localparam int PASSES = SLOT_CYCLES / 144;
   localparam logic LAST_PASS = 1'(PASSES - 1);
 
-  logic         tap_clk;
   logic         mac_clk;
-  logic         hold_clk;
-  logic         gate_open;
+  logic         weight_clk;
+  logic         tap_clk;
+  logic         delay_clk;
+  logic         newest_clk;
+  logic [PASSES-1:0] hold_clk;
 
   logic [127:0] row_data;
   logic [127:0] delay0;
@@ -57,6 +58,7 @@ module npu_conv
   logic [127:0] delay2;
   logic [127:0] tap_next;
   logic [127:0] tap_q;
+  logic         tap_zero_q;
 
   logic         weight_ce;
   logic         weight_we;
@@ -91,35 +93,56 @@ module npu_conv
   logic [127:0] scale_q;
   logic [79:0]  shift_q;
 
-  assign gate_open = busy || !rst_n;
-
-  // clock gates of the datapath
-  npu_clock_gate u_tap_gate (
-    .clk(clk),
-    .enable(gate_open),
-    .test_enable(scan_en),
-    .gclk(tap_clk)
-  );
-
+  // clock gates; every register below loads only when its gate is open
   npu_clock_gate u_mac_gate (
     .clk(clk),
-    .enable(gate_open),
+    .enable(busy || !rst_n),
     .test_enable(scan_en),
     .gclk(mac_clk)
   );
 
-  npu_clock_gate u_hold_gate (
+  npu_clock_gate u_weight_gate (
     .clk(clk),
-    .enable(gate_open),
+    .enable(valid2 || !rst_n),
     .test_enable(scan_en),
-    .gclk(hold_clk)
+    .gclk(weight_clk)
   );
+
+  npu_clock_gate u_tap_gate (
+    .clk(clk),
+    .enable(tap_load || !rst_n),
+    .test_enable(scan_en),
+    .gclk(tap_clk)
+  );
+
+  npu_clock_gate u_delay_gate (
+    .clk(clk),
+    .enable(delay_shift || !rst_n),
+    .test_enable(scan_en),
+    .gclk(delay_clk)
+  );
+
+  npu_clock_gate u_newest_gate (
+    .clk(clk),
+    .enable(newest_load || !rst_n),
+    .test_enable(scan_en),
+    .gclk(newest_clk)
+  );
+
+  for (genvar h = 0; h < PASSES; h++) begin : g_hold_gate
+    npu_clock_gate u_hold_gate (
+      .clk(clk),
+      .enable((capture5 && (pass5 == 1'(h))) || !rst_n),
+      .test_enable(scan_en),
+      .gclk(hold_clk[h])
+    );
+  end
 
   // row buffer
   npu_rowbuf u_rowbuf (
     .clk(clk),
-    .data_clk(tap_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .rd(row_rd),
     .rd_sel(row_rd_sel),
     .rd_addr(row_rd_addr),
@@ -131,19 +154,23 @@ module npu_conv
   );
 
   // tap delay line, newest pixel first
-  always_ff @(posedge tap_clk) begin
-    if (delay_shift) begin
-      delay2 <= delay1;
-      delay1 <= delay0;
-      delay0 <= delay_in;
-    end else if (byte_we) begin
-      delay0[8*byte_index +: 8] <= byte_in;
+  always_ff @(posedge delay_clk) begin
+    delay2 <= delay1;
+    delay1 <= delay0;
+  end
+
+  // the newest pixel comes whole with the slot, or a byte a cycle from the handoff
+  always_ff @(posedge newest_clk) begin
+    for (int c = 0; c < 16; c++) begin
+      if (newest_bytes[c]) begin
+        delay0[8*c +: 8] <= newest_in[8*c +: 8];
+      end
     end
   end
 
   assign newest = delay0;
 
-  // tap register
+  // tap register; a masked tap is zeroed at the activation byte
   always_comb begin
     case (tap_source)
       2'd0: tap_next = row_data;
@@ -154,12 +181,11 @@ module npu_conv
   end
 
   always_ff @(posedge tap_clk) begin
-    if (tap_load) begin
-      tap_q <= tap_zero ? 128'd0 : tap_next;
-    end
+    tap_q <= tap_next;
+    tap_zero_q <= tap_zero;
   end
 
-  // weight store; configuration writes come only while the tile is idle
+  // weight store, written only while the tile is idle
   assign weight_ce = read_q || cfg_we;
   assign weight_we = cfg_we;
   assign weight_macro_addr = cfg_we ? cfg_addr : read_addr_q;
@@ -219,9 +245,7 @@ module npu_conv
 
   // broadcast activation byte
   always_ff @(posedge mac_clk) begin
-    if (valid2) begin
-      activation_q <= tap_q[8*channel2 +: 8];
-    end
+    activation_q <= tap_zero_q ? 8'd0 : tap_q[8*channel2 +: 8];
   end
 
   assign bias_all = {bias2_q, bias1_q, bias0_q};
@@ -241,39 +265,27 @@ module npu_conv
 
     npu_mac_lane u_lane (
       .clk(mac_clk),
-      .weight_en(valid2),
+      .weight_clk(weight_clk),
       .weight_in(lane_weight),
       .activation(activation_q),
-      .product_en(valid3),
-      .acc_en(valid4),
       .acc_first(first4),
       .bias(lane_bias),
       .acc(lane_acc)
     );
 
-    if (k < 4) begin : g_first
-      assign acc_first[24*k +: 24] = lane_acc;
+    if (k < 8) begin : g_export
+      assign acc_lanes[24*k +: 24] = lane_acc;
     end
 
     // hold register, one pass of channels at a time
-    if (PASSES == 1) begin : g_hold_full
-      always_ff @(posedge hold_clk) begin
-        if (capture5 && !pass5) begin
-          hold_q[24*k +: 24] <= lane_acc;
-        end
-      end
-    end else begin : g_hold_half
-      always_ff @(posedge hold_clk) begin
-        if (capture5 && !pass5) begin
-          hold_q[24*k +: 24] <= lane_acc;
-        end
+    for (genvar h = 0; h < PASSES; h++) begin : g_hold
+      logic [23:0] hold_word;
+
+      always_ff @(posedge hold_clk[h]) begin
+        hold_word <= lane_acc;
       end
 
-      always_ff @(posedge hold_clk) begin
-        if (capture5 && pass5) begin
-          hold_q[24*(k+MAC_LANES) +: 24] <= lane_acc;
-        end
-      end
+      assign hold_q[24*(k+h*MAC_LANES) +: 24] = hold_word;
     end
   end
 

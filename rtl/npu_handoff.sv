@@ -82,9 +82,7 @@ module npu_handoff (
 
   // byte register on the conv1 side of the gap
   always_ff @(posedge pipe_clk) begin
-    if (out_valid_q) begin
-      byte_out <= result;
-    end
+    byte_out <= result;
   end
 
 endmodule

@@ -1,10 +1,8 @@
 module npu_mac_lane (
   input  logic        clk,
-  input  logic        weight_en,
+  input  logic        weight_clk,
   input  logic [7:0]  weight_in,
   input  logic [7:0]  activation,
-  input  logic        product_en,
-  input  logic        acc_en,
   input  logic        acc_first,
   input  logic [23:0] bias,
   output logic [23:0] acc
@@ -15,27 +13,23 @@ module npu_mac_lane (
   logic [23:0]        addend;
   logic [23:0]        product_wide;
 
-  // weight byte from the macro
-  always_ff @(posedge clk) begin
-    if (weight_en) begin
-      weight_q <= weight_in;
-    end
+  // weight byte from the macro, clocked only in the cycle after a read
+  always_ff @(posedge weight_clk) begin
+    weight_q <= weight_in;
   end
 
+  // product and sum run freely; only the bias load at a slot's first product and the
+  // hold capture after its last one give them meaning
   always_ff @(posedge clk) begin
-    if (product_en) begin
-      product_q <= weight_q * $signed(activation);
-    end
+    product_q <= weight_q * $signed(activation);
   end
 
-  // accumulate loop; the bias replaces the sum at a slot's first product
+  // accumulate loop
   assign addend = acc_first ? bias : acc;
   assign product_wide = {{8{product_q[15]}}, product_q};
 
   always_ff @(posedge clk) begin
-    if (acc_en) begin
-      acc <= addend + product_wide;
-    end
+    acc <= addend + product_wide;
   end
 
 endmodule

@@ -91,7 +91,7 @@ module npu_parser (
   logic         width_ok;
   logic         height_ok;
 
-  // startup, fin_ready stays low until the whole chain is out of reset
+  // fin_ready stays low until the whole chain is out of reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       startup_count <= 4'd0;

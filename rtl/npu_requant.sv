@@ -28,7 +28,7 @@ module npu_requant (
     relu_q <= relu;
   end
 
-  // stage 2: scale and round in one multiply-add
+  // scale and round
   assign value_wide = 34'(value_q);
   assign scale_wide = $signed({26'd0, scale_q});
   assign rounding = (shift_q == 5'd0) ? 34'sd0 : (34'sd1 <<< (shift_q - 5'd1));
@@ -39,7 +39,7 @@ module npu_requant (
     product_relu_q <= relu_q;
   end
 
-  // stage 3: shift and saturate, registered by the user
+  // shift and saturate, registered outside
   assign shifted = product_q >>> product_shift_q;
 
   always_comb begin

@@ -1,7 +1,7 @@
 module npu_rowbuf (
   input  logic         clk,
-  input  logic         data_clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         rd,
   input  logic         rd_sel,
   input  logic [7:0]   rd_addr,
@@ -19,6 +19,7 @@ module npu_rowbuf (
   logic         op_sel_q;
   logic         capture_q;
   logic         capture_sel_q;
+  logic         data_clk;
   logic [127:0] row0_data;
   logic [127:0] row1_data;
 
@@ -63,13 +64,18 @@ module npu_rowbuf (
   );
 
   // read data is taken only in the cycle after a read
+  npu_clock_gate u_data_gate (
+    .clk(clk),
+    .enable(capture_q || !rst_n),
+    .test_enable(scan_en),
+    .gclk(data_clk)
+  );
+
   always_ff @(posedge data_clk) begin
-    if (capture_q) begin
-      rd_data <= capture_sel_q ? row1_data : row0_data;
-    end
+    rd_data <= capture_sel_q ? row1_data : row0_data;
   end
 
-  // one port per macro: a write never meets a read
+  // a write never meets a read
   assert property (@(posedge clk) disable iff (!rst_n)
     !(rd && wr && (rd_sel == wr_sel) && (rd_addr == wr_addr)))
     else $error("row buffer write and read of one address in one cycle");

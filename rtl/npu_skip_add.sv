@@ -7,7 +7,7 @@ module npu_skip_add
   input  logic         scan_en,
   input  logic         closing,
   input  logic         close,
-  input  logic [95:0]  acc_first,
+  input  logic [191:0] acc_lanes,
   input  logic [383:0] hold,
   input  logic [127:0] scale,
   input  logic [79:0]  shift,
@@ -17,17 +17,12 @@ module npu_skip_add
   output logic [127:0] out_data
 );
 
-  // lanes 0 to 3 of the last pass close first and skip the hold register
+  // the last pass closes in the accumulators, so its lanes 0 to 3 go first, straight from
+  // them, then its lanes 4 to 7, then the groups in the hold register
   localparam int FIRST_GROUP = (16 - MAC_LANES) / 4;
 
   function automatic logic [1:0] group_of(input logic [1:0] step);
-    if (step == 2'd0) begin
-      return 2'(FIRST_GROUP);
-    end else if (int'(step) > FIRST_GROUP) begin
-      return step;
-    end else begin
-      return step - 2'd1;
-    end
+    return 2'(FIRST_GROUP) + step;
   endfunction
 
   logic        pipe_clk;
@@ -40,6 +35,7 @@ module npu_skip_add
   logic [1:0]  term_step_q;
   logic        add_valid_q;
   logic [1:0]  add_step_q;
+  logic        add_first_q;
   logic [1:0]  add_group;
   logic        mid_valid_q;
   logic [1:0]  mid_step_q;
@@ -56,7 +52,8 @@ module npu_skip_add
     .gclk(pipe_clk)
   );
 
-  // steps: bytes picked a cycle before close, terms at close, sums after it
+  // step control
+  // the skip bytes are picked a cycle before conv2 closes, so the term is ready when it does
   assign select_valid = closing || select_run_q;
   assign select_step = closing ? 2'd0 : select_step_q;
 
@@ -70,7 +67,7 @@ module npu_skip_add
       out_valid_q <= 1'b0;
     end else begin
       select_run_q <= select_valid && (select_step != 2'd3);
-      select_step_q <= select_step + 2'd1;
+      select_step_q <= select_valid ? select_step + 2'd1 : 2'd0;
       term_valid_q <= select_valid;
       add_valid_q <= term_valid_q;
       mid_valid_q <= add_valid_q;
@@ -81,6 +78,7 @@ module npu_skip_add
   always_ff @(posedge clk) begin
     term_step_q <= select_step;
     add_step_q <= term_step_q;
+    add_first_q <= term_step_q == 2'd0;
     mid_step_q <= add_step_q;
     out_step_q <= mid_step_q;
   end
@@ -99,7 +97,9 @@ module npu_skip_add
     logic signed [16:0] skip_product;
     logic signed [23:0] skip_term;
     logic [23:0]        term_q;
-    logic [23:0]        sum;
+    logic [23:0]        next_q;
+    logic [23:0]        first_value;
+    logic [23:0]        next_value;
     logic [23:0]        value;
     logic [7:0]         result;
 
@@ -107,10 +107,8 @@ module npu_skip_add
     assign add_channel = {add_group, 2'(u)};
 
     always_ff @(posedge pipe_clk) begin
-      if (select_valid) begin
-        skip_byte_q <= skip[8*select_channel +: 8];
-        mult_byte_q <= mult[8*select_channel +: 8];
-      end
+      skip_byte_q <= skip[8*select_channel +: 8];
+      mult_byte_q <= mult[8*select_channel +: 8];
     end
 
     // skip term (in * mult) << skip_shift, formed before conv2 closes
@@ -118,21 +116,25 @@ module npu_skip_add
     assign skip_term = 24'(skip_product) <<< skip_shift;
 
     always_ff @(posedge pipe_clk) begin
-      if (term_valid_q) begin
-        term_q <= skip_term;
-      end
+      term_q <= skip_term;
     end
 
-    // the first group comes straight from the accumulators
-    always_comb begin
+    // the next group is picked a cycle ahead into its own register, so that no select
+    // lies in front of the adders
+    always_ff @(posedge pipe_clk) begin
       case (add_step_q)
-        2'd0: sum = acc_first[24*u +: 24];
-        2'd1: sum = hold[24*(4*int'(group_of(2'd1))+u) +: 24];
-        2'd2: sum = hold[24*(4*int'(group_of(2'd2))+u) +: 24];
-        default: sum = hold[24*(4*int'(group_of(2'd3))+u) +: 24];
+        2'd0: next_q <= acc_lanes[24*(4+u) +: 24];
+        2'd1: next_q <= hold[24*(4*int'(group_of(2'd2))+u) +: 24];
+        default: next_q <= hold[24*(4*int'(group_of(2'd3))+u) +: 24];
       endcase
     end
-    assign value = sum + term_q;
+
+    assign first_value = acc_lanes[24*u +: 24] + term_q;
+    assign next_value = next_q + term_q;
+
+    // and-or rather than a mux, because resource sharing in synthesis would otherwise
+    // merge the two adders and put the select back in front of one
+    assign value = (first_value & {24{add_first_q}}) | (next_value & {24{!add_first_q}});
 
     npu_requant u_requant (
       .clk(pipe_clk),
@@ -147,10 +149,22 @@ module npu_skip_add
   end
 
   // output register, one group of four channels a cycle
-  always_ff @(posedge pipe_clk) begin
-    if (out_valid_q) begin
-      out_data[32*out_group +: 32] <= group_result;
+  for (genvar g = 0; g < 4; g++) begin : g_out
+    logic        out_clk;
+    logic [31:0] group_q;
+
+    npu_clock_gate u_gate (
+      .clk(clk),
+      .enable((out_valid_q && (out_group == 2'(g))) || !rst_n),
+      .test_enable(scan_en),
+      .gclk(out_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
+      group_q <= group_result;
     end
+
+    assign out_data[32*g +: 32] = group_q;
   end
 
   // conv2's close to a complete output register in SKIP_LATENCY cycles

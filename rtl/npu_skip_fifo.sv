@@ -1,7 +1,6 @@
 module npu_skip_fifo (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         busy,
   input  logic         scan_en,
   input  logic         send,
   input  logic [1:0]   send_part,
@@ -12,7 +11,8 @@ module npu_skip_fifo (
   output logic [127:0] skip
 );
 
-  logic         data_clk;
+  logic         bank0_clk;
+  logic         bank1_clk;
   logic [8:0]   write_ptr;
   logic [8:0]   read_ptr;
   logic [127:0] east_wdata;
@@ -36,21 +36,26 @@ module npu_skip_fifo (
   logic [1:0]   xfer_part_q;
   logic [127:0] xfer_word;
 
-  npu_clock_gate u_gate (
-    .clk(clk),
-    .enable(busy || !rst_n),
-    .test_enable(scan_en),
-    .gclk(data_clk)
-  );
-
   // write data to the east bank, 32 bits a cycle
-  always_ff @(posedge data_clk) begin
-    if (send) begin
-      east_wdata[32*send_part +: 32] <= pixel[32*send_part +: 32];
+  for (genvar p = 0; p < 4; p++) begin : g_send
+    logic        send_clk;
+    logic [31:0] part_q;
+
+    npu_clock_gate u_gate (
+      .clk(clk),
+      .enable((send && (send_part == 2'(p))) || !rst_n),
+      .test_enable(scan_en),
+      .gclk(send_clk)
+    );
+
+    always_ff @(posedge send_clk) begin
+      part_q <= pixel[32*p +: 32];
     end
+
+    assign east_wdata[32*p +: 32] = part_q;
   end
 
-  // pointers; one write and one read a slot
+  // one write and one read a slot
   assign read_ptr = write_ptr - offset;
 
   always_ff @(posedge clk) begin
@@ -115,16 +120,26 @@ module npu_skip_fifo (
   );
 
   // read data registered beside each bank
-  always_ff @(posedge data_clk) begin
-    if (capture_q && !capture_bank_q) begin
-      bank0_q <= bank0_data;
-    end
+  npu_clock_gate u_bank0_gate (
+    .clk(clk),
+    .enable((capture_q && !capture_bank_q) || !rst_n),
+    .test_enable(scan_en),
+    .gclk(bank0_clk)
+  );
+
+  npu_clock_gate u_bank1_gate (
+    .clk(clk),
+    .enable((capture_q && capture_bank_q) || !rst_n),
+    .test_enable(scan_en),
+    .gclk(bank1_clk)
+  );
+
+  always_ff @(posedge bank0_clk) begin
+    bank0_q <= bank0_data;
   end
 
-  always_ff @(posedge data_clk) begin
-    if (capture_q && capture_bank_q) begin
-      bank1_q <= bank1_data;
-    end
+  always_ff @(posedge bank1_clk) begin
+    bank1_q <= bank1_data;
   end
 
   // skip pixel to the skip add, 32 bits a cycle
@@ -149,10 +164,22 @@ module npu_skip_fifo (
 
   assign xfer_word = xfer_bank_q ? bank1_q : bank0_q;
 
-  always_ff @(posedge data_clk) begin
-    if (xfer_q) begin
-      skip[32*xfer_part_q +: 32] <= xfer_word[32*xfer_part_q +: 32];
+  for (genvar p = 0; p < 4; p++) begin : g_xfer
+    logic        xfer_clk;
+    logic [31:0] part_q;
+
+    npu_clock_gate u_gate (
+      .clk(clk),
+      .enable((xfer_q && (xfer_part_q == 2'(p))) || !rst_n),
+      .test_enable(scan_en),
+      .gclk(xfer_clk)
+    );
+
+    always_ff @(posedge xfer_clk) begin
+      part_q <= xfer_word[32*p +: 32];
     end
+
+    assign skip[32*p +: 32] = part_q;
   end
 
   assert property (@(posedge clk) disable iff (!rst_n)

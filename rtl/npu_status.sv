@@ -123,7 +123,7 @@ module npu_status (
   assign stage_valid = status_due ? queue_valid : chain_valid;
   assign stage_data = status_due ? {3'b100, status_word} : {1'b0, chain_data[129:0]};
 
-  // output stage, cleared straight from the synchronizer so that fout_valid falls early
+  // the output stage also takes the synchronizer's reset directly, so fout_valid falls within three cycles
   assign output_rst_n = rst_n && port_rst_n;
 
   npu_skid #(

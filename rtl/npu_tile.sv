@@ -84,7 +84,7 @@ module npu_tile (
   logic [79:0]  conv1_shift;
   logic         conv2_closing;
   logic         conv2_close;
-  logic [95:0]  conv2_acc;
+  logic [191:0] conv2_acc;
   logic [383:0] conv2_hold;
   logic [127:0] conv2_scale;
   logic [79:0]  conv2_shift;
@@ -200,10 +200,9 @@ module npu_tile (
     .tap_source(tap_source),
     .tap_zero(c1_tap_zero),
     .delay_shift(slot_go),
-    .delay_in(pixel),
-    .byte_we(1'b0),
-    .byte_index(4'd0),
-    .byte_in(8'd0),
+    .newest_load(slot_go),
+    .newest_bytes(16'hffff),
+    .newest_in(pixel),
     .newest(conv1_newest),
     .weight_rd(weight_rd),
     .weight_addr(weight_addr),
@@ -213,7 +212,7 @@ module npu_tile (
     .cfg_wdata(word_data),
     .closing(),
     .close(conv1_close),
-    .acc_first(),
+    .acc_lanes(),
     .hold_out(conv1_hold),
     .scale_out(conv1_scale),
     .shift_out(conv1_shift),
@@ -254,10 +253,9 @@ module npu_tile (
     .tap_source(tap_source),
     .tap_zero(c2_tap_zero),
     .delay_shift(handoff_shift),
-    .delay_in(128'd0),
-    .byte_we(handoff_we),
-    .byte_index(handoff_index),
-    .byte_in(handoff_byte),
+    .newest_load(handoff_we),
+    .newest_bytes(16'd1 << handoff_index),
+    .newest_in({16{handoff_byte}}),
     .newest(),
     .weight_rd(weight_rd),
     .weight_addr(weight_addr),
@@ -267,7 +265,7 @@ module npu_tile (
     .cfg_wdata(word_data),
     .closing(conv2_closing),
     .close(conv2_close),
-    .acc_first(conv2_acc),
+    .acc_lanes(conv2_acc),
     .hold_out(conv2_hold),
     .scale_out(conv2_scale),
     .shift_out(conv2_shift),
@@ -278,7 +276,6 @@ module npu_tile (
   npu_skip_fifo u_skip (
     .clk(core_clk),
     .rst_n(rst_q),
-    .busy(busy),
     .scan_en(scan_en),
     .send(skip_cross),
     .send_part(skip_part),
@@ -296,7 +293,7 @@ module npu_tile (
     .scan_en(scan_en),
     .closing(conv2_closing),
     .close(conv2_close),
-    .acc_first(conv2_acc),
+    .acc_lanes(conv2_acc),
     .hold(conv2_hold),
     .scale(conv2_scale),
     .shift(conv2_shift),

@@ -58,6 +58,7 @@ module npu_tile_seq
   logic       pass;
   logic       last_pass;
   logic       slot_end;
+  logic       last_cycle;
   logic       tail_run;
   logic [4:0] tail;
 
@@ -68,6 +69,8 @@ module npu_tile_seq
   logic [7:0] in_wm1;
   logic       frame_open;
   logic [8:0] flush_count;
+  logic [8:0] flush_next;
+  logic       flush_pending;
   logic       pixel;
   logic [7:0] cur_col;
   logic       cur_par;
@@ -112,14 +115,25 @@ module npu_tile_seq
   logic       idle_next;
 
   assign last_pass = (pass == LAST_PASS);
-  assign slot_end = running && (cycle == 8'd143) && last_pass;
+  assign slot_end = last_cycle;
 
-  // slot start: at a slot boundary, with room for the result and a pixel or a flush slot
+  // slot start, from registered conditions only
+  // room is judged on the previous cycle's counts; a push leaves the sum unchanged and a
+  // drain only lowers it, so the stale value never admits a slot too early
   assign committed = {2'd0, out_valid} + {2'd0, !out_free} + {1'b0, pending};
-  assign room = committed <= 3'd1;
-  assign can_flush = (flush_count != 9'd0) && !frame_open;
+  assign can_flush = flush_pending && !frame_open;
   assign slot_go = rst_n && (!running || slot_end) && room && (in_valid || can_flush) && !cfg_accept;
   assign in_pop = slot_go && in_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room <= 1'b0;
+      last_cycle <= 1'b0;
+    end else begin
+      room <= committed <= 3'd1;
+      last_cycle <= running && (cycle == 8'd142) && last_pass;
+    end
+  end
 
   // position logic below acts only with slot_go, so a present pixel is the slot's pixel
   assign pixel = in_valid;
@@ -161,7 +175,9 @@ module npu_tile_seq
     end
   end
 
-  // input position of this slot's pixel; flush slots continue the raster
+  // input position, flush slots continuing the raster
+  // a frame that starts inside a flush line takes the next line, so that its row buffer
+  // writes trail the reads still due for the previous frame
   always_comb begin
     if (pixel && in_frame) begin
       cur_col = 8'd0;
@@ -185,6 +201,7 @@ module npu_tile_seq
       in_wm1 <= 8'd0;
       frame_open <= 1'b0;
       flush_count <= 9'd0;
+      flush_pending <= 1'b0;
     end else if (slot_go) begin
       next_col <= in_wrap ? 8'd0 : cur_col + 8'd1;
       next_par <= in_wrap ? !cur_par : cur_par;
@@ -195,11 +212,19 @@ module npu_tile_seq
       if (pixel) begin
         frame_open <= !in_last;
       end
-      if (frame_end) begin
-        flush_count <= {in_wm1, 1'b0} + 9'd5;
-      end else if (flush_count != 9'd0) begin
-        flush_count <= flush_count - 9'd1;
-      end
+      flush_count <= flush_next;
+      flush_pending <= flush_next != 9'd0;
+    end
+  end
+
+  // flush of 2W + 3 slots after a frame's last pixel
+  always_comb begin
+    if (frame_end) begin
+      flush_next = {in_wm1, 1'b0} + 9'd5;
+    end else if (flush_pending) begin
+      flush_next = flush_count - 9'd1;
+    end else begin
+      flush_next = 9'd0;
     end
   end
 
@@ -401,7 +426,7 @@ module npu_tile_seq
     end
   end
 
-  // weight reads, every cycle of the slot two cycles behind its start
+  // weight reads
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       weight_rd <= 1'b0;
@@ -422,7 +447,7 @@ module npu_tile_seq
     end
   end
 
-  // skip fifo: write data crosses in four parts, then one write and one read
+  // skip fifo steps
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       skip_cross <= 1'b0;
@@ -474,7 +499,7 @@ module npu_tile_seq
   end
 
   // status
-  assign idle_next = !in_valid && !out_valid && out_free && !running && !tail_run && (pending == 2'd0) && (flush_count == 9'd0) && !frame_open;
+  assign idle_next = !in_valid && !out_valid && out_free && !running && !tail_run && (pending == 2'd0) && !flush_pending && !frame_open;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -484,7 +509,7 @@ module npu_tile_seq
     end
   end
 
-  assign busy = !rst_n || running || tail_run || in_valid || (flush_count != 9'd0);
+  assign busy = !rst_n || running || tail_run || in_valid || flush_pending;
 
   assert property (@(posedge clk) disable iff (!rst_n)
     !out_push || out_free)

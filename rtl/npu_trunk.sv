@@ -194,7 +194,7 @@ module npu_trunk (
     .out_data(slice_data[0])
   );
 
-  // chain scan links between the tiles; the trunk's ends are stitched in the netlist
+  // scan links from tile to tile, with both ends stitched in the netlist
   assign tile_scan[0] = 8'd0;
   // hop 0
   npu_hop #(
