@@ -295,8 +295,18 @@ module npu_frame_seq (
     end
   end
 
+  // assertions wait for the first reset, because a simulation may start
+  // from any state; synthesis drops this flag with the assertions
+  logic assert_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      assert_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && assert_armed) begin
       pending_bound : assert (frames_pending <= FRAMES_QUEUED);
     end
   end

@@ -75,12 +75,22 @@ module npu_rowbuf (
     rd_data <= capture_sel_q ? row1_data : row0_data;
   end
 
+  // assertions wait for the first reset, because a simulation may start
+  // from any state; synthesis drops this flag with the assertions
+  logic assert_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      assert_armed <= 1'b1;
+    end
+  end
+
   // a write never meets a read
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !assert_armed)
     !(rd && wr && (rd_sel == wr_sel) && (rd_addr == wr_addr)))
     else $error("row buffer write and read of one address in one cycle");
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !assert_armed)
     !(rd && wr))
     else $error("row buffer read and write requested in one cycle");
 

@@ -167,8 +167,24 @@ module npu_skip_add
     assign out_data[32*g +: 32] = group_q;
   end
 
+  // the check waits for the first reset and then for its own window, because
+  // a simulation may start from any state; synthesis drops this counter with
+  // the assertion
+  logic [3:0] assert_wait = 4'd15;
+  logic       assert_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      assert_wait <= 4'(SKIP_LATENCY + 1);
+    end else if (assert_wait != 4'd0 && assert_wait != 4'd15) begin
+      assert_wait <= assert_wait - 4'd1;
+    end
+  end
+
+  assign assert_armed = assert_wait == 4'd0;
+
   // conv2's close to a complete output register in SKIP_LATENCY cycles
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !assert_armed)
     out_done == $past(close, SKIP_LATENCY))
     else $error("output register not complete six cycles after conv2 closed");
 

@@ -182,7 +182,17 @@ module npu_skip_fifo (
     assign skip[32*p +: 32] = part_q;
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  // assertions wait for the first reset, because a simulation may start
+  // from any state; synthesis drops this flag with the assertions
+  logic assert_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      assert_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !assert_armed)
     !(read && write))
     else $error("skip fifo read and write requested in one cycle");
 

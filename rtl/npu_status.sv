@@ -87,9 +87,19 @@ module npu_status (
 
   assign queue_valid = queue_write != queue_read;
 
+  // assertions wait for the first reset, because a simulation may start
+  // from any state; synthesis drops this flag with the assertions
+  logic assert_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      assert_armed <= 1'b1;
+    end
+  end
+
   // the sequencer opens no fifth frame, so the queue never overflows
   always_ff @(posedge clk) begin
-    if (rst_n && record_write) begin
+    if (rst_n && assert_armed && record_write) begin
       queue_bound : assert (queue_write - queue_read != 3'd4);
     end
   end

@@ -511,7 +511,17 @@ module npu_tile_seq
 
   assign busy = !rst_n || running || tail_run || in_valid || flush_pending;
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  // assertions wait for the first reset, because a simulation may start
+  // from any state; synthesis drops this flag with the assertions
+  logic assert_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      assert_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !assert_armed)
     !out_push || out_free)
     else $error("output stage full at a push");
 

@@ -1,0 +1,192 @@
+Design Review
+=============
+
+The plan was reviewed from the requirements and the plan alone, by working
+concrete cases through it and recomputing its budgets. Rows 1 to 11 are the
+findings of that review. Rows 12 to 17 are the cases settled by a second
+review, whose decisions are now part of the Interface chapter and the
+Specification. The tests are named by their bench run and case, and a test
+that does not exist yet or has not run is marked so. The results of the runs
+are kept in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - 1
+     - Clock gates stopped every register of an idle or bypassed tile. With
+       the bypass register at all ones after reset, the tiles' synchronous
+       resets saw no clock edge (``tout_valid`` and ``sts_idle`` stayed
+       unknown), configuration writes into an idle tile were lost, and the
+       gated input stage dropped the first pixel of a frame that came after
+       a gap longer than the flush.
+     - serious
+     - The input stage, slot sequencer, status and configuration port run on
+       the free clock. Parameter registers and word assembly are gated by
+       their write strobes. Every gate is open while ``rst_n`` is low, and
+       the minimum reset length covers it.
+     - Four-state reset run of the trunk in Icarus with every tile
+       bypassed (``make xprop``). Trunk bench run config (case k_bringup).
+       Tile bench run stalls (case t_workload, a gap of 37 slots before a
+       frame against a flush of 35).
+   * - 2
+     - ``skip_offset`` read as 2W + 6 (486 at W = 240) made output (x, y)
+       add input (x - 3, y), and for x < 3 a pixel of the previous line.
+     - serious
+     - ``skip_offset`` = 2W + 3, one slot for each convolution's lower-right
+       tap and one for conv1's hand-off, derived in the Specification,
+       section Slot schedule. ``SKIP_LATENCY`` keeps the skip add in the
+       slot after conv2 closes at 16 and at 8 lanes.
+     - Tile bench run identity (case t_identity) and trunk bench run config
+       (case k_identity), at the design's 8 lanes. No bench run covers 16
+       lanes, since a run cannot override the package. Tile bench run
+       wrong_offset (case t_wrong_offset) and trunk bench run wrong_offset
+       (case k_wrong_offset), which must see a mismatch.
+   * - 3
+     - A packet header after pixel 1,000 of a 240 x 256 frame waited for a
+       drain that could not come, since the rest of the frame sat behind it,
+       so ``fin_ready`` stayed low for good.
+     - serious
+     - A packet for a tile that starts inside a frame is dropped whole and
+       flagged ``PACKET_DROPPED``, and the frame goes on.
+     - Trunk bench run malformed (case k_packet_in_frame).
+   * - 4
+     - Flush slots without input, mixed with the next frame's first pixels,
+       shifted the skip pixel by one slot and let row-buffer writes overtake
+       their last reads. At 7.37 of 7.50 Mpixel/s input arrives about 2.5
+       cycles late every slot, so the mix is the normal case.
+     - serious
+     - Every slot advances the row-buffer and skip positions alike. Once a
+       pixel of the next frame has entered, a slot starts only with input.
+     - Tile bench runs stalls (seeds 1 and 2, case t_workload with random
+       input gaps and a frame back to back) and workload (case t_workload,
+       three frames back to back). Trunk bench runs workload and stalls
+       (case k_workload).
+   * - 5
+     - Tiles found a frame's end by counting lines against their own copy
+       of the height. A change to 266 lines with the trunk written first
+       misframed every later frame, and the other order left the tiles
+       waiting ten lines while the next packet waited for a drain.
+     - serious
+     - Tiles hold no geometry. The sequencer marks each frame's last pixel
+       with ``last``.
+     - Trunk bench run geometry (case k_geometry, 256 to 266 lines and back
+       with the packets in both orders).
+   * - 6
+     - The 14 um gap between the macro columns had to carry 360 to 480
+       west-to-east nets against about 450 usable M2 and M4 tracks, with M2
+       also serving pin access and strap vias.
+     - serious
+     - Conv1's result crosses a byte a cycle and the skip data 32 bits a
+       cycle over four cycles, about 160 nets. The gap is 16.08 um, with
+       the skip macros beside it.
+     - Tile global route, with the gap's congestion map in its run record.
+       Not run yet.
+   * - 7
+     - Output ports were said to miss their budget at 888.9 ps because the
+       trunk's port registers are clocked as late as the tiles' registers
+       (about 363 ps).
+     - not a fault
+     - No change. Port budgets count from the mean clock arrival at the
+       registers, and the clocks check holds port registers near that mean,
+       so insertion delay does not enter the budget.
+     - Sign-off timing and clocks at both levels and both periods. Not run
+       yet.
+   * - 8
+     - At W = 2, output (0, y) read stale row data, because pixel (1, y) is
+       written two slots late.
+     - minor
+     - W is 3 to 240 and H 2 to 1023. A geometry write outside the range is
+       refused and flagged ``GEOMETRY_BAD``.
+     - Trunk bench run geometry (case k_geometry, W = 2 refused, 3 and 240).
+       Tile bench run config (case t_geometry, W = 3 and 240).
+   * - 9
+     - The claim that a trunk without configuration passes pixels unchanged
+       was untrue, since the sequencer imposes its geometry and appends a
+       status word.
+     - minor
+     - The reset geometry is 240 x 256, and frames of that size pass the
+       bypassed chain unchanged, each with its status word.
+     - Trunk bench run reset_bypass (case k_reset_bypass).
+   * - 10
+     - The SRAM read budget was worked at 925.9 ps, though the RTL is
+       pipelined for 888.9 ps, and a scan flop's setup at SS is 24 to 28 ps.
+     - minor
+     - About 590 ps for the wire from an SRAM pin to its register at the ECO
+       period, derived in the Specification, section Memories.
+     - Placed timing at SS of the tile. No run record yet.
+   * - 11
+     - The lanes could not all sit beside their weight byte, since the
+       read-data pins cover only 37 um of the 84 um edge.
+     - minor
+     - The lanes spread along the edge, with about 50 um more wire on some
+       weight bytes, inside the 590 ps.
+     - Placed timing of the weight-to-lane paths. No run record yet.
+   * - 12
+     - With H = 8 configured and 6-line frames from the source, a packet for
+       the trunk's registers between source frames fell inside the open
+       frame and was dropped, so H could never be corrected.
+     - serious
+     - A packet for the trunk (dest 8) that starts inside a frame closes it
+       (padded, ``FRAME_SHORT`` and ``CLOSED``), waits for the drain and is
+       applied. Input up to the next ``fin_frame`` is discarded without
+       ``FRAME_LONG``.
+     - Trunk bench run malformed (case k_close_by_packet).
+   * - 13
+     - Where conv2's per-channel scales differ (scale 128 shift 14 in
+       channel 0, scale 64 shift 14 in channel 1), one ``skip_shift``
+       weighted the skip pixel unequally across channels, and the block's
+       identity path could not be represented.
+     - serious
+     - An unsigned 8-bit skip multiplier per channel in conv2's word 149,
+       applied before conv2 closes, so the six cycles are unchanged.
+     - Tile bench run config (case t_skip_mult, multipliers 1 and 2).
+   * - 14
+     - The state of the parameter registers after a core reset was not
+       stated, so the datapath could compute with values that differed from
+       the macro's words 144 to 149 and that software could not know.
+     - serious
+     - Parameter registers reset to zero. Software writes words 144 to 149
+       of both convolutions after every core reset, and the weights 0 to
+       143 survive.
+     - Tile bench run resets (case t_reset_params). Trunk bench run resets
+       (case k_reset_params).
+   * - 15
+     - Against the clock at the ``core_clk`` pin, the ``fout_*`` and
+       ``fin_ready`` registers at the tiles' insertion delay (about 363 ps)
+       leave chip integration less than the 45% and 40% output budgets
+       allow at 888.9 ps.
+     - serious
+     - Those registers sit on an early branch of the trunk's tree, with a
+       maximum insertion of about 355 ps for ``fout_*`` and 400 ps for
+       ``fin_ready``, derived in the Specification, section Trunk tree.
+     - The trunk's clock tree run, which has not been made yet, and
+       sign-off timing and clocks on its result.
+   * - 16
+     - Flags of frame N + 1 were reported on frame N's status word when
+       frame N + 1 opened before N's status word left, and surplus pixels
+       after a frame's last pixel had no defined flag.
+     - minor
+     - Each frame's flags are queued with its number until its status word
+       leaves. Surplus pixels are discarded and flagged ``FRAME_LONG`` on
+       the next frame.
+     - Trunk bench run malformed (cases k_flags and k_malformed).
+   * - 17
+     - The six cycles from conv2's accumulators to the output register had
+       no stated starting edge. Counted from the edge after the sums move
+       to the hold register, a three-stage pipeline lands the last group
+       at edge 7, and the constant of the programming model no longer
+       matches the RTL.
+     - minor
+     - The count starts at the edge at which the accumulators take the last
+       product. The first group goes to the requantizer straight from the
+       accumulators, so the last group lands at edge 6.
+     - An assertion in the skip add that the output register is complete
+       six cycles after conv2's close, active in every run of both benches.
+       The functional cases alone pass at either count, since the skip add
+       lands in the next slot.

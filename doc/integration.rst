@@ -1,0 +1,181 @@
+Integration Notes
+=================
+
+``npu_trunk`` is delivered as a hard macro with its eight tiles inside, at
+919.74 x 372.4 um in the current floorplan. It has two clocks, ``core_clk``
+for the feature streams and ``fabric_clk`` for the AXI4 write pass-through,
+two asynchronous resets, and 16 scan chains. The port list, the packet format,
+the registers and the status word are specified in the Interface chapter. The
+floorplan and clocking behind these notes are given in the Specification.
+
+Views
+-----
+
+Both revisions are delivered, the base at 1.08 GHz and the ECO revision at
+1.125 GHz, each with the following views of the trunk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+   * - GDS
+     - the trunk with its eight tiles and 64 SRAMs
+   * - LEF
+     - outline, pins on M4 and M5, supply pins on M7, obstructions on M1 to
+       M7
+   * - Liberty
+     - slow (SS), typical (TT) and fast (FF) timing models, each written by
+       a timer run with one corner loaded and without a port driving cell
+   * - Netlist
+     - the final Verilog netlist with scan inserted
+   * - SPEF
+     - parasitics of the routed trunk
+   * - SDC
+     - the constraints of modes ``func`` and ``shift``
+
+The ``make`` targets for these views are not in the flow yet. Today ``make
+tile`` builds the tile through detailed placement, ``make trunk-tile-views``
+writes the tile's abstract (LEF and the slow and fast Liberty) for the trunk's
+use, and ``make trunk`` builds the trunk through placement, all below
+``build/``. Writing each Liberty view in its own timer run keeps the fast view
+at the fast clock to output, and leaving out the driving cell keeps the
+driver's delay out of the arcs.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Clock
+     - Layer and pitch
+   * - west, mid-height
+     - ``fin_*``, ``core_rst_n``, ``scan_en``, ``scan_in[15:0]``
+     - ``core_clk``
+     - M4, 0.192 um
+   * - east, mid-height
+     - ``fout_*``, ``scan_out[15:0]``
+     - ``core_clk``
+     - M4, 0.192 um
+   * - north
+     - ``axn_*`` in nine groups, ``fabric_clk`` and ``fabric_rst_n`` at the
+       centre
+     - ``fabric_clk``
+     - M5, 0.144 um
+   * - south
+     - ``axs_*`` in the same nine groups, ``core_clk`` at the centre
+     - ``fabric_clk``
+     - M5, 0.144 um
+
+The AXI groups stand over the channels and end strips, each over its own slice
+registers, as the Specification, section Trunk floorplan, lists them. The
+chip's image processor connects to the north groups and the memory controller
+to the south groups in the same order.
+
+The port budgets are those of the Specification, section Trunk port budgets,
+counted from the mean clock arrival at the trunk's registers. The registers
+that drive ``fout_*`` and ``fin_ready`` sit on an early branch of the trunk's
+tree, so these outputs also hold their budget against the edge at the
+``core_clk`` pin. For the inputs (``fin_*`` other than ``fin_ready``,
+``fout_ready``) the chip must allow for the insertion delay of the trunk's
+tree when it checks hold, because the trunk's capturing registers are clocked
+later than its pin.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Use
+     - Requirement
+   * - ``core_clk``
+     - feature streams, every tile
+     - 925.9 ps in the base revision, 888.9 ps in the ECO revision
+   * - ``fabric_clk``
+     - AXI AW and W slices
+     - 1250 ps, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - core reset, asynchronous, active low
+     - low for at least 32 ``core_clk`` cycles
+   * - ``fabric_rst_n``
+     - fabric reset, asynchronous, active low
+     - low for at least 8 ``fabric_clk`` cycles
+
+Each reset passes a two-flop synchronizer in its own domain and is independent
+of the other. A core reset leaves the AXI slices running, and a fabric reset
+leaves the trunk running. Neither clears an SRAM. The Interface chapter,
+section Resets, gives what each reset clears and when the ports accept
+transfers again. Both clock pins carry the 10 ns shift clock while ``scan_en``
+is high.
+
+Configuration after reset
+-------------------------
+
+The trunk leaves reset with every tile bypassed and the geometry at 240 x 256,
+and it then passes frames of that size unchanged. The parameter registers of
+every tile are zero after a core reset. Software brings the chain up with
+configuration packets on ``fin_*`` between frames, in this order:
+
+#. ``WIDTH`` and ``HEIGHT`` of the trunk (dest 8, target 0), if the frame
+   size is not 240 x 256.
+#. After power-up only, the weights, words 0 to 143 of conv1 and of conv2 in
+   every active tile. They survive a core reset.
+#. Words 144 to 149 of conv1 and of conv2 in every active tile: biases,
+   scales, shifts and conv2's skip multipliers. These must be written after
+   every core reset.
+#. The tile registers ``CTRL`` and ``SKIP`` of every active tile, with
+   ``skip_offset`` = 2W + 3 for the frame width W and the block's
+   ``skip_shift``.
+#. ``BYPASS``, clearing the bits of the active tiles, last.
+
+Dest 15 writes every tile at once where their contents agree. A packet waits
+at its header until the chain has drained, which with eight active tiles at W
+= 240 takes about 1.03 ms at 1.08 GHz, so configuration belongs to bring-up
+and mode changes rather than to every frame. A packet for a tile inside a
+frame is dropped and flagged, and a packet for the trunk inside a frame closes
+that frame. A change of W needs a new ``skip_offset`` in every active tile
+before the next frame.
+
+AXI pass-through
+----------------
+
+The AW channel (77 payload bits) and the W channel (577 payload bits) each
+pass one full register slice on ``fabric_clk``, with registered ``valid``,
+``ready`` and payload. Every transfer on ``axn_*`` appears once on ``axs_*``,
+in order and unchanged, at least one cycle later, and the slices take one
+transfer a cycle while ``axs_*ready`` stays high. They touch no trunk logic,
+and the core reset does not reach them. The budgets at the pins are 675 ps of
+input delay and 625 ps of output delay.
+
+Power
+-----
+
+The trunk's supply pins are its M7 straps, ``VDD`` and ``VSS``. Inside, its M6
+and M7 straps join the tiles' M5 straps, and the tiles' M1 and M2 rails. The
+chip's grid joins the trunk from M8 over the M7 straps along their whole
+length, with vias at a cut pitch that the design rules accept between M7 and
+M8.
+
+The specification's limit of 3% static drop per rail is shared as 1.5% in the
+tile and 1.5% in the trunk, measured from the trunk's M7 pins at TT with 3 mW
+for each of the 64 SRAMs. The chip's grid above M7 and its bumps are outside
+that share, so the chip must allow for the trunk's 3% within its own drop
+budget.
+
+Status
+------
+
+After each frame's last pixel the trunk sends one status word on ``fout_*``
+with ``fout_packet`` set. It reports the frame number, counted from 0 after
+each core reset, the frame's W and H, and eight flags. ``LINE_SHORT``,
+``LINE_LONG``, ``FRAME_SHORT`` and ``FRAME_LONG`` report a source whose
+sideband disagreed with the configured geometry. ``PACKET_DROPPED``,
+``PACKET_BAD`` and ``GEOMETRY_BAD`` report packets that were dropped,
+malformed or refused, and ``CLOSED`` a frame closed by a packet for the trunk.
+Each status word reports exactly the events of its own frame. The bit
+positions are given in the Interface chapter, section Status word.
