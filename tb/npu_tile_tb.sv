@@ -126,12 +126,15 @@ module npu_tile_tb;
   int  reset_left;
   bit  reset_done;
   bit  last_edge_reset;
+  int  reset_edges;
   bit  tout_held;
   logic [130:0] tout_held_word;
   longint cycle_count;
   int  progress_count;
   int  accepted_count;
   int  busy_cycles;
+  int  quiet_cycles;
+  logic last_idle;
   int  idle_lag;
   logic [31:0] current_ctrl;
   logic [31:0] current_skip;
@@ -292,7 +295,7 @@ module npu_tile_tb;
     write_gap = 0;
   endtask
 
-  // one cycle: check what the tile shows, drive the next edge, account the transfers
+  // checks, drive and transfers of one cycle
   task automatic cycle();
     logic [130:0] word;
     @(negedge core_clk);
@@ -302,8 +305,9 @@ module npu_tile_tb;
     if (reset_done && $isunknown({tin_ready, tout_valid, tout_frame, tout_line, tout_last, sts_idle})) begin
       fail($sformatf("%s: unknown value on tin_ready, tout_valid, sideband or sts_idle at cycle %0d", where_now(), cycle_count));
     end
-    if (last_edge_reset && (tout_valid || tin_ready)) begin
-      fail($sformatf("%s: tout_valid %0b tin_ready %0b after a reset edge", where_now(), tout_valid, tin_ready));
+    // rst_n may pass the tile's input register first, so the ports are judged from the second reset edge
+    if (reset_edges >= 2 && (tout_valid || tin_ready)) begin
+      fail($sformatf("%s: tout_valid %0b tin_ready %0b after %0d reset edges", where_now(), tout_valid, tin_ready, reset_edges));
     end
     word = {tout_last, tout_line, tout_frame, tout_data};
     if (tout_held && !last_edge_reset && (!tout_valid || word !== tout_held_word)) begin
@@ -320,6 +324,10 @@ module npu_tile_tb;
     if (busy_cycles > 2 && sts_idle) begin
       fail($sformatf("%s: sts_idle high with %0d outputs outstanding", where_now(), sink_total - sink_index));
     end
+    if (reset_done && last_idle && !sts_idle && quiet_cycles > 3) begin
+      fail($sformatf("%s: sts_idle fell with no input taken and no reset", where_now()));
+    end
+    last_idle = sts_idle;
 
     // reset
     if (reset_left > 0) begin
@@ -338,7 +346,7 @@ module npu_tile_tb;
       if (source_index < source_total) begin
         word = source_mem[source_index];
         if (word[128] && source_frames == long_gap_frame) begin
-          if (sts_idle) long_gap_idle = 1'b1;
+          if (sts_idle && accepted_count == sink_index) long_gap_idle = 1'b1;
           if (long_gap_idle && long_gap_wait > 0) long_gap_wait--;
           if (long_gap_idle && long_gap_wait == 0) source_gap = 0;
           else source_gap = 1;
@@ -383,6 +391,7 @@ module npu_tile_tb;
     // transfers at the coming edge
     if (rst_n && tout_ready && (tin_valid || accepted_count > sink_index)) progress_count++;
     if (cfg_valid) progress_count = 0;
+    quiet_cycles = (!rst_n || (tin_valid && tin_ready)) ? 0 : quiet_cycles + 1;
     if (rst_n && tin_valid && tin_ready) begin
       source_index++;
       accepted_count++;
@@ -399,6 +408,7 @@ module npu_tile_tb;
     tout_held = rst_n && tout_valid && !tout_ready;
     tout_held_word = word;
     last_edge_reset = !rst_n;
+    reset_edges = rst_n ? 0 : reset_edges + 1;
     if (progress_count > PROGRESS_LIMIT) begin
       fail($sformatf("%s: watchdog, no transfer for %0d cycles (input %0d of %0d, output %0d of %0d, sts_idle %0b)",
                      where_now(), PROGRESS_LIMIT, source_index, source_total, sink_index, sink_total, sts_idle));
@@ -417,8 +427,8 @@ module npu_tile_tb;
       end
     end
 
-    // pixel spacing: only gaps between two pixels of one frame count, so the fill before each
-    // frame's first pixel and any bubble between frames are left out
+    // pixel spacing counts only gaps between two pixels of one frame, which leaves out the fill
+    // before each frame's first pixel and any bubble between frames
     if (pixel_timing && !word[128] && last_output_cycle >= 0) begin
       interval_sum += cycle_count - last_output_cycle;
       interval_count++;
@@ -435,13 +445,13 @@ module npu_tile_tb;
     while (reset_left > 0) cycle();
   endtask
 
-  task automatic wait_idle(string what);
+  task automatic wait_idle(string what, int limit);
     int waited;
     waited = 0;
     while (!sts_idle) begin
       cycle();
       waited++;
-      if (waited > PROGRESS_LIMIT) fail($sformatf("%s: sts_idle stays low %s", where_now(), what));
+      if (waited > limit) fail($sformatf("%s: sts_idle stays low %0d cycles %s", where_now(), limit, what));
     end
   endtask
 
@@ -452,13 +462,15 @@ module npu_tile_tb;
   // waits for every output of the armed stream and for the tile to drain
   task automatic wait_stream();
     while (source_index < source_total || sink_index < sink_total) cycle();
-    wait_idle("after the last output");
+
+    // after the last output at most the slot in progress may still run
+    wait_idle("after the last output", 2 * SLOT_CYCLES + 16);
     repeat (8) cycle();
   endtask
 
   task automatic write_cfg(int count);
     if (count == 0) return;
-    wait_idle("before configuration");
+    wait_idle("before configuration", PROGRESS_LIMIT);
     arm_writes(count);
     for (int i = 0; i < count; i++) begin
       if (cfg_mem[i][43:32] == 12'h000) current_ctrl = cfg_mem[i][31:0];
@@ -600,7 +612,7 @@ module npu_tile_tb;
       arm_sink(SINK_CHECK, phase_out[0]);
       arm_source(phase_in[0]);
 
-      // reset moment: early in the input, late in the output, or in the last flush
+      // reset early in the input, late in the output, or in the last flush
       delay = pick(0, SLOT_CYCLES - 1);
       if (round == 0) begin
         trigger = pick(1, phase_in[0] / 2);
@@ -615,7 +627,7 @@ module npu_tile_tb;
       repeat (delay) cycle();
       $display("case t_workload: tile reset at cycle %0d, input %0d, output %0d", cycle_count, source_index, sink_index);
 
-      // outputs in flight are lost; a frame offered right after the reset sees zero parameters
+      // outputs in flight are lost, and a frame offered right after the reset sees zero parameters
       arm_sink(SINK_DROP, 0);
       source_total = 0;
       reset_left = RESET_CYCLES;
@@ -726,6 +738,7 @@ module npu_tile_tb;
     reset_left = 0;
     reset_done = 1'b0;
     last_edge_reset = 1'b0;
+    reset_edges = 0;
     tout_held = 1'b0;
     tout_held_word = '0;
     current_ctrl = 32'd0;
@@ -734,6 +747,8 @@ module npu_tile_tb;
     progress_count = 0;
     accepted_count = 0;
     busy_cycles = 0;
+    quiet_cycles = 0;
+    last_idle = 1'b0;
     idle_lag = 0;
     case_name = "none";
     phase = 0;
@@ -743,7 +758,7 @@ module npu_tile_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
 
-    // power-on reset; checks start once it has acted
+    // power-on reset, checks start once it has acted
     apply_reset(POWER_ON_RESET_CYCLES);
     reset_done = 1'b1;
 

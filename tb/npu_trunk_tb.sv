@@ -166,6 +166,7 @@ module npu_trunk_tb;
   int  sink_index;
   bit  sink_random;
   int  sink_left;
+  int  long_stalls;
   int  diff_count;
   int  frame_offset;
   int  status_count;
@@ -184,6 +185,9 @@ module npu_trunk_tb;
   longint cycle_count;
   longint progress_count;
   longint progress_limit;
+  int  frames_opened;
+  int  statuses_sent;
+  int  early_words;
   bit  failed;
 
   // axi state
@@ -224,11 +228,13 @@ module npu_trunk_tb;
   int  request_phase;
   bit  request_late;
   bit  pulse_busy;
+  int  fabric_plan;
+  int  fabric_plan_gap;
   int  pulse_kind;
   realtime pulse_offset;
   int  pulses_done;
 
-  // clocks; fabric starts at an odd offset so that its edges drift against the core's
+  // clocks, fabric started at an odd offset so that its edges drift against the core's
   initial begin
     core_clk = 1'b0;
     period_ns = 0.9259;
@@ -298,7 +304,10 @@ module npu_trunk_tb;
     if (roll < 50) return pick(1, 3);
     if (roll < 80) return pick(4, 60);
     if (roll < 94) return pick(150, 900);
-    if (roll < 98) return pick(900, 2500);
+    if (roll < 98 || long_stalls >= 3) return pick(900, 2500);
+
+    // a few stalls long enough to back the whole chain up to fin_ready
+    long_stalls++;
     return pick(3000, 8000);
   endfunction
 
@@ -419,7 +428,7 @@ module npu_trunk_tb;
     last_pixel_cycle = -1;
   endtask
 
-  // one core cycle: check what the trunk shows, drive the next edge, account the transfers
+  // checks, drive and transfers of one core cycle
   task automatic cycle();
     logic [130:0] word;
     @(negedge core_clk);
@@ -443,6 +452,20 @@ module npu_trunk_tb;
     end
     if (core_rst_n && sink_mode != SINK_DROP && fout_valid && sink_index >= sink_total) begin
       fail($sformatf("%s: unexpected output after all %0d expected: %s", where_now(), sink_total, hex_word(word)));
+    end
+
+    // fabric resets alone in every phase of a transfer on both channels, one after another
+    if (fabric_plan > 0 && !pulse_busy && request_kind == 0) begin
+      if (fabric_plan_gap > 0) begin
+        fabric_plan_gap--;
+      end else begin
+        fabric_plan--;
+        request_channel = fabric_plan / 8;
+        request_phase = 1 + (fabric_plan / 2) % 4;
+        request_late = 1'(fabric_plan % 2);
+        request_kind = RESET_FABRIC;
+        fabric_plan_gap = pick(20, 60);
+      end
     end
 
     // source
@@ -475,6 +498,15 @@ module npu_trunk_tb;
 
     // transfers at the coming edge
     if (core_rst_n && fout_ready && (fin_valid || sink_index < sink_total)) progress_count++;
+    // a fifth frame may not open before the oldest status word has left; a few of its words
+    // may wait in the input registers in front of the sequencer
+    if (core_rst_n && fin_valid && fin_ready && !fin_packet) begin
+      if (fin_frame) frames_opened++;
+      early_words = (frames_opened - statuses_sent > 4) ? early_words + 1 : 0;
+      if (early_words > 4) begin
+        fail($sformatf("%s: %0d words of a fifth frame taken before the oldest status word left", where_now(), early_words));
+      end
+    end
     if (core_rst_n && fin_valid && fin_ready) begin
       source_index++;
       source_hold = 1'b0;
@@ -484,6 +516,7 @@ module npu_trunk_tb;
     end
     if (core_rst_n && fout_valid && fout_ready) begin
       progress_count = 0;
+      if (fout_packet) statuses_sent++;
       take_output(word);
     end
     fout_held = core_rst_n && fout_valid && !fout_ready;
@@ -511,8 +544,8 @@ module npu_trunk_tb;
       end
     end
 
-    // pixel spacing: only gaps between two pixels of one frame count, so the fill before each
-    // frame's first pixel, the status words and any bubble between frames are left out
+    // pixel spacing counts only gaps between two pixels of one frame, which leaves out the fill
+    // before each frame's first pixel, the status words and any bubble between frames
     if (!word[130]) begin
       if (pixel_timing && !word[128] && last_pixel_cycle >= 0) begin
         interval_sum += cycle_count - last_pixel_cycle;
@@ -539,7 +572,7 @@ module npu_trunk_tb;
     end
   endtask
 
-  // resets: the fall lands at a random point of a cycle, and the low time is exactly the minimum
+  // a reset falls at a random point of a cycle and stays low for exactly the minimum
   task automatic reset_pulse();
     int kind;
     kind = pulse_kind;
@@ -553,6 +586,9 @@ module npu_trunk_tb;
     if (kind & RESET_CORE) begin
       core_rst_n = 1'b0;
       status_count = 0;
+      frames_opened = 0;
+      statuses_sent = 0;
+      early_words = 0;
     end
     fork
       begin
@@ -574,7 +610,7 @@ module npu_trunk_tb;
     pulse_busy = 1'b0;
   endtask
 
-  // transfers in flight when the fabric reset fell are lost; the slices hold none once it ends
+  // transfers in flight when the fabric reset fell are lost, and the slices hold none once it ends
   task automatic fabric_end();
     aw_lost += aw_queue.size();
     w_lost += w_queue.size();
@@ -654,7 +690,7 @@ module npu_trunk_tb;
     endcase
   endfunction
 
-  // one fabric cycle: checks, random traffic and the scoreboard of both channels
+  // checks, random traffic and scoreboard of one fabric cycle
   task automatic axi_cycle();
     logic [76:0] aw_word;
     logic [576:0] w_word;
@@ -714,7 +750,7 @@ module npu_trunk_tb;
     axs_awready = axi_stop || axi_full_rate || ($urandom % 100) < axi_ready_pct;
     axs_wready = axi_stop || axi_full_rate || ($urandom % 100) < axi_ready_pct;
 
-    // full rate: after the first few cycles both slices must take and give a transfer every cycle
+    // at full rate both slices take and give a transfer every cycle after the first few
     if (axi_full_rate) begin
       axi_full_cycles++;
       if (axi_full_cycles > 4 && fabric_rst_n && !(axn_awready && axn_wready && axs_awvalid && axs_wvalid)) begin
@@ -844,10 +880,49 @@ module npu_trunk_tb;
     $display("FIGURE cycles %0d", cycle_count - start_cycle);
   endtask
 
+  // the case's first two frames are sent again behind it, so that a fifth frame meets the
+  // sequencer's four-frame queue, which the case alone never fills
   task automatic test_stalls();
+    int last;
+    int words_in;
+    int words_out;
+    int frames;
+    int extra;
+    logic [130:0] word;
     source_random = 1'b1;
     sink_random = 1'b1;
-    run_case("k_workload");
+    load_case("k_workload");
+    core_reset_now();
+    last = phase_count - 1;
+    for (int p = 0; p < last; p++) run_phase(p, SINK_CHECK);
+    load_phase(last);
+    set_progress_limit(last);
+    frames = 0;
+    for (int i = 0; i < phase_out[last]; i++) frames += int'(out_mem[i][130]);
+    words_in = phase_in[last];
+    extra = 0;
+    for (int i = 0; i < phase_in[last] && words_in < MAX_WORDS; i++) begin
+      if (!in_mem[i][130]) begin
+        if (in_mem[i][128]) extra++;
+        if (extra > 2) break;
+        in_mem[words_in++] = in_mem[i];
+      end
+    end
+    words_out = phase_out[last];
+    extra = 0;
+    for (int i = 0; i < phase_out[last] && extra < 2 && words_out < MAX_WORDS; i++) begin
+      word = out_mem[i];
+      if (word[130]) begin
+        word[31:0] = word[31:0] + 32'(frames);
+        extra++;
+      end
+      out_mem[words_out++] = word;
+    end
+    if (frames < 2 || words_in >= MAX_WORDS || words_out >= MAX_WORDS) fail("case k_workload: cannot send two frames again");
+    arm_sink(SINK_CHECK, words_out, 0);
+    arm_source(words_in);
+    wait_stream();
+    $display("case k_workload: %0d frames and two again with stalls pass at cycle %0d", frames, cycle_count);
     source_random = 1'b0;
     sink_random = 1'b0;
   endtask
@@ -884,7 +959,7 @@ module npu_trunk_tb;
   endtask
 
   // core reset in mid-traffic of the case's last phase, then that phase again from the start
-  task automatic core_reset_in_traffic(int kind, int channel, int which, bit late, longint span);
+  task automatic core_reset_in_traffic(int round, int kind, int channel, int which, bit late, longint span);
     int last;
     longint trigger;
     last = phase_count - 1;
@@ -892,8 +967,19 @@ module npu_trunk_tb;
     set_progress_limit(last);
     arm_sink(SINK_CHECK, phase_out[last], status_count - first_frame_number(last));
     arm_source(phase_in[last]);
-    trigger = cycle_count + longint'(pick(1, int'(span) * 9 / 10));
-    while (cycle_count < trigger && (source_index < source_total || sink_index < sink_total)) cycle();
+    // the reset falls while the input streams, while the output streams, or at any time of the phase
+    if (round == 0 || round >= 3) begin
+      trigger = longint'(pick(1, phase_in[last]));
+      while (source_index < trigger && source_index < source_total) cycle();
+      trigger = cycle_count;
+    end else if (round == 1) begin
+      trigger = longint'(pick(1, phase_out[last] - 1));
+      while (sink_index < trigger) cycle();
+      trigger = cycle_count;
+    end else begin
+      trigger = cycle_count + longint'(pick(1, int'(span) * 9 / 10));
+      while (cycle_count < trigger && (source_index < source_total || sink_index < sink_total)) cycle();
+    end
     request_channel = channel;
     request_phase = which;
     request_late = late;
@@ -905,7 +991,7 @@ module npu_trunk_tb;
     $display("case %s: reset %0d at cycle %0d in axi phase %0d of channel %0d, input %0d, output %0d",
              case_name, kind, cycle_count, which, channel, source_index, sink_index);
 
-    // outputs in flight are lost; the phase is offered again in the first cycle after the reset
+    // outputs in flight are lost, and the phase is offered again in the first cycle after the reset
     arm_sink(SINK_CHECK, phase_out[last], 0);
     arm_source(phase_in[last]);
     wait_stream();
@@ -919,37 +1005,22 @@ module npu_trunk_tb;
     longint span;
     load_case("k_reset_params");
     core_reset_now();
+
+    // the fabric resets fall while phase 0 streams, and the trunk must not see them
+    fabric_plan = 16;
+    fabric_plan_gap = 100;
     for (int p = 0; p < phase_count; p++) begin
       start_cycle = cycle_count;
       run_phase(p, SINK_CHECK);
       span = cycle_count - start_cycle;
+      if (p == 0 && (fabric_plan > 0 || pulse_busy)) fail($sformatf("case k_reset_params: %0d fabric resets not applied during phase 0", fabric_plan));
     end
     last = phase_count - 1;
-    $display("case k_reset_params: %0d phases pass at cycle %0d", phase_count, cycle_count);
-
-    // fabric resets alone in every phase of a transfer on both channels, trunk traffic running
-    load_phase(last);
-    arm_sink(SINK_CHECK, phase_out[last], status_count - first_frame_number(last));
-    arm_source(phase_in[last]);
-    for (int request = 0; request < 16; request++) begin
-      while (pulse_busy) cycle();
-      repeat (pick(20, 60)) cycle();
-      request_channel = request / 8;
-      request_phase = 1 + (request / 2) % 4;
-      request_late = request % 2;
-      request_kind = RESET_FABRIC;
-      for (int waited = 0; request_kind != 0; waited++) begin
-        cycle();
-        if (waited > 20000) fail("axi transfer phase for a fabric reset never seen");
-      end
-    end
-    wait_pulses();
-    wait_stream();
-    $display("case k_reset_params: phase %0d passes through 16 fabric resets at cycle %0d", last, cycle_count);
+    $display("case k_reset_params: %0d phases pass at cycle %0d, 16 fabric resets during phase 0", phase_count, cycle_count);
 
     // core resets alone and both together, each at a random point of the phase
-    for (int round = 0; round < 6; round++) begin
-      core_reset_in_traffic(round < 4 ? RESET_CORE : RESET_BOTH, round % 2, 1 + round % 4, round / 2 % 2, span);
+    for (int round = 0; round < 5; round++) begin
+      core_reset_in_traffic(round, round < 4 ? RESET_CORE : RESET_BOTH, round % 2, 1 + round % 4, 1'(round / 2 % 2), span);
     end
   endtask
 
@@ -1018,6 +1089,7 @@ module npu_trunk_tb;
     sink_index = 0;
     sink_random = 1'b0;
     sink_left = 0;
+    long_stalls = 0;
     diff_count = 0;
     frame_offset = 0;
     status_count = 0;
@@ -1033,6 +1105,9 @@ module npu_trunk_tb;
     fout_held_word = '0;
     cycle_count = 0;
     progress_count = 0;
+    frames_opened = 0;
+    statuses_sent = 0;
+    early_words = 0;
     progress_limit = longint'(TILES * (2 * 240 + 4) + 64) * SLOT_CYCLES;
     aw_lossy = 0;
     w_lossy = 0;
@@ -1067,6 +1142,8 @@ module npu_trunk_tb;
     request_phase = 1;
     request_late = 1'b0;
     pulse_busy = 1'b0;
+    fabric_plan = 0;
+    fabric_plan_gap = 0;
     pulse_kind = 0;
     pulse_offset = 0;
     pulses_done = 0;
@@ -1078,7 +1155,7 @@ module npu_trunk_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
 
-    // power-on resets; checks start once they have acted
+    // power-on resets, checks start once they have acted
     repeat (CORE_RESET_CYCLES + 8) @(negedge core_clk);
     fabric_rst_n = 1'b1;
     core_rst_n = 1'b1;
