@@ -1,0 +1,68 @@
+export PLATFORM = asap7
+export DESIGN_NAME = npu_tile
+
+export PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export TILE_FLOW = $(PROJECT_ROOT)/flow/tile
+export FLOW_LIB = $(PROJECT_ROOT)/flow/lib
+export TILE_SDC = $(PROJECT_ROOT)/constraints/tile.sdc
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/, \
+  npu_pkg.sv \
+  npu_skid.sv \
+  npu_sram_256x128.sv \
+  npu_clock_gate.sv \
+  npu_mac_lane.sv \
+  npu_requant.sv \
+  npu_rowbuf.sv \
+  npu_conv_param.sv \
+  npu_conv.sv \
+  npu_handoff.sv \
+  npu_skip_fifo.sv \
+  npu_skip_add.sv \
+  npu_tile_cfg.sv \
+  npu_tile_seq.sv \
+  npu_tile.sv)
+export SDC_FILE = $(TILE_SDC)
+export ABC_CLOCK_PERIOD_IN_PS = 925.9
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT RVT
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export POST_SYNTH_TCL = $(TILE_FLOW)/scan_swap.tcl
+
+# repair and analysis at both corners; the SRAM's one view serves both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# the flow leaves scan_en free (see constraints/tile.sdc)
+export SCAN_EN_FREE = 1
+
+# floorplan: four macro heights and the 16.08 um gap, 2.16 um margins, and
+# the width from the first synthesis at 53% of (cells + macros) / core
+export DIE_AREA = 0 0 99.468 356.4
+export CORE_AREA = 2.16 2.16 97.308 354.24
+export FOOTPRINT_TCL = $(TILE_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(TILE_FLOW)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(TILE_FLOW)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+
+# placement
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(TILE_FLOW)/place_repair.tcl
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TILE_FLOW)/clock.tcl
+export POST_CTS_TCL = $(TILE_FLOW)/clock_repair.tcl
+export HOLD_SLACK_MARGIN = 10

@@ -1,0 +1,47 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(TILE_FLOW)/setup.tcl
+
+# func mode as sign-off reads it, with placement parasitics
+unset -nocomplain ::env(SCAN_EN_FREE)
+set ::env(SIGNOFF_MODE) func
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(REPORT_ODB)
+read_sdc $::env(TILE_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+set census [cell_census]
+set lines [list "[file tail $::env(REPORT_ODB)], func mode, placement parasitics"]
+lappend lines {*}[census_lines $census] {*}[utilization_lines $census]
+lappend lines "placement density target $::env(PLACE_DENSITY)"
+check_placement -verbose
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  lappend lines [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+}
+lappend lines "setup endpoints failing: [sta::endpoint_violation_count max]"
+lappend lines "worst setup paths at slow: slack (ps), cells, start -> end"
+lappend lines {*}[path_lines 40 slow]
+foreach line $lines {
+  puts $line
+}
+write_lines $::env(REPORT_FILE) $lines
+
+report_checks -path_delay max -group_path_count 5 -scenes slow -format full_clock_expanded \
+  -fields {slew cap fanout input_pins} -digits 1 > [file rootname $::env(REPORT_FILE)]_paths.rpt
+
+# picture: cells and macros over the M5 straps, small enough for the docs
+gui::clear_highlights -1
+gui::clear_selections
+gui::fit
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Layers/M5" visible true
+gui::set_display_controls "Misc/Instances/Pins" visible true
+gui::set_display_controls "Misc/Scale bar" visible true
+gui::set_display_controls "Shape Types/*" visible true
+save_image -width 360 $::env(PICTURE)

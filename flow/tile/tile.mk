@@ -1,0 +1,47 @@
+TILE_WORK = $(abspath $(BUILD))/tile
+TILE_RESULTS = $(TILE_WORK)/results/asap7/npu_tile/base
+TILE_REPORTS = $(TILE_WORK)/reports/asap7/npu_tile/base
+
+# the platform's config.mk overwrites DONT_USE_CELLS, so it goes on the
+# command line: no DFFHQx4 (it has no scan twin), no asynchronous reset, no
+# falling edge, and the scan flops only by the swap after synthesis
+TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFASRHQN* DFFL*
+
+# Synthesis maps to LVT alone. Mapping with all three flavors left 36% SLVT
+# and 44% RVT chosen at random among equal areas; repair now adds SLVT where
+# a path needs it.
+TILE_SYNTH_DONT_USE = $(TILE_DONT_USE) *_ASAP7_75t_SL *_ASAP7_75t_R
+
+TILE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(abspath flow/tile/config.mk) \
+  WORK_HOME=$(TILE_WORK) \
+  NUM_CORES=$(NUM_CORES)
+TILE_FLOW_RUN = $(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)"
+
+.PHONY: tile tile-synth tile-floorplan tile-place tile-place-detail tile-gp-check
+
+tile: tile-place-detail
+
+tile-synth:
+	$(TILE_ORFS) DONT_USE_CELLS="$(TILE_SYNTH_DONT_USE)" synth
+	$(TILE_FLOW_RUN) run RUN_SCRIPT=$(abspath flow/tile/cells.tcl) RUN_LOG_NAME_STEM=tile_cells \
+	  CELLS_ODB=$(TILE_RESULTS)/1_synth.odb CELLS_REPORT=$(TILE_REPORTS)/synth_cells.rpt
+
+tile-floorplan: tile-synth
+	$(TILE_FLOW_RUN) floorplan
+
+# through global placement, as CI runs it
+tile-place: tile-floorplan
+	$(TILE_FLOW_RUN) 3_3_place_gp
+
+tile-gp-check:
+	for mode in func shift; do \
+	  $(TILE_FLOW_RUN) run RUN_SCRIPT=$(abspath flow/tile/gp_check.tcl) RUN_LOG_NAME_STEM=gp_check_$$mode \
+	    CHECK_MODE=$$mode CHECK_ODB=$(TILE_RESULTS)/3_3_place_gp.odb || exit 1; \
+	done
+
+tile-place-detail: tile-place
+	$(TILE_FLOW_RUN) place
+	$(TILE_FLOW_RUN) run RUN_SCRIPT=$(abspath flow/tile/report.tcl) RUN_LOG_NAME_STEM=tile_place_report \
+	  REPORT_ODB=$(TILE_RESULTS)/3_place.odb REPORT_FILE=$(TILE_REPORTS)/tile_place.rpt \
+	  PICTURE=$(TILE_WORK)/tile_placed.png

@@ -1,0 +1,69 @@
+TRUNK_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(TRUNK_FLOW)/../..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = npu_trunk
+export DESIGN_NICKNAME = trunk
+
+# design
+export VERILOG_FILES := $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/designs/trunk.json))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/trunk.sdc
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = npu_tile
+
+# the front end reads the black box's body too, whose SRAM wrapper names the
+# macro; synthesis alone reads this view
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# tile abstract, written by trunk.mk from the tile's database; synthesis
+# takes npu_tile as a black box and needs neither view
+export TILE_VIEWS ?= $(WORK_HOME)/tile
+export ADDITIONAL_LEFS = $(TILE_VIEWS)/npu_tile.lef
+
+# libraries and corners
+export ASAP7_USE_VT = LVT SLVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/npu_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/npu_tile_fast.lib
+
+# synthesis keeps the modules, so that the floorplan finds each hop's cells
+export ABC_CLOCK_PERIOD_IN_PS = 925.9
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# the stock adder map builds counters from half-adder chains (HAxp5), which
+# are slow and barred from placement
+export ADDER_MAP_FILE =
+
+# floorplan: eight tiles in a row, 12 um channels, 20 um end strips and an
+# 8 um margin above and below; the tile's size comes from its abstract
+export TRUNK_CHANNEL = 12
+export TRUNK_STRIP = 20
+export TRUNK_MARGIN = 8
+export TRUNK_CORE_INSET = 1.08
+TILE_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(TILE_VIEWS)/npu_tile.lef 2>/dev/null)
+TRUNK_DIE := $(shell echo $(TILE_SIZE) | awk '{ printf "%.3f %.3f", 2 * $(TRUNK_STRIP) + 8 * $$1 + 7 * $(TRUNK_CHANNEL), $$2 + 2 * $(TRUNK_MARGIN) }')
+export DIE_AREA := 0 0 $(TRUNK_DIE)
+export CORE_AREA := $(shell echo $(TRUNK_DIE) | awk '{ printf "%.3f %.3f %.3f %.3f", $(TRUNK_CORE_INSET), $(TRUNK_CORE_INSET), $$1 - $(TRUNK_CORE_INSET), $$2 - $(TRUNK_CORE_INSET) }')
+export MACRO_PLACEMENT_TCL = $(TRUNK_FLOW)/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(TRUNK_FLOW)/pins.tcl
+# the tiles are placed by floorplan.tcl; the macro placer then only checks
+# that each fixed tile and its halo fit the core
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(TRUNK_FLOW)/pdn.tcl
+
+# placement: the guides make the placer keep every unguided cell out of the
+# channels, so the ports are buffered with the guides, and placement is not
+# timing driven, which would remove those buffers and add its own
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export DONT_BUFFER_PORTS = 1
+export PRE_GLOBAL_PLACE_TCL = $(TRUNK_FLOW)/guides.tcl
+export POST_GLOBAL_PLACE_TCL = $(TRUNK_FLOW)/place_release.tcl
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,145 @@
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 4
+OPENROAD ?= openroad
+TILE_SIGNOFF_JOBS ?= $(SIGNOFF_JOBS)
+TRUNK_SIGNOFF_JOBS ?= $(SIGNOFF_JOBS)
+
+# what ci asks of the benches at every landing
+CHECK_ONLY ?= lock,design,bench,mutants
+
+# databases that ci builds: the tile through global placement, and the
+# trunk through placement on views of that placed tile
+TILE_BASE = $(BUILD)/tile/results/asap7/npu_tile/base
+TILE_START_ODB ?= $(TILE_BASE)/2_1_floorplan.odb
+TILE_PLACED_ODB ?= $(TILE_BASE)/3_3_place_gp.odb
+TRUNK_BASE = $(BUILD)/trunk/results/asap7/trunk/base
+TRUNK_PLACED_ODB ?= $(TRUNK_BASE)/3_place.odb
+TRUNK_EARLY_INPUT ?= $(TRUNK_PLACED_ODB)
+CHECK_TILE_STAGE = 3_3_place_gp
+
+.PHONY: bench bench-tile bench-trunk early-tile early-trunk mutants-tile mutants-trunk
+.PHONY: signoff signoff-tile signoff-trunk signoff-floorplan check check-floorplan check-floorplan-tile
+.PHONY: check-floorplan-trunk check-floorplan-fault
+
+# benches on the rtl
+bench: bench-tile bench-trunk
+
+bench-tile:
+	$(SIGNOFF) run signoff/tile.toml -j $(TILE_SIGNOFF_JOBS) --only $(CHECK_ONLY) --out $(BUILD)/signoff-tile-bench
+
+bench-trunk:
+	$(SIGNOFF) run signoff/trunk.toml -j $(TRUNK_SIGNOFF_JOBS) --only $(CHECK_ONLY) --out $(BUILD)/signoff-trunk-bench
+
+mutants-tile:
+	$(SIGNOFF) run signoff/tile.toml -j $(TILE_SIGNOFF_JOBS) --only mutants --out $(BUILD)/signoff-tile-mutants
+
+mutants-trunk:
+	$(SIGNOFF) run signoff/trunk.toml -j $(TRUNK_SIGNOFF_JOBS) --only mutants --out $(BUILD)/signoff-trunk-mutants
+
+# constraints and taps before routing
+early-tile:
+	$(SIGNOFF) run signoff/tile.toml -j $(TILE_SIGNOFF_JOBS) --early $(TILE_PLACED_ODB) --out $(BUILD)/signoff-tile-early
+
+early-trunk:
+	$(SIGNOFF) run signoff/trunk.toml -j $(TRUNK_SIGNOFF_JOBS) --early $(TRUNK_EARLY_INPUT) --out $(BUILD)/signoff-trunk-early
+
+# floorplan and scan targets
+FLOORPLAN = $(OPENROAD) -python -exit -no_splash scripts/check_floorplan.py
+
+check-floorplan: check-floorplan-tile check-floorplan-trunk
+
+FLOORPLAN_STAGE ?= placed
+TILE_PLACEMENT ?= --global-placement
+
+check-floorplan-tile:
+	$(FLOORPLAN) --stage $(FLOORPLAN_STAGE) --level tile --config flow/tile/config.mk \
+	  --start $(TILE_START_ODB) --placed $(TILE_PLACED_ODB) $(TILE_PLACEMENT)
+
+check-floorplan-trunk:
+	$(FLOORPLAN) --stage $(FLOORPLAN_STAGE) --level trunk --config flow/trunk/config.mk --placed $(TRUNK_PLACED_ODB)
+
+# The copy routes the tile up to M7 and drops the west and east keep-outs.
+# The check must reject both, so a pass here is a fault of the check.
+FAULT_DIR = $(BUILD)/floorplan-fault
+
+check-floorplan-fault:
+	rm -rf $(FAULT_DIR)
+	mkdir -p $(FAULT_DIR)
+	sed -e 's/^\(export *\)\?MAX_ROUTING_LAYER *?\?= *.*/export MAX_ROUTING_LAYER = M7/' \
+	    -e 's/^\(export *\)\?MACRO_ROWS_HALO_X *?\?= *.*/export MACRO_ROWS_HALO_X = 0/' \
+	    flow/tile/config.mk > $(FAULT_DIR)/config.mk
+	! cmp -s flow/tile/config.mk $(FAULT_DIR)/config.mk
+	if $(FLOORPLAN) --stage $(FLOORPLAN_STAGE) --level tile --config $(FAULT_DIR)/config.mk \
+	    --start $(TILE_START_ODB) --placed $(TILE_PLACED_ODB) $(TILE_PLACEMENT) --pending /dev/null \
+	    > $(FAULT_DIR)/check.log 2>&1; then \
+	  cat $(FAULT_DIR)/check.log; echo "check_floorplan passed a wrong setting"; exit 1; \
+	fi
+	grep -q '^FAIL  *routing_layers .*MAX_ROUTING_LAYER is M7' $(FAULT_DIR)/check.log
+	grep -q '^FAIL  *keepouts .*MACRO_ROWS_HALO_X 0' $(FAULT_DIR)/check.log
+	@echo "check_floorplan rejected the wrong settings copy"
+
+# full runs, after the flows have built every level
+signoff: signoff-tile signoff-trunk signoff-floorplan xprop vt-share
+
+signoff-floorplan: signoff-trunk
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_STAGE=final TILE_PLACEMENT= \
+	  TILE_PLACED_ODB=$(TILE_BASE)/6_final.odb TRUNK_PLACED_ODB=$(TRUNK_BASE)/6_final.odb
+
+signoff-tile: tile
+	$(SIGNOFF) run signoff/tile.toml -j $(TILE_SIGNOFF_JOBS)
+
+signoff-trunk: trunk signoff-tile
+	$(SIGNOFF) run signoff/trunk.toml -j $(TRUNK_SIGNOFF_JOBS)
+
+# ci steps
+CHECK_DIR = $(BUILD)/check
+CHECK_STEPS = bench-tile bench-trunk cases-check tile-place tile-gp-check early-tile \
+              check-floorplan-tile check-floorplan-fault trunk-place early-trunk check-floorplan-trunk
+CHECK_JOBS ?= 8
+
+$(CHECK_DIR)/tile-gp-check.step $(CHECK_DIR)/early-tile.step: $(CHECK_DIR)/tile-place.step
+$(CHECK_DIR)/check-floorplan-tile.step $(CHECK_DIR)/check-floorplan-fault.step: $(CHECK_DIR)/tile-place.step
+$(CHECK_DIR)/trunk-place.step: $(CHECK_DIR)/tile-place.step
+$(CHECK_DIR)/early-trunk.step $(CHECK_DIR)/check-floorplan-trunk.step: $(CHECK_DIR)/trunk-place.step
+
+# 15 cores: the trunk's mutants are the longest step, so they get 7, the
+# tile's benches 4 and each flow 4
+STEP_ARGS_bench-tile = TILE_SIGNOFF_JOBS=4
+STEP_ARGS_bench-trunk = TRUNK_SIGNOFF_JOBS=7
+STEP_ARGS_tile-place = NUM_CORES=4
+STEP_ARGS_trunk-place = TILE_STAGE=$(CHECK_TILE_STAGE) NUM_CORES=4
+
+# A step whose prerequisite failed is not run and counts as failed. Each
+# step runs serially inside, because the flow's makefiles are not safe
+# under -j.
+$(CHECK_DIR)/%.step:
+	@mkdir -p $(CHECK_DIR)
+	@start=$$(date +%s); \
+	if $(if $^,grep -qs '^fail' $^,false); then \
+	  echo "not run: $(if $^,$$(grep -ls '^fail' $^ | xargs -n1 basename | sed 's/\.step$$//')) failed" > $(CHECK_DIR)/$*.log; \
+	  status=fail; \
+	elif $(MAKE) -j1 --no-print-directory $* $(STEP_ARGS_$*) > $(CHECK_DIR)/$*.log 2>&1; then \
+	  status=pass; \
+	else \
+	  status=fail; \
+	fi; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$$status $$seconds" > $@; \
+	if [ $$status = fail ]; then \
+	  printf '%s\n' "fail  $* ($$seconds s)" "$$(tail -n 30 $(CHECK_DIR)/$*.log | cut -c1-300 | sed 's/^/    /')"; \
+	else \
+	  echo "pass  $* ($$seconds s)"; \
+	fi
+
+check:
+	@rm -rf $(CHECK_DIR)
+	@mkdir -p $(CHECK_DIR)
+	@$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) $(patsubst %,$(CHECK_DIR)/%.step,$(CHECK_STEPS)) || true
+	@passed=0; failed=0; \
+	for step in $(CHECK_STEPS); do \
+	  set -- $$(cat $(CHECK_DIR)/$$step.step 2>/dev/null || echo fail 0); \
+	  grep -h '^SIGNOFF ' $(CHECK_DIR)/$$step.log 2>/dev/null | sed "s/^/$$step: /"; \
+	  if [ "$$1" = pass ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "failed: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
