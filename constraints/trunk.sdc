@@ -12,10 +12,10 @@ create_clock -name fabric_clk -period $fabric_clk_period [get_ports fabric_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# the two clocks come from unrelated sources and no data crosses between
-# them: each reset input has its own synchronizer and bound below, and the
-# axi slices touch no core_clk logic
-set_clock_groups -asynchronous -group core_clk -group fabric_clk
+# core_clk and fabric_clk come from unrelated sources, yet they need no clock
+# groups: no path joins them, since each reset input has its own synchronizer
+# and bound below and the axi slices touch no core_clk logic, and sign-off
+# refuses an exception that matches no path
 
 # scan_en holds the scan muxes and the clock gates' test enables in each mode
 if {$mode eq "shift"} {

@@ -123,9 +123,35 @@ at 80 nm. Runs A and B had no supply pins in the abstract::
 
    [WARNING PDN-0231] u_tile_0 is not connected to any power/ground nets.
 
+Global route probe
+------------------
+
+A global route of run C's placed database, outside the flow (the clocks routed
+as signals, three extra iterations of the router), confirms the placer's
+estimate::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1805714        292838           16.22%             4 /  0 / 186160
+   M4             1654381        141084            8.53%             5 /  0 / 94096
+   M6             3128408       1196366           38.24%             3 /  0 / 75178
+   M7             5754090        114112            1.98%             0 /  0 /  0
+   Total         16098630       2560248           15.90%            12 /  0 / 355434
+
+Every overflow is horizontal. Of the 10,000 overflowed cells that the
+congestion report lists (its limit), 99.5% lie over the tiles, where M6 is the
+only horizontal layer, and 35,500 of their 39,600 net entries are the W
+slice's. 5,857 of its nets span more than 100 um from east to west. They are
+the repair buffers' segments of the slice's three shared enables, which run
+from the handshake registers at the centre to all 1,154 payload registers in
+the nine positions. The
+configuration bus and the hops add 3,800 of the entries. A copy of the W
+slice's handshake state in each position would keep those enables inside the
+channels, which the flow cannot do by itself.
+
 Not checked
 -----------
 
-No static IR drop, no timing after placement, no global or detailed routing
-in the flow, and no views of a placed, routed or clock-tree tile. The 7.7%
-overflow estimate of run C is not explained yet.
+No static IR drop, no timing after placement, no routing in the flow, and no
+views of a placed, routed or clock-tree tile. The picture
+``doc/figures/trunk_placed.png`` is made from run C by ``make trunk-picture``
+(``flow/trunk/picture.py``).

@@ -15,8 +15,8 @@ export SYNTH_BLACKBOXES = npu_tile
 # macro; synthesis alone reads this view
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
-# tile abstract, written by trunk.mk from the tile's database; synthesis
-# takes npu_tile as a black box and needs neither view
+# tile abstract, written by trunk.mk from the tile's database; Yosys takes
+# npu_tile as a black box and reads neither view
 export TILE_VIEWS ?= $(WORK_HOME)/tile
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/npu_tile.lef
 
