@@ -19,6 +19,7 @@
     "rtl/npu_sync.sv",
     "rtl/npu_reset_sync.sv",
     "rtl/npu_axi_slice.sv",
+    "rtl/npu_axi_data_slice.sv",
     "rtl/npu_hop.sv",
     "rtl/npu_frame_seq.sv",
     "rtl/npu_parser.sv",
@@ -27,18 +28,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.9259, "target_ns": 0.9259},
-    {"port": "fabric_clk", "period_ns": 1.25, "target_ns": 1.25}
+    {
+      "port": "core_clk",
+      "period_ns": 0.9259,
+      "target_ns": 0.9259
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "fabric_rst_n", "active": "low", "sync": false}
+    {
+      "port": "fabric_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "npu_trunk_tb",
-    "files": ["tb/npu_trunk_tb.sv"],
+    "files": [
+      "tb/npu_trunk_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases/trunk"],
+    "data": [
+      "tests/cases/trunk"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -55,12 +76,23 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/npu_model.py",
-  "macros": ["fakeram_256x128", "npu_tile"],
+  "macros": [
+    "fakeram_256x128",
+    "npu_tile"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/trunk/config.mk",
-    "sdc": ["constraints/trunk.sdc"]
+    "sdc": [
+      "constraints/trunk.sdc"
+    ]
   },
-  "goal": {"figure": "bench_pixel_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_pixel_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -713,17 +713,19 @@ module npu_trunk (
     .out_data({axs_awid, axs_awaddr, axs_awlen, axs_awsize, axs_awburst, axs_awlock, axs_awcache, axs_awprot, axs_awqos, axs_awregion})
   );
 
-  npu_axi_slice #(
-    .WIDTH(577)
-  ) u_axi_w (
+  npu_axi_data_slice u_axi_w (
     .clk(fabric_clk),
     .rst_n(fabric_reset_n),
     .in_valid(axn_wvalid),
     .in_ready(axn_wready),
-    .in_data({axn_wdata, axn_wstrb, axn_wlast}),
+    .in_data(axn_wdata),
+    .in_strobe(axn_wstrb),
+    .in_last(axn_wlast),
     .out_valid(axs_wvalid),
     .out_ready(axs_wready),
-    .out_data({axs_wdata, axs_wstrb, axs_wlast})
+    .out_data(axs_wdata),
+    .out_strobe(axs_wstrb),
+    .out_last(axs_wlast)
   );
 
   // trunk chains are inserted after synthesis

@@ -46,11 +46,14 @@ for {set lane 0} {$lane < 8} {incr lane} {
   }
 }
 
-# the AW slice, the W slice's handshake and wlast, and the fabric reset
+# each W group keeps its own copy of the handshake state, which goes with its
+# lane; the AW slice, the centre group with wlast, and the fabric reset
 # synchronizer stay at the centre, below fabric_clk and fabric_rst_n
 foreach inst [$trunk::block getInsts] {
   set name [$inst getName]
-  if {[dict exists $lane_cells $name]} {
+  if {[regexp {^u_axi_w/u_group_(\d)/} $name -> group]} {
+    dict lappend members $group $inst
+  } elseif {[dict exists $lane_cells $name]} {
     dict lappend members [dict get $lane_cells $name] $inst
   } elseif {[regexp {^(u_axi_aw|u_axi_w|u_fabric_reset)/} $name]} {
     dict lappend members 4 $inst
