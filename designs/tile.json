@@ -12,6 +12,7 @@
     "rtl/npu_conv.sv",
     "rtl/npu_handoff.sv",
     "rtl/npu_skip_fifo.sv",
+    "rtl/npu_skip_bank.sv",
     "rtl/npu_skip_add.sv",
     "rtl/npu_tile_cfg.sv",
     "rtl/npu_tile_seq.sv",
@@ -19,14 +20,26 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.9259, "target_ns": 0.9259}
+    {
+      "port": "core_clk",
+      "period_ns": 0.9259,
+      "target_ns": 0.9259
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "npu_tile_tb",
-    "files": ["tb/npu_tile_tb.sv"],
+    "files": [
+      "tb/npu_tile_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases/tile"],
+    "data": [
+      "tests/cases/tile"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -41,12 +54,22 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/npu_model.py",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/tile/config.mk",
-    "sdc": ["constraints/tile.sdc"]
+    "sdc": [
+      "constraints/tile.sdc"
+    ]
   },
-  "goal": {"figure": "bench_pixel_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_pixel_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -12,6 +12,7 @@
     "rtl/npu_conv.sv",
     "rtl/npu_handoff.sv",
     "rtl/npu_skip_fifo.sv",
+    "rtl/npu_skip_bank.sv",
     "rtl/npu_skip_add.sv",
     "rtl/npu_tile_cfg.sv",
     "rtl/npu_tile_seq.sv",

@@ -8,30 +8,23 @@ module npu_conv
   input  logic                    busy,
   input  logic                    scan_en,
 
-  input  logic                    row_rd,
-  input  logic                    row_rd_sel,
-  input  logic [7:0]              row_rd_addr,
-  input  logic                    row_wr,
-  input  logic                    row_wr_sel,
-  input  logic [7:0]              row_wr_addr,
+  input  logic                    slot_start,
 
-  input  logic                    tap_load,
-  input  logic [1:0]              tap_source,
+  input  logic                    row_rd,
+  input  logic                    row_sel,
+  input  logic [7:0]              row_addr,
   input  logic                    tap_zero,
 
   input  logic                    delay_shift,
   input  logic                    newest_load,
-  input  logic [15:0]             newest_bytes,
+  input  logic                    newest_all,
+  input  logic [3:0]              newest_index,
   input  logic [127:0]            newest_in,
   output logic [127:0]            newest,
 
-  input  logic                    weight_rd,
-  input  logic [7:0]              weight_addr,
-  input  logic                    weight_pass,
-
-  input  logic                    cfg_we,
-  input  logic [7:0]              cfg_addr,
-  input  logic [127:0]            cfg_wdata,
+  input  logic                    cfg_write,
+  input  logic [9:0]              cfg_addr,
+  input  logic [31:0]             cfg_data,
 
   output logic                    closing,
   output logic                    close,
@@ -51,6 +44,25 @@ module npu_conv
   logic         delay_clk;
   logic         newest_clk;
   logic [PASSES-1:0] hold_clk;
+
+  logic         slot_run;
+  logic [7:0]   slot_cycle;
+  logic         slot_pass;
+  logic         row_wr;
+  logic         tap_load;
+  logic [1:0]   tap_source;
+  logic [3:0]   tap;
+  logic         weight_rd;
+  logic [7:0]   weight_addr;
+  logic         weight_pass;
+
+  logic [2:0]   part_clk;
+  logic [31:0]  part0_q;
+  logic [31:0]  part1_q;
+  logic [31:0]  part2_q;
+  logic         cfg_we;
+  logic [7:0]   word_addr;
+  logic [127:0] cfg_wdata;
 
   logic [127:0] row_data;
   logic [127:0] delay0;
@@ -83,7 +95,7 @@ module npu_conv
   logic         capture5;
   logic         pass5;
 
-  logic [7:0]   activation_q;
+  logic [7:0]   activation;
   logic [383:0] bias_all;
   logic [383:0] hold_q;
 
@@ -138,17 +150,75 @@ module npu_conv
     );
   end
 
+  // own slot counter, started by the sequencer's registered slot start; it agrees with the
+  // sequencer's count from a slot's second cycle, and nothing here acts in the first
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_run <= 1'b0;
+      slot_cycle <= 8'd0;
+      slot_pass <= 1'b0;
+    end else if (slot_start) begin
+      slot_run <= 1'b1;
+      slot_cycle <= 8'd1;
+      slot_pass <= 1'b0;
+    end else if (slot_run) begin
+      if (slot_cycle == 8'd143) begin
+        slot_run <= slot_pass != LAST_PASS;
+        slot_cycle <= 8'd0;
+        slot_pass <= 1'b1;
+      end else begin
+        slot_cycle <= slot_cycle + 8'd1;
+      end
+    end
+  end
+
+  // tap loads and the row buffer write
+  assign tap = slot_cycle[7:4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tap_load <= 1'b0;
+      row_wr <= 1'b0;
+    end else begin
+      tap_load <= slot_run && (slot_cycle[3:0] == 4'd3) && (tap <= 4'd8);
+      row_wr <= slot_run && (slot_pass == LAST_PASS) && (slot_cycle == 8'd89);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tap_source <= (tap <= 4'd5) ? 2'd0 : 2'(tap - 4'd5);
+  end
+
+  // weight reads
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      weight_rd <= 1'b0;
+      weight_addr <= 8'd0;
+      weight_pass <= 1'b0;
+    end else if (slot_run && !slot_pass && (slot_cycle == 8'd2)) begin
+      weight_rd <= 1'b1;
+      weight_addr <= 8'd0;
+      weight_pass <= 1'b0;
+    end else if (weight_rd) begin
+      if (weight_addr == 8'd143) begin
+        weight_addr <= 8'd0;
+        weight_pass <= 1'b1;
+        weight_rd <= weight_pass != LAST_PASS;
+      end else begin
+        weight_addr <= weight_addr + 8'd1;
+      end
+    end
+  end
+
   // row buffer
   npu_rowbuf u_rowbuf (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .rd(row_rd),
-    .rd_sel(row_rd_sel),
-    .rd_addr(row_rd_addr),
     .wr(row_wr),
-    .wr_sel(row_wr_sel),
-    .wr_addr(row_wr_addr),
+    .sel(row_sel),
+    .addr(row_addr),
     .wr_data(delay2),
     .rd_data(row_data)
   );
@@ -162,7 +232,7 @@ module npu_conv
   // the newest pixel comes whole with the slot, or a byte a cycle from the handoff
   always_ff @(posedge newest_clk) begin
     for (int c = 0; c < 16; c++) begin
-      if (newest_bytes[c]) begin
+      if (newest_all || (newest_index == 4'(c))) begin
         delay0[8*c +: 8] <= newest_in[8*c +: 8];
       end
     end
@@ -185,10 +255,36 @@ module npu_conv
     tap_zero_q <= tap_zero;
   end
 
+  // word assembly from the bus words, parts 0 to 2; part 3 writes the whole word
+  for (genvar p = 0; p < 3; p++) begin : g_part
+    npu_clock_gate u_gate (
+      .clk(clk),
+      .enable((cfg_write && (cfg_addr[1:0] == 2'(p))) || !rst_n),
+      .test_enable(scan_en),
+      .gclk(part_clk[p])
+    );
+  end
+
+  always_ff @(posedge part_clk[0]) begin
+    part0_q <= cfg_data;
+  end
+
+  always_ff @(posedge part_clk[1]) begin
+    part1_q <= cfg_data;
+  end
+
+  always_ff @(posedge part_clk[2]) begin
+    part2_q <= cfg_data;
+  end
+
+  assign cfg_we = cfg_write && (cfg_addr[1:0] == 2'd3);
+  assign word_addr = cfg_addr[9:2];
+  assign cfg_wdata = {cfg_data, part2_q, part1_q, part0_q};
+
   // weight store, written only while the tile is idle
   assign weight_ce = read_q || cfg_we;
   assign weight_we = cfg_we;
-  assign weight_macro_addr = cfg_we ? cfg_addr : read_addr_q;
+  assign weight_macro_addr = cfg_we ? word_addr : read_addr_q;
 
   npu_sram_256x128 u_weight (
     .clk(clk),
@@ -243,10 +339,8 @@ module npu_conv
   assign closing = valid3 && last3 && (pass3 == LAST_PASS);
   assign close = valid4 && last4 && (pass4 == LAST_PASS);
 
-  // broadcast activation byte
-  always_ff @(posedge mac_clk) begin
-    activation_q <= tap_zero_q ? 8'd0 : tap_q[8*channel2 +: 8];
-  end
+  // activation byte, registered in every lane
+  assign activation = tap_zero_q ? 8'd0 : tap_q[8*channel2 +: 8];
 
   assign bias_all = {bias2_q, bias1_q, bias0_q};
 
@@ -263,11 +357,13 @@ module npu_conv
       assign lane_bias = pass4 ? bias_all[24*(k+MAC_LANES) +: 24] : bias_all[24*k +: 24];
     end
 
+    // keep_hierarchy, so that synthesis cannot merge the lanes' activation copies
+    (* keep_hierarchy *)
     npu_mac_lane u_lane (
       .clk(mac_clk),
       .weight_clk(weight_clk),
       .weight_in(lane_weight),
-      .activation(activation_q),
+      .activation_in(activation),
       .acc_first(first4),
       .bias(lane_bias),
       .acc(lane_acc)
@@ -296,7 +392,7 @@ module npu_conv
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .we(cfg_we && (cfg_addr == 8'd144)),
+    .we(cfg_we && (word_addr == 8'd144)),
     .wdata(cfg_wdata),
     .q(bias0_q)
   );
@@ -305,7 +401,7 @@ module npu_conv
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .we(cfg_we && (cfg_addr == 8'd145)),
+    .we(cfg_we && (word_addr == 8'd145)),
     .wdata(cfg_wdata),
     .q(bias1_q)
   );
@@ -314,7 +410,7 @@ module npu_conv
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .we(cfg_we && (cfg_addr == 8'd146)),
+    .we(cfg_we && (word_addr == 8'd146)),
     .wdata(cfg_wdata),
     .q(bias2_q)
   );
@@ -323,7 +419,7 @@ module npu_conv
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .we(cfg_we && (cfg_addr == 8'd147)),
+    .we(cfg_we && (word_addr == 8'd147)),
     .wdata(cfg_wdata),
     .q(scale_q)
   );
@@ -340,7 +436,7 @@ module npu_conv
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .we(cfg_we && (cfg_addr == 8'd148)),
+    .we(cfg_we && (word_addr == 8'd148)),
     .wdata(shift_wdata),
     .q(shift_q)
   );
@@ -350,7 +446,7 @@ module npu_conv
       .clk(clk),
       .rst_n(rst_n),
       .scan_en(scan_en),
-      .we(cfg_we && (cfg_addr == 8'd149)),
+      .we(cfg_we && (word_addr == 8'd149)),
       .wdata(cfg_wdata),
       .q(mult_out)
     );

@@ -2,13 +2,14 @@ module npu_mac_lane (
   input  logic        clk,
   input  logic        weight_clk,
   input  logic [7:0]  weight_in,
-  input  logic [7:0]  activation,
+  input  logic [7:0]  activation_in,
   input  logic        acc_first,
   input  logic [23:0] bias,
   output logic [23:0] acc
 );
 
   logic signed [7:0]  weight_q;
+  logic signed [7:0]  activation_q;
   logic signed [15:0] product_q;
   logic [23:0]        addend;
   logic [23:0]        product_wide;
@@ -18,10 +19,15 @@ module npu_mac_lane (
     weight_q <= weight_in;
   end
 
+  // activation byte, one copy a lane
+  always_ff @(posedge clk) begin
+    activation_q <= activation_in;
+  end
+
   // product and sum run freely; only the bias load at a slot's first product and the
   // hold capture after its last one give them meaning
   always_ff @(posedge clk) begin
-    product_q <= weight_q * $signed(activation);
+    product_q <= weight_q * activation_q;
   end
 
   // accumulate loop

@@ -3,11 +3,9 @@ module npu_rowbuf (
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         rd,
-  input  logic         rd_sel,
-  input  logic [7:0]   rd_addr,
   input  logic         wr,
-  input  logic         wr_sel,
-  input  logic [7:0]   wr_addr,
+  input  logic         sel,
+  input  logic [7:0]   addr,
   input  logic [127:0] wr_data,
   output logic [127:0] rd_data
 );
@@ -31,8 +29,8 @@ module npu_rowbuf (
       op_rd_q <= 1'b0;
       capture_q <= 1'b0;
     end else begin
-      ce_q[0] <= (rd && !rd_sel) || (wr && !wr_sel);
-      ce_q[1] <= (rd && rd_sel) || (wr && wr_sel);
+      ce_q[0] <= (rd || wr) && !sel;
+      ce_q[1] <= (rd || wr) && sel;
       we_q <= wr;
       op_rd_q <= rd;
       capture_q <= op_rd_q;
@@ -40,8 +38,8 @@ module npu_rowbuf (
   end
 
   always_ff @(posedge clk) begin
-    addr_q <= wr ? wr_addr : rd_addr;
-    op_sel_q <= rd_sel;
+    addr_q <= addr;
+    op_sel_q <= sel;
     capture_sel_q <= op_sel_q;
   end
 
@@ -85,11 +83,7 @@ module npu_rowbuf (
     end
   end
 
-  // a write never meets a read
-  assert property (@(posedge clk) disable iff (!rst_n || !assert_armed)
-    !(rd && wr && (rd_sel == wr_sel) && (rd_addr == wr_addr)))
-    else $error("row buffer write and read of one address in one cycle");
-
+  // read and write share one address
   assert property (@(posedge clk) disable iff (!rst_n || !assert_armed)
     !(rd && wr))
     else $error("row buffer read and write requested in one cycle");

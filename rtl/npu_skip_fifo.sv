@@ -8,52 +8,34 @@ module npu_skip_fifo (
   input  logic         read,
   input  logic [127:0] pixel,
   input  logic [8:0]   offset,
-  output logic [127:0] skip
+
+  output logic         east_ce,
+  output logic         east_we,
+  output logic [7:0]   east_addr,
+  output logic         east_part_write,
+  output logic         east_part_read,
+  output logic         east_part_bank,
+  output logic [1:0]   east_part_index,
+  output logic [31:0]  east_part_data
 );
 
   logic         bank0_clk;
-  logic         bank1_clk;
+  logic         cross_clk;
   logic [8:0]   write_ptr;
   logic [8:0]   read_ptr;
-  logic [127:0] east_wdata;
 
   logic         bank0_ce_q;
-  logic         bank1_ce_q;
   logic         bank0_we_q;
-  logic         bank1_we_q;
   logic [7:0]   bank0_addr_q;
-  logic [7:0]   bank1_addr_q;
   logic         op_rd_q;
   logic         op_bank_q;
   logic         capture_q;
   logic         capture_bank_q;
   logic [127:0] bank0_data;
-  logic [127:0] bank1_data;
   logic [127:0] bank0_q;
-  logic [127:0] bank1_q;
   logic         xfer_q;
   logic         xfer_bank_q;
   logic [1:0]   xfer_part_q;
-  logic [127:0] xfer_word;
-
-  // write data to the east bank, 32 bits a cycle
-  for (genvar p = 0; p < 4; p++) begin : g_send
-    logic        send_clk;
-    logic [31:0] part_q;
-
-    npu_clock_gate u_gate (
-      .clk(clk),
-      .enable((send && (send_part == 2'(p))) || !rst_n),
-      .test_enable(scan_en),
-      .gclk(send_clk)
-    );
-
-    always_ff @(posedge send_clk) begin
-      part_q <= pixel[32*p +: 32];
-    end
-
-    assign east_wdata[32*p +: 32] = part_q;
-  end
 
   // one write and one read a slot
   assign read_ptr = write_ptr - offset;
@@ -66,19 +48,20 @@ module npu_skip_fifo (
     end
   end
 
+  // bank controls, bank 0 here and bank 1 across the gap
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank0_ce_q <= 1'b0;
-      bank1_ce_q <= 1'b0;
+      east_ce <= 1'b0;
       bank0_we_q <= 1'b0;
-      bank1_we_q <= 1'b0;
+      east_we <= 1'b0;
       op_rd_q <= 1'b0;
       capture_q <= 1'b0;
     end else begin
       bank0_ce_q <= (write && !write_ptr[0]) || (read && !read_ptr[0]);
-      bank1_ce_q <= (write && write_ptr[0]) || (read && read_ptr[0]);
+      east_ce <= (write && write_ptr[0]) || (read && read_ptr[0]);
       bank0_we_q <= write && !write_ptr[0];
-      bank1_we_q <= write && write_ptr[0];
+      east_we <= write && write_ptr[0];
       op_rd_q <= read;
       capture_q <= op_rd_q;
     end
@@ -87,10 +70,10 @@ module npu_skip_fifo (
   always_ff @(posedge clk) begin
     if (write) begin
       bank0_addr_q <= write_ptr[8:1];
-      bank1_addr_q <= write_ptr[8:1];
+      east_addr <= write_ptr[8:1];
     end else if (read) begin
       bank0_addr_q <= read_ptr[8:1];
-      bank1_addr_q <= read_ptr[8:1];
+      east_addr <= read_ptr[8:1];
     end
   end
 
@@ -110,16 +93,7 @@ module npu_skip_fifo (
     .rdata(bank0_data)
   );
 
-  npu_sram_256x128 u_bank1 (
-    .clk(clk),
-    .ce(bank1_ce_q),
-    .we(bank1_we_q),
-    .addr(bank1_addr_q),
-    .wdata(east_wdata),
-    .rdata(bank1_data)
-  );
-
-  // read data registered beside each bank
+  // read data registered beside the bank
   npu_clock_gate u_bank0_gate (
     .clk(clk),
     .enable((capture_q && !capture_bank_q) || !rst_n),
@@ -127,22 +101,11 @@ module npu_skip_fifo (
     .gclk(bank0_clk)
   );
 
-  npu_clock_gate u_bank1_gate (
-    .clk(clk),
-    .enable((capture_q && capture_bank_q) || !rst_n),
-    .test_enable(scan_en),
-    .gclk(bank1_clk)
-  );
-
   always_ff @(posedge bank0_clk) begin
     bank0_q <= bank0_data;
   end
 
-  always_ff @(posedge bank1_clk) begin
-    bank1_q <= bank1_data;
-  end
-
-  // skip pixel to the skip add, 32 bits a cycle
+  // skip pixel read, four parts
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       xfer_q <= 1'b0;
@@ -162,24 +125,32 @@ module npu_skip_fifo (
     end
   end
 
-  assign xfer_word = xfer_bank_q ? bank1_q : bank0_q;
-
-  for (genvar p = 0; p < 4; p++) begin : g_xfer
-    logic        xfer_clk;
-    logic [31:0] part_q;
-
-    npu_clock_gate u_gate (
-      .clk(clk),
-      .enable((xfer_q && (xfer_part_q == 2'(p))) || !rst_n),
-      .test_enable(scan_en),
-      .gclk(xfer_clk)
-    );
-
-    always_ff @(posedge xfer_clk) begin
-      part_q <= xfer_word[32*p +: 32];
+  // 32 bits a cycle across the gap: the east bank's write data, then the skip
+  // pixel read from bank 0
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      east_part_write <= 1'b0;
+      east_part_read <= 1'b0;
+    end else begin
+      east_part_write <= send;
+      east_part_read <= xfer_q;
     end
+  end
 
-    assign skip[32*p +: 32] = part_q;
+  always_ff @(posedge clk) begin
+    east_part_index <= send ? send_part : xfer_part_q;
+    east_part_bank <= xfer_bank_q;
+  end
+
+  npu_clock_gate u_cross_gate (
+    .clk(clk),
+    .enable(send || xfer_q || !rst_n),
+    .test_enable(scan_en),
+    .gclk(cross_clk)
+  );
+
+  always_ff @(posedge cross_clk) begin
+    east_part_data <= send ? pixel[32*send_part +: 32] : bank0_q[32*xfer_part_q +: 32];
   end
 
   // assertions wait for the first reset, because a simulation may start
@@ -195,5 +166,9 @@ module npu_skip_fifo (
   assert property (@(posedge clk) disable iff (!rst_n || !assert_armed)
     !(read && write))
     else $error("skip fifo read and write requested in one cycle");
+
+  assert property (@(posedge clk) disable iff (!rst_n || !assert_armed)
+    !(send && xfer_q))
+    else $error("skip fifo write and read parts meet at the gap");
 
 endmodule

@@ -47,34 +47,34 @@ module npu_tile (
   logic         relu_en;
   logic [8:0]   skip_offset;
   logic [2:0]   skip_shift;
-  logic         conv1_we;
-  logic         conv2_we;
-  logic [7:0]   word_addr;
-  logic [127:0] word_data;
+  logic         conv1_write;
+  logic         conv2_write;
+  logic [9:0]   bus_addr;
+  logic [31:0]  bus_data;
 
   logic         busy;
-  logic         weight_rd;
-  logic [7:0]   weight_addr;
-  logic         weight_pass;
-  logic         tap_load;
-  logic [1:0]   tap_source;
-  logic         c1_tap_zero;
-  logic         c2_tap_zero;
+  logic         slot_start;
   logic         c1_row_rd;
-  logic         c1_row_rd_sel;
-  logic [7:0]   c1_row_rd_addr;
+  logic         c1_row_sel;
+  logic [7:0]   c1_row_addr;
+  logic         c1_tap_zero;
   logic         c2_row_rd;
-  logic         c2_row_rd_sel;
-  logic [7:0]   c2_row_rd_addr;
-  logic         row_wr;
-  logic         c1_row_wr_sel;
-  logic [7:0]   c1_row_wr_addr;
-  logic         c2_row_wr_sel;
-  logic [7:0]   c2_row_wr_addr;
+  logic         c2_row_sel;
+  logic [7:0]   c2_row_addr;
+  logic         c2_tap_zero;
   logic         skip_cross;
   logic [1:0]   skip_part;
   logic         skip_write;
   logic         skip_read;
+
+  logic         east_ce;
+  logic         east_we;
+  logic [7:0]   east_addr;
+  logic         east_part_write;
+  logic         east_part_read;
+  logic         east_part_bank;
+  logic [1:0]   east_part_index;
+  logic [31:0]  east_part_data;
 
   logic [127:0] pixel;
   logic [127:0] conv1_newest;
@@ -121,7 +121,6 @@ module npu_tile (
   npu_tile_cfg u_cfg (
     .clk(core_clk),
     .rst_n(rst_q),
-    .scan_en(scan_en),
     .cfg_valid(cfg_valid),
     .cfg_target(cfg_target),
     .cfg_addr(cfg_addr),
@@ -131,10 +130,10 @@ module npu_tile (
     .relu_en(relu_en),
     .skip_offset(skip_offset),
     .skip_shift(skip_shift),
-    .conv1_we(conv1_we),
-    .conv2_we(conv2_we),
-    .word_addr(word_addr),
-    .word_data(word_data)
+    .conv1_write(conv1_write),
+    .conv2_write(conv2_write),
+    .bus_addr(bus_addr),
+    .bus_data(bus_data)
   );
 
   // slot sequencer
@@ -156,24 +155,15 @@ module npu_tile (
     .cfg_accept(cfg_accept),
     .sts_idle(sts_idle),
     .busy(busy),
-    .weight_rd(weight_rd),
-    .weight_addr(weight_addr),
-    .weight_pass(weight_pass),
-    .tap_load(tap_load),
-    .tap_source(tap_source),
-    .c1_tap_zero(c1_tap_zero),
-    .c2_tap_zero(c2_tap_zero),
+    .slot_start(slot_start),
     .c1_row_rd(c1_row_rd),
-    .c1_row_rd_sel(c1_row_rd_sel),
-    .c1_row_rd_addr(c1_row_rd_addr),
+    .c1_row_sel(c1_row_sel),
+    .c1_row_addr(c1_row_addr),
+    .c1_tap_zero(c1_tap_zero),
     .c2_row_rd(c2_row_rd),
-    .c2_row_rd_sel(c2_row_rd_sel),
-    .c2_row_rd_addr(c2_row_rd_addr),
-    .row_wr(row_wr),
-    .c1_row_wr_sel(c1_row_wr_sel),
-    .c1_row_wr_addr(c1_row_wr_addr),
-    .c2_row_wr_sel(c2_row_wr_sel),
-    .c2_row_wr_addr(c2_row_wr_addr),
+    .c2_row_sel(c2_row_sel),
+    .c2_row_addr(c2_row_addr),
+    .c2_tap_zero(c2_tap_zero),
     .skip_cross(skip_cross),
     .skip_part(skip_part),
     .skip_write(skip_write),
@@ -190,26 +180,20 @@ module npu_tile (
     .rst_n(rst_q),
     .busy(busy),
     .scan_en(scan_en),
+    .slot_start(slot_start),
     .row_rd(c1_row_rd),
-    .row_rd_sel(c1_row_rd_sel),
-    .row_rd_addr(c1_row_rd_addr),
-    .row_wr(row_wr),
-    .row_wr_sel(c1_row_wr_sel),
-    .row_wr_addr(c1_row_wr_addr),
-    .tap_load(tap_load),
-    .tap_source(tap_source),
+    .row_sel(c1_row_sel),
+    .row_addr(c1_row_addr),
     .tap_zero(c1_tap_zero),
     .delay_shift(slot_go),
     .newest_load(slot_go),
-    .newest_bytes(16'hffff),
+    .newest_all(1'b1),
+    .newest_index(4'd0),
     .newest_in(pixel),
     .newest(conv1_newest),
-    .weight_rd(weight_rd),
-    .weight_addr(weight_addr),
-    .weight_pass(weight_pass),
-    .cfg_we(conv1_we),
-    .cfg_addr(word_addr),
-    .cfg_wdata(word_data),
+    .cfg_write(conv1_write),
+    .cfg_addr(bus_addr),
+    .cfg_data(bus_data),
     .closing(),
     .close(conv1_close),
     .acc_lanes(),
@@ -243,26 +227,20 @@ module npu_tile (
     .rst_n(rst_q),
     .busy(busy),
     .scan_en(scan_en),
+    .slot_start(slot_start),
     .row_rd(c2_row_rd),
-    .row_rd_sel(c2_row_rd_sel),
-    .row_rd_addr(c2_row_rd_addr),
-    .row_wr(row_wr),
-    .row_wr_sel(c2_row_wr_sel),
-    .row_wr_addr(c2_row_wr_addr),
-    .tap_load(tap_load),
-    .tap_source(tap_source),
+    .row_sel(c2_row_sel),
+    .row_addr(c2_row_addr),
     .tap_zero(c2_tap_zero),
     .delay_shift(handoff_shift),
     .newest_load(handoff_we),
-    .newest_bytes(16'd1 << handoff_index),
+    .newest_all(1'b0),
+    .newest_index(handoff_index),
     .newest_in({16{handoff_byte}}),
     .newest(),
-    .weight_rd(weight_rd),
-    .weight_addr(weight_addr),
-    .weight_pass(weight_pass),
-    .cfg_we(conv2_we),
-    .cfg_addr(word_addr),
-    .cfg_wdata(word_data),
+    .cfg_write(conv2_write),
+    .cfg_addr(bus_addr),
+    .cfg_data(bus_data),
     .closing(conv2_closing),
     .close(conv2_close),
     .acc_lanes(conv2_acc),
@@ -272,7 +250,7 @@ module npu_tile (
     .mult_out(conv2_mult)
   );
 
-  // skip path
+  // skip path, bank 0 and the pointers west of the gap, bank 1 east of it
   npu_skip_fifo u_skip (
     .clk(core_clk),
     .rst_n(rst_q),
@@ -283,6 +261,28 @@ module npu_tile (
     .read(skip_read),
     .pixel(conv1_newest),
     .offset(skip_offset),
+    .east_ce(east_ce),
+    .east_we(east_we),
+    .east_addr(east_addr),
+    .east_part_write(east_part_write),
+    .east_part_read(east_part_read),
+    .east_part_bank(east_part_bank),
+    .east_part_index(east_part_index),
+    .east_part_data(east_part_data)
+  );
+
+  npu_skip_bank u_skip_east (
+    .clk(core_clk),
+    .rst_n(rst_q),
+    .scan_en(scan_en),
+    .ce(east_ce),
+    .we(east_we),
+    .addr(east_addr),
+    .part_write(east_part_write),
+    .part_read(east_part_read),
+    .part_bank(east_part_bank),
+    .part_index(east_part_index),
+    .part_data(east_part_data),
     .skip(skip_pixel)
   );
 

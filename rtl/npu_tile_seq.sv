@@ -22,26 +22,16 @@ module npu_tile_seq
   output logic       sts_idle,
   output logic       busy,
 
-  output logic       weight_rd,
-  output logic [7:0] weight_addr,
-  output logic       weight_pass,
-
-  output logic       tap_load,
-  output logic [1:0] tap_source,
-  output logic       c1_tap_zero,
-  output logic       c2_tap_zero,
+  output logic       slot_start,
 
   output logic       c1_row_rd,
-  output logic       c1_row_rd_sel,
-  output logic [7:0] c1_row_rd_addr,
+  output logic       c1_row_sel,
+  output logic [7:0] c1_row_addr,
+  output logic       c1_tap_zero,
   output logic       c2_row_rd,
-  output logic       c2_row_rd_sel,
-  output logic [7:0] c2_row_rd_addr,
-  output logic       row_wr,
-  output logic       c1_row_wr_sel,
-  output logic [7:0] c1_row_wr_addr,
-  output logic       c2_row_wr_sel,
-  output logic [7:0] c2_row_wr_addr,
+  output logic       c2_row_sel,
+  output logic [7:0] c2_row_addr,
+  output logic       c2_tap_zero,
 
   output logic       skip_cross,
   output logic [1:0] skip_part,
@@ -158,6 +148,15 @@ module npu_tile_seq
       end else begin
         cycle <= cycle + 8'd1;
       end
+    end
+  end
+
+  // each convolution runs its own copy of the slot counter from this pulse
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_start <= 1'b0;
+    end else begin
+      slot_start <= slot_go;
     end
   end
 
@@ -339,7 +338,7 @@ module npu_tile_seq
   logic [1:0] column;
   logic       upper;
   logic       row_cycle;
-  logic       tap_cycle;
+  logic       row_write;
   logic       c1_row_mask;
   logic       c2_row_mask;
   logic       c1_delay_mask;
@@ -358,7 +357,7 @@ module npu_tile_seq
 
   assign tap = cycle[7:4];
   assign row_cycle = running && (cycle[3:0] == 4'd0) && (tap <= 4'd5);
-  assign tap_cycle = running && (cycle[3:0] == 4'd3) && (tap <= 4'd8);
+  assign row_write = running && last_pass && (cycle == 8'd89);
 
   always_comb begin
     case (tap)
@@ -391,59 +390,35 @@ module npu_tile_seq
     endcase
   end
 
-  // row buffer requests: six reads a pass, one write in the last pass
+  // row buffer requests: six reads a pass, one write in the last pass, on one address
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       c1_row_rd <= 1'b0;
       c2_row_rd <= 1'b0;
-      row_wr <= 1'b0;
-      tap_load <= 1'b0;
     end else begin
       c1_row_rd <= row_cycle && !c1_row_mask;
       c2_row_rd <= row_cycle && !c2_row_mask;
-      row_wr <= running && last_pass && (cycle == 8'd89);
-      tap_load <= tap_cycle;
     end
   end
 
   always_ff @(posedge clk) begin
-    c1_row_rd_sel <= upper ? !par1 : par1;
-    c1_row_rd_addr <= c1_addr;
-    c2_row_rd_sel <= upper ? !par2 : par2;
-    c2_row_rd_addr <= c2_addr;
-    c1_row_wr_sel <= in_hist3[8];
-    c1_row_wr_addr <= in_hist3[7:0];
-    c2_row_wr_sel <= c1_hist3[8];
-    c2_row_wr_addr <= c1_hist3[7:0];
+    if (row_write) begin
+      c1_row_sel <= in_hist3[8];
+      c1_row_addr <= in_hist3[7:0];
+      c2_row_sel <= c1_hist3[8];
+      c2_row_addr <= c1_hist3[7:0];
+    end else begin
+      c1_row_sel <= upper ? !par1 : par1;
+      c1_row_addr <= c1_addr;
+      c2_row_sel <= upper ? !par2 : par2;
+      c2_row_addr <= c2_addr;
+    end
     if (tap <= 4'd5) begin
-      tap_source <= 2'd0;
       c1_tap_zero <= c1_row_mask;
       c2_tap_zero <= c2_row_mask;
     end else begin
-      tap_source <= 2'(tap - 4'd5);
       c1_tap_zero <= c1_delay_mask;
       c2_tap_zero <= c2_delay_mask;
-    end
-  end
-
-  // weight reads
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      weight_rd <= 1'b0;
-      weight_addr <= 8'd0;
-      weight_pass <= 1'b0;
-    end else if (running && !pass && (cycle == 8'd2)) begin
-      weight_rd <= 1'b1;
-      weight_addr <= 8'd0;
-      weight_pass <= 1'b0;
-    end else if (weight_rd) begin
-      if (weight_addr == 8'd143) begin
-        weight_addr <= 8'd0;
-        weight_pass <= 1'b1;
-        weight_rd <= weight_pass != LAST_PASS;
-      end else begin
-        weight_addr <= weight_addr + 8'd1;
-      end
     end
   end
 

@@ -20,6 +20,7 @@ export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/, \
   npu_conv.sv \
   npu_handoff.sv \
   npu_skip_fifo.sv \
+  npu_skip_bank.sv \
   npu_skip_add.sv \
   npu_tile_cfg.sv \
   npu_tile_seq.sv \
@@ -27,6 +28,7 @@ export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/, \
 export SDC_FILE = $(TILE_SDC)
 export ABC_CLOCK_PERIOD_IN_PS = 925.9
 export CORNER = WC
+# LVT first; tile.mk keeps synthesis to it and repair adds SLVT
 export ASAP7_USE_VT = LVT SLVT RVT
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
@@ -45,7 +47,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SCAN_EN_FREE = 1
 
 # floorplan: four macro heights and the 16.08 um gap, 2.16 um margins, and
-# the width from the first synthesis at 53% of (cells + macros) / core
+# the width from the 8-lane synthesis at 53% of (cells + macros) / core
 export DIE_AREA = 0 0 99.468 356.4
 export CORE_AREA = 2.16 2.16 97.308 354.24
 export FOOTPRINT_TCL = $(TILE_FLOW)/pins.tcl
