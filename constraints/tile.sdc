@@ -1,6 +1,5 @@
-# units: ps and fF, from the ASAP7 Liberty
-
-# mode and period; tile_shift.sdc sets the mode before it reads this file
+# mode and period in ps, the unit of the ASAP7 Liberty; tile_shift.sdc sets
+# the mode before it reads this file
 if {![info exists tile_mode]} {
   set tile_mode func
   if {[info exists ::env(SIGNOFF_MODE)]} {

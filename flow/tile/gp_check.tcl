@@ -4,8 +4,14 @@ source $::env(TILE_FLOW)/setup.tcl
 # the committed constraints in one mode, as sign-off reads them
 set mode $::env(CHECK_MODE)
 set sdc [dict get {func tile.sdc shift tile_shift.sdc} $mode]
-unset -nocomplain ::env(SCAN_EN_FREE)
 set ::env(SIGNOFF_MODE) $mode
+
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which
+# would leave every gated register unclocked in shift. The shift check leaves
+# scan_en free instead; sign-off times those registers with it held.
+if {$mode eq "func"} {
+  unset -nocomplain ::env(SCAN_EN_FREE)
+}
 
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CHECK_ODB)

@@ -34,14 +34,7 @@ write_lines $::env(REPORT_FILE) $lines
 report_checks -path_delay max -group_path_count 5 -scenes slow -format full_clock_expanded \
   -fields {slew cap fanout input_pins} -digits 1 > [file rootname $::env(REPORT_FILE)]_paths.rpt
 
-# picture: cells and macros over the M5 straps, small enough for the docs
-gui::clear_highlights -1
-gui::clear_selections
-gui::fit
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Layers/M5" visible true
-gui::set_display_controls "Misc/Instances/Pins" visible true
-gui::set_display_controls "Misc/Scale bar" visible true
-gui::set_display_controls "Shape Types/*" visible true
-save_image -width 360 $::env(PICTURE)
+# Picture without the supply nets. Cells show only at high resolution, so the
+# image is drawn large here and scaled down by klayout afterwards.
+save_image -width 1400 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Names false} $::env(PICTURE)

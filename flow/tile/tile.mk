@@ -44,4 +44,6 @@ tile-place-detail: tile-place
 	$(TILE_FLOW_RUN) place
 	$(TILE_FLOW_RUN) run RUN_SCRIPT=$(abspath flow/tile/report.tcl) RUN_LOG_NAME_STEM=tile_place_report \
 	  REPORT_ODB=$(TILE_RESULTS)/3_place.odb REPORT_FILE=$(TILE_REPORTS)/tile_place.rpt \
-	  PICTURE=$(TILE_WORK)/tile_placed.png
+	  PICTURE=$(TILE_REPORTS)/tile_placed_full.png
+	klayout -zz -rd source=$(TILE_REPORTS)/tile_placed_full.png -rd target=$(TILE_WORK)/tile_placed.png \
+	  -rd width=400 -r $(abspath flow/lib/scale_image.py)
