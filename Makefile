@@ -14,6 +14,7 @@ include flow/tile/tile.mk
 include flow/trunk/trunk.mk
 include signoff/signoff.mk
 include flow/lib/checks.mk
+include flow/lib/scan_sim.mk
 
 clean:
 	rm -rf $(BUILD)/*

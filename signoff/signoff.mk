@@ -79,7 +79,7 @@ check-floorplan-fault:
 	@echo "check_floorplan rejected the wrong settings copy"
 
 # full runs, after the flows have built every level
-signoff: signoff-tile signoff-trunk signoff-floorplan xprop vt-share
+signoff: signoff-tile signoff-trunk signoff-floorplan xprop vt-share scan-sim-tile scan-sim-trunk
 
 signoff-floorplan: signoff-trunk
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_STAGE=final TILE_PLACEMENT= \
