@@ -627,6 +627,8 @@ Scan
 
 In mode ``shift`` ``scan_en`` is high and both clock ports carry the 10 ns
 shift clock. Each chain shifts one bit per cycle from ``scan_in[i]`` to
-``scan_out[i]``. The scan flops have only an inverting output, so a chain
-inverts at every odd position. In the RTL the scan outputs are tied low, and
+``scan_out[i]``. The scan flops have only an inverting output, so each flop
+inverts, and a chain with an odd count of flops delivers its input inverted.
+The flow writes each chain's order and length to ``scan_chains.txt`` beside
+the database. In the RTL the scan outputs are tied low, and
 the chains are inserted after synthesis.
