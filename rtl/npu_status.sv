@@ -1,7 +1,7 @@
 module npu_status (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         port_rst_n,
+  input  logic         rst_async_n,
 
   input  logic         bus_valid,
   input  logic [3:0]   bus_select,
@@ -39,6 +39,7 @@ module npu_status (
   logic         stage_valid;
   logic         stage_ready;
   logic [130:0] stage_data;
+  logic         port_rst_n;
   logic         output_rst_n;
 
   wire record_write = bus_valid && bus_select == SELECT_RECORD;
@@ -133,7 +134,15 @@ module npu_status (
   assign stage_valid = status_due ? queue_valid : chain_valid;
   assign stage_data = status_due ? {3'b100, status_word} : {1'b0, chain_data[129:0]};
 
-  // the output stage also takes the synchronizer's reset directly, so fout_valid falls within three cycles
+  // The output stage also takes the raw core reset through a synchronizer of
+  // its own in the east strip, so that fout_valid falls within three cycles
+  // without a one-cycle path from the west strip's synchronizer.
+  npu_reset_sync u_port_reset (
+    .clk(clk),
+    .rst_async_n(rst_async_n),
+    .rst_n(port_rst_n)
+  );
+
   assign output_rst_n = rst_n && port_rst_n;
 
   npu_skid #(

@@ -682,7 +682,7 @@ module npu_trunk (
   npu_status u_status (
     .clk(core_clk),
     .rst_n(hop_reset_n[8]),
-    .port_rst_n(core_reset_n),
+    .rst_async_n(core_rst_n),
     .bus_valid(bus_valid[8]),
     .bus_select(bus_select[8]),
     .bus_addr(bus_addr[8]),
