@@ -85,8 +85,10 @@ are kept in the run records.
      - Conv1's result crosses a byte a cycle and the skip data 32 bits a
        cycle over four cycles, about 160 nets. The gap is 16.08 um, with
        the skip macros beside it.
-     - Tile global route, with the gap's congestion map in its run record.
-       Not run yet.
+     - Tile global-route probe of the placed tile (run record on the gap
+       fix): the nets between the strips fell from 605 to 130, but the probe
+       still overflows over the macro columns, because east-strip logic is
+       placed in the west strip. Open until the strips are guided.
    * - 7
      - Output ports were said to miss their budget at 888.9 ps because the
        trunk's port registers are clocked as late as the tiles' registers
@@ -119,14 +121,17 @@ are kept in the run records.
      - minor
      - About 590 ps for the wire from an SRAM pin to its register at the ECO
        period, derived in the Specification, section Memories.
-     - Placed timing at SS of the tile. No run record yet.
+     - Placed timing at SS of the tile at 925.9 ps (run record on the gap
+       fix): no SRAM read path is among the worst, and every path has at
+       least +21.7 ps. Not yet timed at 888.9 ps or after the clock tree.
    * - 11
      - The lanes could not all sit beside their weight byte, since the
        read-data pins cover only 37 um of the 84 um edge.
      - minor
      - The lanes spread along the edge, with about 50 um more wire on some
        weight bytes, inside the 590 ps.
-     - Placed timing of the weight-to-lane paths. No run record yet.
+     - Placed timing of the weight-to-lane paths at 925.9 ps (run record
+       on the gap fix): none is among the worst. Not yet timed at 888.9 ps.
    * - 12
      - With H = 8 configured and 6-line frames from the source, a packet for
        the trunk's registers between source frames fell inside the open
