@@ -355,10 +355,15 @@ def case_t_geometry():
     randomness = random.Random(1004)
     small = [random_frame(randomness, 3, 2) for _ in range(2)]
     wide = [random_frame(randomness, 240, 2)]
-    setup = random_setup(randomness, small + wide, limits=(WIDE, SPARSE), relu_en=1)
-    phases = [Phase(1, tile_input(small), tile_writes(setup, 9)),
-              Phase(0, tile_input(wide), tile_writes(setup, 483, words=()))]
-    run_tile_case(phases)
+    setup = random_setup(randomness, small + wide, limits=(WIDE, SPARSE), relu_en=1, skip_shift=0)
+    # a 3 x 2 frame ends while conv2 still works on the 3 x 4 frame before it
+    tall = random_frame(randomness, 3, 4)
+    parameters = range(model.PARAMETER_BASE, model.PARAMETER_BASE + model.PARAMETER_WORDS)
+    # after the reset the W = 240 frame runs on the reset values of CTRL and SKIP
+    phases = [Phase(1, tile_input([small[0], tall, small[1]]), tile_writes(setup, 9)),
+              Phase(1, tile_input(wide), tile_writes(setup, 483, words=parameters, registers=False))]
+    tile = run_tile_case(phases)
+    assert (tile.relu_en, tile.skip_offset, tile.skip_shift) == (0, model.RESET_SKIP_OFFSET, 0)
     return phases
 
 
@@ -495,7 +500,8 @@ def case_k_reset_bypass():
 
 def case_k_workload():
     randomness = random.Random(2002)
-    width, height = 16, 4
+    # wider than 16, so that column addresses use bit 4 in every tile
+    width, height = 17, 3
     frames = [random_frame(randomness, width, height) for _ in range(4)]
     setups = chain_setups(randomness, frames, range(8), width, fill_unused=True)
     words = configure_geometry(width, height, unused_bits=randomness)
@@ -525,7 +531,7 @@ def case_k_single():
 
 def case_k_bringup():
     randomness = random.Random(2004)
-    width, height = 6, 4
+    width, height = 4, 4
     frame = random_frame(randomness, width, height)
     setups = chain_setups(randomness, [frame], range(8), width)
     words = []
@@ -554,7 +560,8 @@ def case_k_bringup():
 
 def case_k_identity():
     randomness = random.Random(2005)
-    width, height = 8, 4
+    # narrow and tall, so that the source still sends the second frame when the later tiles open it
+    width, height = 4, 24
     frames = [random_frame(randomness, width, height) for _ in range(2)]
     words = configure_geometry(width, height)
     words += tile_packets(model.DEST_EVERY_TILE, identity_setup(), 2 * width + 3)
@@ -674,18 +681,19 @@ def case_k_geometry():
     wide = random_frame(randomness, 240, 2)
     setup = random_setup(randomness, small + [wide], limits=(SPARSE, SMALL), relu_en=0)
 
-    # tall frames through the bypassed chain, the trunk packet first and then last
-    words = trunk_registers(model.REGISTER_HEIGHT, [266])
+    # narrow tall frames through the bypassed chain, the trunk packet first and then last
+    words = trunk_registers(model.REGISTER_WIDTH, [8, 266])
     words += tile_packets(0, setup, 483)
-    words += source_frame(random_lines(randomness, [240] * 266))
+    words += source_frame(random_lines(randomness, [8] * 266))
     words += packet(0, model.TARGET_REGISTERS, 0, setup.registers(483))
     words += trunk_registers(model.REGISTER_HEIGHT, [256])
-    words += source_frame(random_lines(randomness, [240] * 256))
+    words += source_frame(random_lines(randomness, [8] * 256))
 
-    words += trunk_registers(model.REGISTER_HEIGHT, [2, 0xFE])
+    # the wide frame is bypassed too; the tile bench takes W = 240 through a tile
+    words += trunk_registers(model.REGISTER_WIDTH, [240, 2])
     words += frame_words(wide)
     words += packet(0, model.TARGET_REGISTERS, 0, setup.registers(9))
-    words += trunk_registers(model.REGISTER_WIDTH, [3])
+    words += trunk_registers(model.REGISTER_WIDTH, [3, 2, 0xFE])
     words += frame_words(small[0])
     words += trunk_registers(model.REGISTER_WIDTH, [2])
     words += frame_words(small[1])
@@ -725,7 +733,8 @@ def case_k_flags():
     frames = [random_frame(randomness, width, height) for _ in range(3)]
     setup = random_setup(randomness, frames, limits=(SPARSE, MEDIUM), relu_en=1)
     words += tile_packets(model.DEST_EVERY_TILE, setup, 2 * width + 3)
-    words += set_bypass(0x00)
+    # tile 4 alone processes, so that the dropped packet for it would show if it were taken
+    words += set_bypass(0xEF)
     words += frame_words(frames[0])
 
     # the next frame has a short line, a dropped packet and a fifth line
@@ -742,7 +751,7 @@ def case_k_flags():
 
 def case_k_reset_params():
     randomness = random.Random(2012)
-    width, height = 8, 3
+    width, height = 4, 3
     frames = [random_frame(randomness, width, height) for _ in range(2)]
     active = [1, 6]
     setups = chain_setups(randomness, frames, active, width)

@@ -390,7 +390,7 @@ class TrunkCaseTest(unittest.TestCase):
     expected_geometry = {
         "k_malformed": [(4, 3)] * 4 + [(4, 2)] * 6 + [(5, 3)] * 12,
         "k_packet_in_frame": [(40, 30), (8, 3), (8, 3)],
-        "k_geometry": [(240, 266), (240, 256), (240, 2)] + [(3, 2)] * 3,
+        "k_geometry": [(8, 266), (8, 256), (240, 2)] + [(3, 2)] * 3,
         "k_close_by_packet": [(4, 8), (4, 8), (4, 6), (4, 6), (4, 6)],
         "k_reset_bypass": [(240, 256)],
     }

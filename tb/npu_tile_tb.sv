@@ -97,6 +97,7 @@ module npu_tile_tb;
   int  source_index;
   bit  source_hold;
   bit  source_random;
+  int  source_pace;
   int  source_gap;
   int  source_frames;
   int  back_to_back_frame;
@@ -360,6 +361,7 @@ module npu_tile_tb;
           {tin_last, tin_line, tin_frame, tin_data} = word;
           if (word[128]) source_frames++;
           if (source_random) source_gap = pick_gap();
+          else source_gap = source_pace;
         end
       end
     end
@@ -541,8 +543,12 @@ module npu_tile_tb;
     $display("FIGURE cycles %0d", cycle_count - start_cycle);
   endtask
 
+  // pixels come a little slower than one a slot, so that the tile waits for input inside a
+  // frame, and the second frame opens while the first one's flush is still due
   task automatic test_identity();
+    source_pace = SLOT_CYCLES + 40;
     run_case("t_identity");
+    source_pace = 0;
     for (int p = 0; p < phase_count; p++) begin
       load_phase(p);
       if (phase_in[p] != phase_out[p]) fail($sformatf("%s: identity case with %0d inputs and %0d outputs", where_now(), phase_in[p], phase_out[p]));
@@ -715,6 +721,7 @@ module npu_tile_tb;
     source_index = 0;
     source_hold = 1'b0;
     source_random = 1'b0;
+    source_pace = 0;
     source_gap = 0;
     source_frames = 0;
     back_to_back_frame = -1;

@@ -158,6 +158,7 @@ module npu_trunk_tb;
   int  source_index;
   bit  source_hold;
   bit  source_random;
+  int  source_pace;
   int  source_gap;
 
   // sink state
@@ -481,6 +482,7 @@ module npu_trunk_tb;
           fin_valid = 1'b1;
           {fin_packet, fin_line, fin_frame, fin_data} = in_mem[source_index];
           if (source_random) source_gap = pick_gap();
+          else if (!fin_packet) source_gap = source_pace;
         end
       end
     end
@@ -880,7 +882,7 @@ module npu_trunk_tb;
     $display("FIGURE cycles %0d", cycle_count - start_cycle);
   endtask
 
-  // the case's first two frames are sent again behind it, so that a fifth frame meets the
+  // the case's first frame is sent again behind it, so that a fifth frame meets the
   // sequencer's four-frame queue, which the case alone never fills
   task automatic test_stalls();
     int last;
@@ -904,13 +906,13 @@ module npu_trunk_tb;
     for (int i = 0; i < phase_in[last] && words_in < MAX_WORDS; i++) begin
       if (!in_mem[i][130]) begin
         if (in_mem[i][128]) extra++;
-        if (extra > 2) break;
+        if (extra > 1) break;
         in_mem[words_in++] = in_mem[i];
       end
     end
     words_out = phase_out[last];
     extra = 0;
-    for (int i = 0; i < phase_out[last] && extra < 2 && words_out < MAX_WORDS; i++) begin
+    for (int i = 0; i < phase_out[last] && extra < 1 && words_out < MAX_WORDS; i++) begin
       word = out_mem[i];
       if (word[130]) begin
         word[31:0] = word[31:0] + 32'(frames);
@@ -918,11 +920,11 @@ module npu_trunk_tb;
       end
       out_mem[words_out++] = word;
     end
-    if (frames < 2 || words_in >= MAX_WORDS || words_out >= MAX_WORDS) fail("case k_workload: cannot send two frames again");
+    if (frames < 1 || words_in >= MAX_WORDS || words_out >= MAX_WORDS) fail("case k_workload: cannot send a frame again");
     arm_sink(SINK_CHECK, words_out, 0);
     arm_source(words_in);
     wait_stream();
-    $display("case k_workload: %0d frames and two again with stalls pass at cycle %0d", frames, cycle_count);
+    $display("case k_workload: %0d frames and one again with stalls pass at cycle %0d", frames, cycle_count);
     source_random = 1'b0;
     sink_random = 1'b0;
   endtask
@@ -930,7 +932,13 @@ module npu_trunk_tb;
   task automatic test_config();
     run_case("k_single");
     run_case("k_bringup");
+
+    // pixels come a little slower than one a slot, so that tiles 0 to 6 open the second frame
+    // while the first one's flush is still due and then wait for input; with a margin much
+    // above 40 cycles the later tiles end that flush before the second frame reaches them
+    source_pace = SLOT_CYCLES + 40;
     run_case("k_identity");
+    source_pace = 0;
     for (int p = 0; p < phase_count; p++) begin
       int o;
       load_phase(p);
@@ -1083,6 +1091,7 @@ module npu_trunk_tb;
     source_index = 0;
     source_hold = 1'b0;
     source_random = 1'b0;
+    source_pace = 0;
     source_gap = 0;
     sink_mode = SINK_DROP;
     sink_total = 0;
