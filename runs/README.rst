@@ -70,6 +70,16 @@ so no DRC count exists yet.
      - 
      - 6,470
      - 47,895
+   * - tile-strip-guides, not adopted
+     - tile
+     - detailed placement
+     - -80.0
+     - -6,860
+     - 
+     - 5,959
+     - 
+     - 
+     - 
    * - trunk-synth
      - trunk
      - synthesis
