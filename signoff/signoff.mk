@@ -8,12 +8,12 @@ TRUNK_SIGNOFF_JOBS ?= $(SIGNOFF_JOBS)
 CHECK_ONLY ?= lock,design,bench,mutants
 
 # databases that ci builds: the tile through global placement, and the
-# trunk through placement on views of that placed tile
+# trunk through global placement on views of that placed tile
 TILE_BASE = $(BUILD)/tile/results/asap7/npu_tile/base
 TILE_START_ODB ?= $(TILE_BASE)/2_1_floorplan.odb
 TILE_PLACED_ODB ?= $(TILE_BASE)/3_3_place_gp.odb
 TRUNK_BASE = $(BUILD)/trunk/results/asap7/trunk/base
-TRUNK_PLACED_ODB ?= $(TRUNK_BASE)/3_place.odb
+TRUNK_PLACED_ODB ?= $(TRUNK_BASE)/3_3_place_gp.odb
 TRUNK_EARLY_INPUT ?= $(TRUNK_PLACED_ODB)
 CHECK_TILE_STAGE = 3_3_place_gp
 
@@ -50,13 +50,14 @@ check-floorplan: check-floorplan-tile check-floorplan-trunk
 
 FLOORPLAN_STAGE ?= placed
 TILE_PLACEMENT ?= --global-placement
+TRUNK_PLACEMENT ?= --global-placement
 
 check-floorplan-tile:
 	$(FLOORPLAN) --stage $(FLOORPLAN_STAGE) --level tile --config flow/tile/config.mk \
 	  --start $(TILE_START_ODB) --placed $(TILE_PLACED_ODB) $(TILE_PLACEMENT)
 
 check-floorplan-trunk:
-	$(FLOORPLAN) --stage $(FLOORPLAN_STAGE) --level trunk --config flow/trunk/config.mk --placed $(TRUNK_PLACED_ODB)
+	$(FLOORPLAN) --stage $(FLOORPLAN_STAGE) --level trunk --config flow/trunk/config.mk --placed $(TRUNK_PLACED_ODB) $(TRUNK_PLACEMENT)
 
 # The copy routes the tile up to M7 and drops the west and east keep-outs.
 # The check must reject both, so a pass here is a fault of the check.
@@ -82,7 +83,7 @@ check-floorplan-fault:
 signoff: signoff-tile signoff-trunk signoff-floorplan xprop vt-share scan-sim-tile scan-sim-trunk
 
 signoff-floorplan: signoff-trunk
-	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_STAGE=final TILE_PLACEMENT= \
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_STAGE=final TILE_PLACEMENT= TRUNK_PLACEMENT= \
 	  TILE_PLACED_ODB=$(TILE_BASE)/6_final.odb TRUNK_PLACED_ODB=$(TRUNK_BASE)/6_final.odb
 
 signoff-tile: tile
