@@ -21,8 +21,9 @@ stage), joined through the gap at mid-height.
 
 Figures below come from the runs that each row names: the placed tile and
 the placed trunk on the RTL of commit 02c2751, the benches, mutants and
-coverage on commit 8833aa5. The trunk's placement predates the output stage's
-reset fix of commit bd95311. The design is **not signed off**: no level has been routed yet, so every
+coverage on the RTL of commit 8833aa5, which is also the RTL of this
+revision. The trunk's placement predates the output stage's reset fix of
+commit bd95311. The design is **not signed off**: no level has been routed yet, so every
 layout, timing and deck check of `signoff run` is open and listed in
 `signoff/pending`.
 
@@ -67,7 +68,7 @@ Open:
 | Static IR drop | 1.5% tile, 1.5% trunk | not run | |
 | Outline | about twice as wide as tall | 940.0 x 372.4 um, 2.52 to 1 (tile 99.5 um wide against the plan's 85) | runs/trunk-place.rst |
 | Mutants | 26 of 30, 14 of 20 in control logic | tile and trunk meet both bars | `make bench-tile`, `make bench-trunk` |
-| Coverage | 90% of lines and branches | both levels pass | `signoff run --only coverage` |
+| Coverage | 90% of lines and branches | tile 100% of lines, 99.6% of branches; trunk 99.1% and 98.7% | `signoff run --only coverage` |
 
 `MAC_LANES` was set to 8 after the first synthesis (55,431 tile cells at 16
 lanes, 30,080 of them in the lanes), the value within 8 to 16 nearest the
