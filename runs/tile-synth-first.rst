@@ -39,4 +39,4 @@ area at random: 36% SLVT and 44% RVT before any placement. Synthesis now maps
 to LVT alone and leaves SLVT to timing repair (see the placement record).
 
 Not checked here: the lane's own multiplier structure against a Booth or
-adder-mapped alternative; that is an RTL and synthesis choice for the lead.
+adder-mapped alternative.
