@@ -55,7 +55,7 @@ Open:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, base | 1.08 GHz (925.9 ps) at SS | tile placed: setup WNS +21.7 ps, TNS 0 (placement parasitics, ideal clock); trunk placed: WNS -351 ps on the W slice's ready (see runs) | runs/tile-gap-fix.rst, runs/trunk-place-timing.rst |
+| Core clock, base | 1.08 GHz (925.9 ps) at SS | tile placed: setup WNS +21.7 ps, TNS 0 (placement parasitics, ideal clock); trunk placed: the core_clk misses were the output stage's reset path, fixed in the RTL since and not placed again | runs/tile-gap-fix.rst, runs/trunk-place-timing.rst |
 | Core clock, ECO | 1.125 GHz (888.9 ps) | not run | |
 | Fabric clock | 800 MHz | trunk placed: -351 ps on `axs_wready` to the outer W groups | runs/trunk-place-timing.rst |
 | Throughput | at most 288 cycles per pixel at 8 lanes (2,304 / `MAC_LANES`) | 288 cycles per pixel, tile and trunk benches | `make bench-tile`, `make bench-trunk` |
