@@ -73,9 +73,15 @@ set_output_delay {*}$outside -max 100 [get_ports sts_idle]
 # hold at the hop's register: 7 ps at FF and 30 ps of skew, less 12 ps of gates
 set_output_delay {*}$outside -min -25 [get_ports {tout_valid tout_data[*] tout_frame tout_line tout_last tin_ready sts_idle}]
 
-# scan runs from tile to tile through the channel without a register
+# Scan runs from tile to tile through the channel without a register. With
+# scan_en free the flow times the scan ports at the functional period, while
+# they only move in shift at 10 ns, so there the flow gives them no budget.
+set scan_budget [expr {0.40 * $period}]
+if {[info exists ::env(SCAN_EN_FREE)]} {
+  set scan_budget 0
+}
 set scan_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -max [expr {0.40 * $period}] $scan_inputs
+set_input_delay {*}$outside -max $scan_budget $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max [expr {0.40 * $period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -85,10 +85,11 @@ are kept in the run records.
      - Conv1's result crosses a byte a cycle and the skip data 32 bits a
        cycle over four cycles, about 160 nets. The gap is 16.08 um, with
        the skip macros beside it.
-     - Tile global-route probe of the placed tile (run record on the gap
-       fix): the nets between the strips fell from 605 to 130, but the probe
-       still overflows over the macro columns, because east-strip logic is
-       placed in the west strip. Open until the strips are guided.
+     - Tile global route in the flow (run records on the gap fix and on
+       the nets across the macro columns): the nets between the strips fell
+       from 605 to 130 in the RTL. With each unit guided into its strip, the
+       scan chains crossing once and a buffer in the gap on every net between
+       the strips, the flow's global route ends with no overflow.
    * - 7
      - Output ports were said to miss their budget at 888.9 ps because the
        trunk's port registers are clocked as late as the tiles' registers

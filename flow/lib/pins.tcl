@@ -35,7 +35,10 @@ proc place_edge_pins {edge names anchor y pitch layer} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
-  set x [expr {double($edge eq "west" ? [$die xMin] : [$die xMax]) / $units}]
+  # place_pin centres the pin on the location, so the pin stands half its
+  # length inside the edge to keep it within the die
+  set inset [expr {$edge eq "west" ? 0.048 : -0.048}]
+  set x [expr {double($edge eq "west" ? [$die xMin] : [$die xMax]) / $units + $inset}]
   set centre [nearest_track $layer y $y]
   set anchor_index [lsearch -exact $names $anchor]
   if {$anchor_index < 0} {

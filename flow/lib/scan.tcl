@@ -97,30 +97,65 @@ proc port_tail_sink {port_name} {
   return $sink
 }
 
-# Split the flops into equal horizontal bands, one a chain, and order each
-# band in a serpentine of strips that are strip_height tall.
-proc scan_order {chains strip_height} {
-  set units [[ord::get_db_block] getDbUnitsPerMicron]
-  set step [expr {round($strip_height * $units)}]
-  set by_y [lsort -integer -index 1 [lmap flop [scan_flops] {
+# flops by height, cut into equal bands
+proc scan_bands {flops chains} {
+  set by_y [lsort -integer -index 1 [lmap flop $flops {
     lassign [$flop getLocation] x y
     list $flop $y $x
   }]]
   set total [llength $by_y]
-  set order {}
+  set bands {}
   for {set chain 0} {$chain < $chains} {incr chain} {
     set first [expr {$chain * $total / $chains}]
     set last [expr {($chain + 1) * $total / $chains - 1}]
-    set band [lrange $by_y $first $last]
-    set bottom [lindex $band 0 1]
-    set keyed [lmap entry $band {
-      lassign $entry flop y x
-      set strip [expr {($y - $bottom) / $step}]
-      list $flop $strip [expr {$strip % 2 ? -$x : $x}]
-    }]
-    set keyed [lsort -integer -index 2 $keyed]
-    set keyed [lsort -integer -index 1 $keyed]
-    lappend order [lmap entry $keyed {lindex $entry 0}]
+    lappend bands [lrange $by_y $first $last]
+  }
+  return $bands
+}
+
+# one band as a serpentine of strips that are strip_height tall
+proc scan_serpentine {band strip_height} {
+  if {![llength $band]} {
+    return {}
+  }
+  set step [expr {round($strip_height * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set bottom [lindex $band 0 1]
+  set keyed [lmap entry $band {
+    lassign $entry flop y x
+    set strip [expr {($y - $bottom) / $step}]
+    list $flop $strip [expr {$strip % 2 ? -$x : $x}]
+  }]
+  set keyed [lsort -integer -index 2 $keyed]
+  set keyed [lsort -integer -index 1 $keyed]
+  return [lmap entry $keyed {lindex $entry 0}]
+}
+
+# Split the flops into equal horizontal bands, one a chain, and order each
+# band in a serpentine of strips that are strip_height tall.
+proc scan_order {chains strip_height} {
+  return [lmap band [scan_bands [scan_flops] $chains] {
+    scan_serpentine $band $strip_height
+  }]
+}
+
+# Each chain runs through a band of the flops west of split_x, then through
+# a band of those east of it, so that it crosses the line once. A serpentine
+# over the whole width would cross a barrier at split_x (the tile's macro
+# columns) twice in every strip.
+proc scan_order_by_side {chains strip_height split_x} {
+  set split [expr {round($split_x * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set west {}
+  set east {}
+  foreach flop [scan_flops] {
+    if {[lindex [$flop getLocation] 0] < $split} {
+      lappend west $flop
+    } else {
+      lappend east $flop
+    }
+  }
+  set order {}
+  foreach west_band [scan_bands $west $chains] east_band [scan_bands $east $chains] {
+    lappend order [concat [scan_serpentine $west_band $strip_height] [scan_serpentine $east_band $strip_height]]
   }
   return $order
 }

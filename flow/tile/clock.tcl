@@ -1,2 +1,27 @@
+source $::env(TILE_FLOW)/setup.tcl
+
 # clock wires on M5 rather than the platform's mean of 51 ohm/um
 set_wire_rc -clock -layer M5
+
+# The SRAM clock pins leave the tree builder's sinks. It would give them a
+# macro tree of their own; they get an early branch after the tree instead.
+set ::sram_clock_pins {}
+foreach sram [macros_of fakeram_256x128] {
+  set pin [$sram findITerm clk]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    error "[$sram getName]/clk is unconnected"
+  }
+  lappend ::sram_clock_pins [list $sram $net]
+  $pin disconnect
+}
+utl::info FLW 931 "[llength $::sram_clock_pins] SRAM clock pins held for the early branch"
+
+
+# each gated tree on one side, and the free-running registers east of the
+# columns behind a buffer in the gap, so that no branch of the tree crosses
+# over a column
+source $::env(TILE_FLOW)/gap.tcl
+gated_groups_to_one_side
+gap_buffers $::env(GAP_CLOCK_BUFFER) clock
+detailed_placement

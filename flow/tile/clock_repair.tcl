@@ -1,3 +1,7 @@
+source $::env(TILE_FLOW)/setup.tcl
+source $::env(TILE_FLOW)/sram_branch.tcl
+write_db $::env(RESULTS_DIR)/4_1_tree.odb
+
 # port budgets follow the built tree, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)

@@ -60,11 +60,29 @@ export MAX_ROUTING_LAYER = M5
 
 # placement
 export PLACE_DENSITY = 0.55
-export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/scan_stitch.tcl
-export POST_RESIZE_TCL = $(TILE_FLOW)/place_repair.tcl
 
-# clock tree
+# guides keep each unit in its strip during global placement only; the
+# placer's own repair stays virtual, since its buffers would join no guide
+export PRE_GLOBAL_PLACE_TCL = $(TILE_FLOW)/guides.tcl
+export GPL_KEEP_OVERFLOW = 0
+export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/place_release.tcl
+export POST_RESIZE_TCL = $(TILE_FLOW)/place_repair.tcl
+export GAP_BUFFER = BUFx6f_ASAP7_75t_L
+export GAP_CLOCK_BUFFER = BUFx24_ASAP7_75t_L
+
+# clock tree: leaf clusters of at most 20 sinks within 20 um, since the
+# defaults left a leaf driving sinks 95 um apart (98 ps at FF)
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TILE_FLOW)/clock.tcl
 export POST_CTS_TCL = $(TILE_FLOW)/clock_repair.tcl
 export HOLD_SLACK_MARGIN = 10
+# the SRAMs' early branch: which clock net it taps, and its buffers
+export SRAM_BRANCH_TAP = core_clk
+export SRAM_BRANCH_BUFFER = BUFx12f_ASAP7_75t_L
+
+# routing: the stage ends with its overflow reported rather than stopped,
+# and detailed routing follows only once that is judged
+export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/route_prepare.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion

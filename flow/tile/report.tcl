@@ -1,17 +1,45 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(TILE_FLOW)/setup.tcl
 
-# func mode as sign-off reads it, with placement parasitics
+# func mode as sign-off reads it; after the clock tree with propagated clocks
 unset -nocomplain ::env(SCAN_EN_FREE)
 set ::env(SIGNOFF_MODE) func
+set parasitics placement
+if {[info exists ::env(REPORT_PARASITICS)]} {
+  set parasitics $::env(REPORT_PARASITICS)
+}
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(REPORT_ODB)
+set block [ord::get_db_block]
+set ::clock_tree_built [expr {[llength [lmap inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set inst
+}]] > 0}]
 read_sdc $::env(TILE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_wire_rc -clock -layer M5
+switch $parasitics {
+  placement {
+    estimate_parasitics -placement
+  }
+  global_route {
+    if {![grt::have_routes]} {
+      utl::error FLW 960 "$::env(REPORT_ODB) holds no global routes"
+    }
+    estimate_parasitics -global_routing
+  }
+  spef {
+    foreach corner {slow fast} {
+      read_spef -corner $corner [file rootname $::env(REPORT_ODB)].spef
+    }
+  }
+  default {
+    error "unknown parasitics $parasitics"
+  }
+}
 
 set census [cell_census]
-set lines [list "[file tail $::env(REPORT_ODB)], func mode, placement parasitics"]
+set lines [list "[file tail $::env(REPORT_ODB)], func mode, $parasitics parasitics, clock tree built $::clock_tree_built"]
 lappend lines {*}[census_lines $census] {*}[utilization_lines $census]
 lappend lines "placement density target $::env(PLACE_DENSITY)"
 check_placement -verbose

@@ -1,8 +1,12 @@
 source $::env(TILE_FLOW)/setup.tcl
 
-# eight chains by the global placement, each a serpentine of 2.7 um strips
+# Eight chains by the global placement, each a serpentine of 2.7 um strips
+# through the west strip and then the east one. They cross between the macro
+# columns once, at the core's centre line.
 set chains [llength [ports_like scan_in*]]
-set order [scan_order $chains 2.7]
+set core [[ord::get_db_block] getCoreArea]
+set centre [expr {([$core xMin] + [$core xMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+set order [scan_order_by_side $chains 2.7 $centre]
 scan_stitch $order "scan_in\[%d\]" "scan_out\[%d\]"
 write_scan_chains $order $::env(RESULTS_DIR)/scan_chains.txt
 foreach flops $order {

@@ -19,8 +19,9 @@ TILE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 TILE_FLOW_RUN = $(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)"
 
 .PHONY: tile tile-synth tile-floorplan tile-place tile-place-detail tile-gp-check
+.PHONY: tile-cts tile-grt tile-route tile-final
 
-tile: tile-place-detail
+tile: tile-final
 
 tile-synth:
 	$(TILE_ORFS) DONT_USE_CELLS="$(TILE_SYNTH_DONT_USE)" synth
@@ -47,3 +48,45 @@ tile-place-detail: tile-place
 	  PICTURE=$(TILE_REPORTS)/tile_placed_full.png
 	klayout -zz -rd source=$(TILE_REPORTS)/tile_placed_full.png -rd target=$(TILE_WORK)/tile_placed.png \
 	  -rd width=400 -r $(abspath flow/lib/scale_image.py)
+
+# clock tree with the SRAMs' early branch, then hold and setup repair
+tile-cts: tile-place-detail
+	$(TILE_FLOW_RUN) cts
+	$(call tile_report,4_cts,placement)
+
+tile-grt: tile-cts
+	$(TILE_FLOW_RUN) grt
+	$(call tile_report,5_1_grt,global_route)
+
+# detailed routing starts only from a global route without overflow
+tile-route: tile-grt
+	awk '/^Total +[0-9]+ +[0-9]+ +[0-9.]+%/ { total = $$NF } END { if (total != "0") { print "global route overflow " total; exit 1 } }' \
+	  $(TILE_WORK)/logs/asap7/npu_tile/base/5_1_grt.log
+	$(TILE_FLOW_RUN) route
+
+# fill, extraction, final report and GDS
+tile-final: tile-route
+	$(TILE_FLOW_RUN) finish
+	$(call tile_report,6_final,spef)
+	klayout -zz -rd source=$(TILE_REPORTS)/tile_6_final_full.png -rd target=$(TILE_WORK)/tile_routed.png \
+	  -rd width=400 -r $(abspath flow/lib/scale_image.py)
+
+# timing, cells and a picture of one stage: $(1) database, $(2) parasitics
+tile_report = $(TILE_FLOW_RUN) run RUN_SCRIPT=$(abspath flow/tile/report.tcl) RUN_LOG_NAME_STEM=tile_$(1)_report \
+  REPORT_ODB=$(TILE_RESULTS)/$(1).odb REPORT_PARASITICS=$(2) REPORT_FILE=$(TILE_REPORTS)/tile_$(1).rpt \
+  PICTURE=$(TILE_REPORTS)/tile_$(1)_full.png
+
+# Hand-off views of the routed tile: LEF and Liberty for each corner as the
+# trunk reads them (trunk.mk writes them one corner a session, from the
+# constraints without the port driver), netlist, SPEF, GDS and the sign-off
+# constraints of both modes.
+TILE_HANDOFF = $(TILE_WORK)/handoff
+
+.PHONY: tile-views
+tile-views: trunk-tile-views
+	mkdir -p $(TILE_HANDOFF)
+	cp $(TRUNK_VIEWS)/npu_tile.lef $(TRUNK_VIEWS)/npu_tile_*.lib $(TILE_HANDOFF)/
+	cp $(TILE_RESULTS)/6_final.v $(TILE_HANDOFF)/npu_tile.v
+	cp $(TILE_RESULTS)/6_final.spef $(TILE_HANDOFF)/npu_tile.spef
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_HANDOFF)/npu_tile.gds
+	cp constraints/tile.sdc constraints/tile_shift.sdc $(TILE_HANDOFF)/
