@@ -17,11 +17,16 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # and bound below and the axi slices touch no core_clk logic, and sign-off
 # refuses an exception that matches no path
 
-# scan_en holds the scan muxes and the clock gates' test enables in each mode
-if {$mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
+# scan_en holds the scan muxes and the clock gates' test enables in each mode.
+# The flow sets SCAN_EN_FREE to leave it unset, so that hold repair sees the
+# shift paths between the trunk's scan flops next to the functional ones.
+if {![info exists ::env(SCAN_EN_FREE)]} {
+  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 } else {
-  set_case_analysis 0 [get_ports scan_en]
+  # scan_en is constant in every mode. Left free, its own paths into the
+  # scan enables of every flop and tile would be timed as well, even into
+  # fabric_clk, and repair would chase them, so the flow cuts them.
+  set_false_path -from [get_ports scan_en]
 }
 
 # port drivers and loads

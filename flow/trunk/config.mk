@@ -8,6 +8,9 @@ export DESIGN_NICKNAME = trunk
 # design
 export VERILOG_FILES := $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_ROOT)/designs/trunk.json))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/trunk.sdc
+# the flow drops SDC_FILE after synthesis; the clock and report steps read
+# the constraints again from here
+export TRUNK_SDC = $(SDC_FILE)
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = npu_tile
 
@@ -31,6 +34,15 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/npu_tile_fast.lib
 export ABC_CLOCK_PERIOD_IN_PS = 925.9
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# scan: every flop swapped for its scan twin after synthesis, and chains 8 to
+# 15 stitched by the global placement; chains 0 to 7 run through the tiles,
+# whose own chain list trunk.mk passes in
+export POST_SYNTH_TCL = $(TRUNK_FLOW)/scan_swap.tcl
+export TRUNK_TILE_CHAINS ?= $(WORK_HOME)/tile/scan_chains.txt
+
+# the flow leaves scan_en free (see constraints/trunk.sdc)
+export SCAN_EN_FREE = 1
 
 # the stock adder map builds counters from half-adder chains (HAxp5), which
 # are slow and barred from placement
@@ -62,7 +74,21 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(TRUNK_FLOW)/guides.tcl
-export POST_GLOBAL_PLACE_TCL = $(TRUNK_FLOW)/place_release.tcl
+# the axi slices' share of each position, in um from the core's bottom
+export TRUNK_AXI_HEIGHT = 50
+export POST_GLOBAL_PLACE_TCL = $(TRUNK_FLOW)/scan_stitch.tcl
+
+# Clock tree: clock.tcl builds the spine and its taps and leaves the trees
+# below each tap to the tree builder; clock_repair.tcl balances the taps
+# against the tile's insertion, then repairs timing on the built tree.
+export PRE_CTS_TCL = $(TRUNK_FLOW)/clock.tcl
+export POST_CTS_TCL = $(TRUNK_FLOW)/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+export TRUNK_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
+# the early branch's limits at SS in ps, derived at the ECO period
+export TRUNK_FOUT_CLOCK_LIMIT = 350
+export TRUNK_FIN_READY_CLOCK_LIMIT = 395
 
 # routing
 export MIN_ROUTING_LAYER = M2

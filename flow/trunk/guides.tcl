@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. lib scan.tcl]
 
 # guides for global placement, one for each strip and channel; the placer
 # keeps every other cell out of a region, so the ports get their buffers
@@ -46,16 +47,22 @@ for {set lane 0} {$lane < 8} {incr lane} {
   }
 }
 
-# each W group keeps its own copy of the handshake state, which goes with its
-# lane; the AW slice, the centre group with wlast, and the fabric reset
-# synchronizer stay at the centre, below fabric_clk and fabric_rst_n
+# Each W group keeps its own copy of the handshake state, which goes with its
+# lane, and the AW slice and the centre group stay at the centre. Their
+# registers stand low in their channel or strip, near the south pins: the
+# ready from the south enables every payload register of a group, arrives
+# late in the cycle, and must reach the end strips. The fabric reset
+# synchronizer stays at the centre, below fabric_rst_n.
+set axi_members [dict create]
 foreach inst [$trunk::block getInsts] {
   set name [$inst getName]
   if {[regexp {^u_axi_w/u_group_(\d)/} $name -> group]} {
-    dict lappend members $group $inst
+    dict lappend axi_members $group $inst
   } elseif {[dict exists $lane_cells $name]} {
-    dict lappend members [dict get $lane_cells $name] $inst
-  } elseif {[regexp {^(u_axi_aw|u_axi_w|u_fabric_reset)/} $name]} {
+    dict lappend axi_members [dict get $lane_cells $name] $inst
+  } elseif {[regexp {^(u_axi_aw|u_axi_w)/} $name]} {
+    dict lappend axi_members 4 $inst
+  } elseif {[regexp {^u_fabric_reset/} $name]} {
     dict lappend members 4 $inst
   }
 }
@@ -76,22 +83,97 @@ foreach bterm [$trunk::block getBTerms] {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[string match {input*} [$inst getName]] || [string match {output*} [$inst getName]]} {
-      dict lappend members $position $inst
+      if {[string match axs_* [$bterm getName]]} {
+        dict lappend axi_members $position $inst
+      } else {
+        dict lappend members $position $inst
+      }
     }
   }
 }
 
-# one region for each position, from the core's bottom to its top
+set axi_top [expr {[$trunk::core yMin] + round($::env(TRUNK_AXI_HEIGHT) * $trunk::dbu)}]
+
+# The W slice's ready from the south and valid from the north reach all nine
+# groups, up to 460 um from their pins at the centre, and arrive 675 ps into
+# the 1,250 ps cycle. Each gets a chain of repeaters along the axi band, one
+# in every position, which feeds that position's group, so that the net is
+# cut into one-position segments. The valid first comes down the centre
+# channel from the north edge.
+set axi_middle [expr {([$trunk::core yMin] + $axi_top) / 2}]
+set centres [lmap position $positions {expr {([lindex $position 0] + [lindex $position 1]) / 2}}]
+proc place_repeater {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus FIRM
+}
+proc repeater {name x y} {
+  set inst [odb::dbInst_create $trunk::block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
+  place_repeater $inst $x $y
+  return $inst
+}
+foreach port {axs_wready axn_wvalid} {
+  set source [port_head_net $port]
+
+  # The repeaters stand where they are put during global placement, which
+  # would otherwise bunch them anywhere along their straight line. The port
+  # buffer, as strong as they are, stands at the pin.
+  set port_buffer [[lindex [[[$trunk::block findBTerm $port] getNet] getITerms] 0] getInst]
+  $port_buffer swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set pin_x [lindex [[$trunk::block findBTerm $port] getFirstPinLocation] 1]
+  set edge [expr {$port eq "axn_wvalid" ? [$trunk::core yMax] - $trunk::dbu : [$trunk::core yMin] + $trunk::dbu}]
+  place_repeater $port_buffer $pin_x $edge
+  set loads [dict create]
+  foreach iterm [$source getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {![regexp {^u_axi_w/u_group_(\d)/} [[$iterm getInst] getName] -> group]} {
+      utl::error FLW 950 "$port reaches [[$iterm getInst] getName] outside the W groups"
+    }
+    dict lappend loads $group $iterm
+  }
+  set feed $source
+  if {$port eq "axn_wvalid"} {
+    foreach step {1 2} {
+      set y [expr {$edge - $step * ($edge - $axi_middle) / 3}]
+      set buffer [repeater ${port}_down_$step [lindex $centres 4] $y]
+      [$buffer findITerm A] connect $feed
+      set feed [odb::dbNet_create $trunk::block ${port}_down_${step}_net]
+      [$buffer findITerm Y] connect $feed
+      dict lappend members 4 $buffer
+    }
+  }
+  set nets [dict create]
+  foreach position {4 3 2 1 0 5 6 7 8} {
+    set from [expr {$position == 4 ? $feed : [dict get $nets [expr {$position < 4 ? $position + 1 : $position - 1}]]}]
+    set buffer [repeater ${port}_$position [lindex $centres $position] $axi_middle]
+    [$buffer findITerm A] connect $from
+    set net [odb::dbNet_create $trunk::block ${port}_${position}_net]
+    [$buffer findITerm Y] connect $net
+    dict set nets $position $net
+    foreach iterm [dict get $loads $position] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    dict lappend axi_members $position $buffer
+  }
+}
+
+# two regions for each position: the axi slices from the core's bottom up to
+# TRUNK_AXI_HEIGHT, and the rest of the position above them
+proc guide {name left bottom right top insts} {
+  set region [odb::dbRegion_create $trunk::block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $left $bottom $right $top
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  puts "$name: [llength $insts] cells in [trunk::um $left] to [trunk::um $right] um, [trunk::um $bottom] to [trunk::um $top] um"
+}
 for {set index 0} {$index < 9} {incr index} {
   lassign [lindex $positions $index] left right
   set left [expr {max($left, [$trunk::core xMin])}]
   set right [expr {min($right, [$trunk::core xMax])}]
-  set region [odb::dbRegion_create $trunk::block position_$index]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $left [$trunk::core yMin] $right [$trunk::core yMax]
-  set group [odb::dbGroup_create $region position_$index]
-  foreach inst [dict get $members $index] {
-    $group addInst $inst
-  }
-  puts "position $index: [llength [dict get $members $index]] cells in [trunk::um $left] to [trunk::um $right] um"
+  guide position_$index $left $axi_top $right [$trunk::core yMax] [dict get $members $index]
+  guide axi_$index $left [$trunk::core yMin] $right $axi_top [dict get $axi_members $index]
 }

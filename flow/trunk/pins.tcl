@@ -42,8 +42,11 @@ place_row $east east $middle 0.192
 
 # axi in nine groups, one over each strip and channel: W lanes 0 to 3 west of
 # the centre and 4 to 7 east of it, the AW channel, the handshakes and wlast
-# at the centre with the clock between them
+# at the centre with the clock between them. The centre group's 87 slots
+# stand two tracks apart, since at three they would span 12.4 um and reach
+# over the tiles on both sides of the 12 um channel.
 set pitch 0.144
+set centre_pitch 0.096
 set positions [trunk::positions]
 for {set index 0} {$index < 9} {incr index} {
   lassign [lindex $positions $index] left right
@@ -59,11 +62,12 @@ for {set index 0} {$index < 9} {incr index} {
         set clock {"" "" core_clk ""}
       }
       set names [concat [lrange $centre_group 0 40] $clock [lrange $centre_group 41 end] {""}]
+      place_row $names $edge $centre $centre_pitch
     } else {
       set lane [expr {$index < 4 ? $index : $index - 1}]
       set names [concat [bits ${side}_wdata [expr {64 * $lane + 63}] [expr {64 * $lane}]] [bits ${side}_wstrb [expr {8 * $lane + 7}] [expr {8 * $lane}]]]
+      place_row $names $edge $centre $pitch
     }
-    place_row $names $edge $centre $pitch
   }
 }
 

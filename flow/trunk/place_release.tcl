@@ -16,3 +16,10 @@ foreach group [$block getGroups] {
   odb::dbGroup_destroy $group
   odb::dbRegion_destroy $region
 }
+
+# the axi repeaters were held in place for global placement only
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && [regexp {^(axn_wvalid|axs_wready)_|^input} [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}

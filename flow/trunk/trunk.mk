@@ -3,19 +3,25 @@ ASAP7_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 TRUNK_WORK = $(abspath $(BUILD))/trunk
 TRUNK_RESULTS = $(TRUNK_WORK)/results/asap7/trunk/base
+TRUNK_REPORTS = $(TRUNK_WORK)/reports/asap7/trunk/base
 TRUNK_VIEWS = $(TRUNK_WORK)/tile
 
 # the platform sets DONT_USE_CELLS itself, so the list goes on the command
-# line: no DFFHQx4 (it has no scan twin), no asynchronous reset and no
-# falling edge
-TRUNK_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN* DFFL*
+# line: no DFFHQx4 (it has no scan twin), no asynchronous reset, no falling
+# edge, and the scan flops only by the swap after synthesis
+TRUNK_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFASRHQN* DFFL*
+
+# Synthesis maps to LVT alone, as the tile's does. With all three flavors the
+# mapping left 54% of the cells SLVT; repair adds SLVT where a path needs it.
+TRUNK_SYNTH_DONT_USE = $(TRUNK_DONT_USE) *_ASAP7_75t_SL *_ASAP7_75t_R
 
 TRUNK_ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
   DESIGN_CONFIG=$(abspath flow/trunk/config.mk) \
   WORK_HOME=$(TRUNK_WORK) \
   TILE_VIEWS=$(TRUNK_VIEWS) \
-  NUM_CORES=$(NUM_CORES) \
-  DONT_USE_CELLS='$(TRUNK_DONT_USE)'
+  TRUNK_TILE_CHAINS=$(TILE_RESULTS)/scan_chains.txt \
+  NUM_CORES=$(NUM_CORES)
+TRUNK_FLOW_RUN = $(TRUNK_ORFS) DONT_USE_CELLS='$(TRUNK_DONT_USE)'
 
 # tile views from the tile's database: TILE_STAGE=3_place (or 2_floorplan)
 # gives an estimate before the tile is routed
@@ -35,9 +41,10 @@ TILE_CORNER_slow = SS
 TILE_CORNER_fast = FF
 TILE_CORNER_typical = TT
 
-.PHONY: trunk trunk-tile-views trunk-synth trunk-floorplan trunk-place trunk-place-detail trunk-picture
+.PHONY: trunk trunk-tile-views trunk-synth trunk-floorplan trunk-place trunk-place-detail
+.PHONY: trunk-cts trunk-grt trunk-route trunk-final trunk-picture trunk-picture-placed
 
-trunk: trunk-place-detail
+trunk: trunk-final
 
 # sign-off also reads a typical view, for power
 trunk-tile-views: $(TRUNK_VIEWS)/npu_tile.lef $(foreach corner,slow fast typical,$(TRUNK_VIEWS)/npu_tile_$(corner).lib)
@@ -66,19 +73,43 @@ $(TILE_ODB):
 	$(MAKE) $(TILE_TARGET_$(TILE_STAGE))
 
 trunk-synth: trunk-tile-views
-	$(TRUNK_ORFS) synth
+	$(TRUNK_ORFS) DONT_USE_CELLS='$(TRUNK_SYNTH_DONT_USE)' synth
 
 trunk-floorplan: trunk-synth
-	$(TRUNK_ORFS) floorplan
+	$(TRUNK_FLOW_RUN) floorplan
 
 # through global placement, as ci runs it
 trunk-place: trunk-floorplan
-	$(TRUNK_ORFS) 3_3_place_gp
+	$(TRUNK_FLOW_RUN) 3_3_place_gp
 
 trunk-place-detail: trunk-place
-	$(TRUNK_ORFS) place
+	$(TRUNK_FLOW_RUN) place
+	$(call trunk_report,3_place,placement)
 
-trunk-picture: trunk-place-detail doc/figures/trunk_placed.png
+trunk-cts: trunk-place-detail
+	$(TRUNK_FLOW_RUN) cts
+	$(call trunk_report,4_cts,placement)
+
+trunk-grt: trunk-cts
+	$(TRUNK_FLOW_RUN) grt
+	$(call trunk_report,5_1_grt,global_routing)
+
+trunk-route: trunk-grt
+	$(TRUNK_FLOW_RUN) route
+
+# the final report reads the extracted parasitics at both corners
+trunk-final: trunk-route
+	$(TRUNK_FLOW_RUN) finish
+	$(call trunk_report,6_final,spef)
+
+# figures of one stage: cells, flavors, slack at both corners, clock arrivals
+trunk_report = $(TRUNK_FLOW_RUN) run RUN_SCRIPT=$(abspath flow/trunk/report.tcl) RUN_LOG_NAME_STEM=trunk_report_$(1) \
+  REPORT_ODB=$(TRUNK_RESULTS)/$(1).odb REPORT_PARASITICS=$(2) REPORT_SPEF=$(TRUNK_RESULTS)/6_final.spef \
+  REPORT_FILE=$(TRUNK_REPORTS)/trunk_$(1).rpt
+
+trunk-picture: trunk-final doc/figures/trunk_routed.png
+
+trunk-picture-placed: trunk-place-detail doc/figures/trunk_placed.png
 
 TRUNK_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -89,3 +120,9 @@ doc/figures/trunk_placed.png: $(TRUNK_RESULTS)/3_place.odb flow/trunk/picture.py
 	echo "read_db $<; write_def $(TRUNK_WORK)/3_place.def" | openroad -exit -no_init > $(TRUNK_WORK)/picture.log 2>&1
 	klayout -zz -rd def_file=$(TRUNK_WORK)/3_place.def -rd lefs="$(TRUNK_LEFS)" \
 	  -rd png=$(abspath $@) -rd width=1400 -rd height=560 -r flow/trunk/picture.py >> $(TRUNK_WORK)/picture.log 2>&1
+
+doc/figures/trunk_routed.png: $(TRUNK_RESULTS)/6_final.odb flow/trunk/picture.py
+	mkdir -p doc/figures
+	echo "read_db $<; write_def $(TRUNK_WORK)/6_final_picture.def" | openroad -exit -no_init > $(TRUNK_WORK)/picture_routed.log 2>&1
+	klayout -zz -rd def_file=$(TRUNK_WORK)/6_final_picture.def -rd lefs="$(TRUNK_LEFS)" \
+	  -rd png=$(abspath $@) -rd width=1400 -rd height=560 -r flow/trunk/picture.py >> $(TRUNK_WORK)/picture_routed.log 2>&1
