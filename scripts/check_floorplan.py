@@ -622,8 +622,15 @@ def next_scan_step(net, source=None, depth=6):
             if not iterm.isInputSignal():
                 continue
             inst = iterm.getInst()
-            if is_scan_flop(inst) and iterm.getMTerm().getName() == "SI" and inst.getId() != source:
+            pin = iterm.getMTerm().getName()
+            if is_scan_flop(inst) and pin == "SI" and inst.getId() != source:
                 flops.append(inst)
+            elif inst.getMaster().isBlock() and pin.startswith("scan_in"):
+                # a hardened block's chain, checked at its own level, links
+                # its scan_in bit to the same scan_out bit
+                out = inst.findITerm(pin.replace("scan_in", "scan_out", 1))
+                if out is not None and out.getNet() is not None:
+                    todo.append((out.getNet(), level))
             elif passes_through(inst) and level < depth:
                 following = output_net(inst)
                 if following is not None:

@@ -18,7 +18,7 @@ TRUNK_EARLY_INPUT ?= $(TRUNK_PLACED_ODB)
 CHECK_TILE_STAGE = 3_3_place_gp
 
 .PHONY: bench bench-tile bench-trunk early-tile early-trunk mutants-tile mutants-trunk
-.PHONY: signoff signoff-tile signoff-trunk signoff-floorplan check check-floorplan check-floorplan-tile
+.PHONY: signoff signoff-fresh signoff-tile signoff-trunk signoff-floorplan check check-floorplan check-floorplan-tile
 .PHONY: check-floorplan-trunk check-floorplan-fault
 
 # benches on the rtl
@@ -79,18 +79,70 @@ check-floorplan-fault:
 	grep -q '^FAIL  *keepouts .*MACRO_ROWS_HALO_X 0' $(FAULT_DIR)/check.log
 	@echo "check_floorplan rejected the wrong settings copy"
 
-# full runs, after the flows have built every level
-signoff: signoff-tile signoff-trunk signoff-floorplan xprop vt-share scan-sim-tile scan-sim-trunk
+# The whole sign-off. Every level is rebuilt from an empty build folder to
+# GDS, the command runs on each level, and then the project's own scripts
+# and their faults. Each step runs even after another failed, except a flow
+# step whose level below failed, and the run fails at the end if any step
+# failed. One line per step goes to the summary.
+SIGNOFF_TILE_OUT ?= $(BUILD)/signoff/tile
+SIGNOFF_TRUNK_OUT ?= $(BUILD)/signoff/trunk
+SIGNOFF_DIR = $(BUILD)/signoff-steps
+SIGNOFF_SUMMARY = $(BUILD)/signoff-summary.txt
+SIGNOFF_STEPS = signoff-fresh tile-final trunk-tile-views trunk-final signoff-tile signoff-trunk \
+  flat-timing port-clocks scan-sim-tile scan-sim-trunk xprop vt-share-tile vt-share-trunk signoff-floorplan \
+  flat-timing-fault port-clocks-fault scan-sim-tile-fault xprop-fault vt-share-fault check-floorplan-fault
 
-signoff-floorplan: signoff-trunk
+$(SIGNOFF_DIR)/trunk-tile-views.step: $(SIGNOFF_DIR)/tile-final.step
+$(SIGNOFF_DIR)/trunk-final.step: $(SIGNOFF_DIR)/trunk-tile-views.step
+
+SIGNOFF_ARGS_vt-share-tile = VT_SHARE_TILE_NETLIST=$(SIGNOFF_TILE_OUT)/layout/final.v
+SIGNOFF_ARGS_vt-share-trunk = VT_SHARE_TRUNK_NETLIST=$(SIGNOFF_TRUNK_OUT)/layout/final.v
+
+signoff:
+	@rm -rf $(SIGNOFF_DIR) $(SIGNOFF_SUMMARY)
+	@mkdir -p $(SIGNOFF_DIR)
+	@$(MAKE) --no-print-directory -k -j1 $(patsubst %,$(SIGNOFF_DIR)/%.step,$(SIGNOFF_STEPS)) || true
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  set -- $$(cat $(SIGNOFF_DIR)/$$step.step 2>/dev/null || echo fail 0); \
+	  if [ "$$1" = pass ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed" | tee -a $(SIGNOFF_SUMMARY); \
+	[ $$failed -eq 0 ]
+
+# the step's verdict line: the command's, its first failure, or its last line
+$(SIGNOFF_DIR)/%.step:
+	@mkdir -p $(SIGNOFF_DIR)
+	@start=$$(date +%s); \
+	if $(if $^,grep -qs '^fail' $^,false); then \
+	  echo "not run: $(if $^,$$(grep -ls '^fail' $^ | xargs -n1 basename | sed 's/\.step$$//')) failed" > $(SIGNOFF_DIR)/$*.log; \
+	  status=fail; \
+	elif $(MAKE) -j1 --no-print-directory $* $(SIGNOFF_ARGS_$*) > $(SIGNOFF_DIR)/$*.log 2>&1; then \
+	  status=pass; \
+	else \
+	  status=fail; \
+	fi; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$$status $$seconds" > $@; \
+	detail=$$(grep -E '^SIGNOFF |^not run:' $(SIGNOFF_DIR)/$*.log | tail -n 1); \
+	[ -n "$$detail" ] || [ $$status = pass ] || detail=$$(grep -E '^FAIL' $(SIGNOFF_DIR)/$*.log | head -n 1); \
+	[ -n "$$detail" ] || detail=$$(grep -vE '^make(\[[0-9]+\])?: |^\s*$$' $(SIGNOFF_DIR)/$*.log | tail -n 1); \
+	[ -n "$$detail" ] || detail=$$(tail -n 1 $(SIGNOFF_DIR)/$*.log); \
+	printf '%-4s  %-20s %6d s  %s\n' $$status $* $$seconds "$$(echo "$$detail" | cut -c1-160)" | tee -a $(SIGNOFF_SUMMARY)
+
+signoff-fresh:
+	@rm -rf $(BUILD)/tile $(BUILD)/trunk $(SIGNOFF_TILE_OUT) $(SIGNOFF_TRUNK_OUT)
+	@echo "removed both levels' builds and sign-off runs"
+
+signoff-floorplan:
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_STAGE=final TILE_PLACEMENT= TRUNK_PLACEMENT= \
 	  TILE_PLACED_ODB=$(TILE_BASE)/6_final.odb TRUNK_PLACED_ODB=$(TRUNK_BASE)/6_final.odb
 
-signoff-tile: tile
-	$(SIGNOFF) run signoff/tile.toml -j $(TILE_SIGNOFF_JOBS)
+signoff-tile:
+	$(SIGNOFF) run signoff/tile.toml -j $(TILE_SIGNOFF_JOBS) --out $(SIGNOFF_TILE_OUT)
 
-signoff-trunk: trunk signoff-tile
-	$(SIGNOFF) run signoff/trunk.toml -j $(TRUNK_SIGNOFF_JOBS)
+signoff-trunk:
+	$(SIGNOFF) run signoff/trunk.toml -j $(TRUNK_SIGNOFF_JOBS) --out $(SIGNOFF_TRUNK_OUT)
 
 # ci steps
 CHECK_DIR = $(BUILD)/check
