@@ -17,7 +17,6 @@ foreach sram [macros_of fakeram_256x128] {
 }
 utl::info FLW 931 "[llength $::sram_clock_pins] SRAM clock pins held for the early branch"
 
-
 # each gated tree on one side, and the free-running registers east of the
 # columns behind a buffer in the gap, so that no branch of the tree crosses
 # over a column
