@@ -603,9 +603,10 @@ def output_net(inst):
     return None
 
 
-def next_scan_step(net, source=None, depth=6):
+def next_scan_step(net, source=None, depth=40):
     # breadth first through buffers, inverters and lockup latches, since the
-    # flop's functional fanout goes through such cells too
+    # flop's functional fanout goes through such cells too; hold repair puts
+    # chains of a dozen or more delay buffers on a link
     todo = [(net, 0)]
     seen = set()
     flops = []

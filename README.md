@@ -10,70 +10,86 @@ trunk holds the configuration parser, the frame sequencer, the stream slices
 with the chain bypass and a pass-through of the AXI4 write channels on their
 own clock. The base revision targets 1.08 GHz and the ECO revision 1.125 GHz.
 
-![placed tile](doc/figures/tile_placed.png)
+![routed tile](doc/figures/tile_routed.png)
 
-The tile as placed at full size (`make tile-place-detail`): two macro columns
-back to back with pins facing outward, the west logic strip (input stage,
-conv1, skip FIFO write side) and the east strip (conv2, skip add, output
-stage), joined through the gap at mid-height.
+The tile as routed at full size (`make tile-final`): two macro columns back
+to back with pins facing outward, the west logic strip (input stage, conv1,
+skip FIFO write side) and the east strip (conv2, skip add, output stage),
+joined through the gap at mid-height, which carries every net between them.
 
 ## Status
 
-Figures below come from the runs that each row names: the placed tile and
-the placed trunk on the RTL of commit 02c2751, the benches, mutants and
-coverage on the RTL of commit 8833aa5, which is also the RTL of this
-revision. The trunk's placement predates the output stage's reset fix of
-commit bd95311. The design is **not signed off**: no level has been routed yet, so every
-layout, timing and deck check of `signoff run` is open and listed in
-`signoff/pending`.
+The RTL is frozen from commit 8833aa5, the RTL of the benches, mutants,
+coverage and both flows' runs below. From that commit on, an RTL change
+needs a reason from a report, a review or a failing test.
+
+The design is **not signed off**. The tile has reached GDS and one whole
+`signoff run` (runs/signoff-first.rst), whose open items are timing, clock
+and scan-enable slew and four M4 spacing violations at SRAM pins; every
+other check passes, DRC and LVS included. The trunk is placed, has its clock
+tree and is globally routed without overflow on views of the tile's global
+route; its detailed routing and its sign-off run are still to come. Every
+open item stands in `signoff/pending` with its figure.
 
 Closed:
 
 - Specification (`doc/plan.rst`, `doc/interface.rst`), review table
   (`doc/design_review.rst`) and integration notes (`doc/integration.rst`).
 - Reference model (`model/`) and its generated cases (`tests/cases/`).
-- RTL of both levels at full size, `MAC_LANES` = 8 (see below).
-- Self-checking benches of both levels: `signoff run --only lock,design,bench`
-  passes at both levels.
+- RTL of both levels at full size, `MAC_LANES` = 8 (see below), frozen.
+- Self-checking benches of both levels, mutants and coverage: `signoff run
+  --only lock,design,bench,mutants,coverage` passes at both levels.
 - Constraints by level and mode (`constraints/`), `signoff run --early`.
-- Tile synthesized, floorplanned and placed at full size, timing met at
-  925.9 ps at SS with placement parasitics; trunk floorplanned and placed
-  with its eight tiles on the placed tile's abstract.
-- Mutants and coverage meet their bars at both levels.
+- Tile: scan, clock tree with the SRAM early branch, routing in M1 to M5
+  and GDS; its hand-off views (`make tile-views`: LEF, Liberty at each corner
+  written one corner a session, netlist, SPEF, GDS and constraints).
+- Trunk: scan chains through the eight tiles and its own chains by clock,
+  `core_clk` spine and early branch, AXI repeaters, global route with no
+  overflow.
+- Own checks: scan shift simulation, four-state reset run, SLVT share,
+  floorplan and scan targets, flat timing and port-register clocks, each
+  with a fault that must fail; `make signoff` runs them after the command.
 
 Open:
 
-- Clock trees, routing, GDS and every sign-off check after placement (both
-  levels).
-- Timing of the placed trunk (the W slice's ready and valid across the die)
-  and the tile's global route over the macro columns.
-- Trunk scan chains, the SRAM early clock branch and the early branch for the
-  `fout_*` and `fin_ready` registers.
+- Tile timing after routing (setup -118.2 ps, hold -32.0 ps at SS), clock
+  slew at TT and the scan enable's slew.
+- The trunk's detailed routing, its placement on the routed tile's views,
+  its clock skew after global route and its sign-off run; flat timing.
+- The early branch for `fout_*` and `fin_ready` arrives at 410 to 418 ps at
+  SS against 350 ps, and stands 240 ps ahead of the mean arrival, outside
+  the window that sign-off's clocks check allows port registers
+  (runs/trunk-clock-tree.rst).
+- `make signoff` as one command from an empty build folder.
 - The ECO revision at 1.125 GHz.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, base | 1.08 GHz (925.9 ps) at SS | tile placed: setup WNS +21.7 ps, TNS 0 (placement parasitics, ideal clock); trunk placed: the core_clk misses were the output stage's reset path, fixed in the RTL since and not placed again | runs/tile-gap-fix.rst, runs/trunk-place-timing.rst |
+| Core clock, base | 1.08 GHz (925.9 ps) at SS | tile routed: setup WNS -118.2 ps, TNS -6.40 ns, hold -32.0 ps at SS and -1.4 ps at FF; trunk at global route on the tile's global-route views: not yet measured after the run without repair | runs/signoff-first.rst, runs/trunk-route.rst |
 | Core clock, ECO | 1.125 GHz (888.9 ps) | not run | |
-| Fabric clock | 800 MHz | trunk placed: -351 ps on `axs_wready` to the outer W groups | runs/trunk-place-timing.rst |
+| Fabric clock | 800 MHz | trunk placed: the `axs_wready` and `axn_wvalid` paths from -396.8 to -132.1 ps with repeaters (placed tile's views) | runs/trunk-axi-timing.rst |
 | Throughput | at most 288 cycles per pixel at 8 lanes (2,304 / `MAC_LANES`) | 288 cycles per pixel, tile and trunk benches | `make bench-tile`, `make bench-trunk` |
-| Tile cells | 28,000 estimated, at most 84,000 synthesized | 47,937 synthesized, 47,895 placed | runs/tile-gap-fix.rst |
-| Trunk cells, own | 12,000 estimated, at most 36,000 synthesized | 26,955 synthesized | runs/trunk-synth.rst |
-| SLVT share | at most 32% per level, about 20% at base | tile 0.1% placed; trunk not measured after placement | runs/tile-gap-fix.rst |
-| Tile utilization at start | 53% | 52.9% | runs/tile-gap-fix.rst |
+| Tile cells | 28,000 estimated, at most 84,000 synthesized | 47,937 synthesized, 59,848 routed (21,998 buffers and inverters) | runs/signoff-first.rst |
+| Trunk cells, own | 12,000 estimated, at most 36,000 synthesized | 26,968 synthesized, 35,105 after the clock tree | runs/trunk-route.rst |
+| SLVT share | at most 32% per level, about 20% at base | tile 1.1% routed; trunk 1.4% after the clock tree | runs/signoff-first.rst, runs/trunk-route.rst |
+| Tile utilization at start | 53% | 52.7% at the start, 57.4% routed | runs/signoff-first.rst |
 | Channels between tiles | at most 12 um | 12.00 um | runs/trunk-place.rst |
-| Routing layers | tile M1 to M5, trunk M1 to M7 | set in both flows, not routed | |
-| Static IR drop | 1.5% tile, 1.5% trunk | not run | |
+| Routing layers | tile M1 to M5, trunk M1 to M7 | tile routed in M2 to M5; trunk globally routed in M2 to M7 | runs/signoff-first.rst, runs/trunk-route.rst |
+| Static IR drop | 1.5% tile, 1.5% trunk | tile 0.68%; trunk not run | runs/signoff-first.rst |
+| DRC, LVS | no class beyond a stock block's | tile: 0 beyond the stock markers, LVS passes, 4 router spacing violations at SRAM pins | runs/signoff-first.rst |
 | Outline | about twice as wide as tall | 940.0 x 372.4 um, 2.52 to 1 (tile 99.5 um wide against the plan's 85) | runs/trunk-place.rst |
-| Mutants | 26 of 30, 14 of 20 in control logic | tile and trunk meet both bars | `make bench-tile`, `make bench-trunk` |
-| Coverage | 90% of lines and branches | tile 100% of lines, 99.6% of branches; trunk 99.1% and 98.7% | `signoff run --only coverage` |
+| Mutants | 26 of 30, 14 of 20 in control logic | tile 93% and 85%; trunk meets both bars | `make bench-tile`, `make bench-trunk` |
+| Coverage | 90% of lines and branches | tile 100% of lines, 99.6% of branches; trunk 99.1% and 98.7% | runs/signoff-first.rst, `signoff run --only coverage` |
 
 `MAC_LANES` was set to 8 after the first synthesis (55,431 tile cells at 16
 lanes, 30,080 of them in the lanes), the value within 8 to 16 nearest the
 28,000-cell estimate. A tile then takes 288 cycles per pixel, 3.75 Mpixel/s
 at 1.08 GHz, which serves two of the four cameras at 30 fps.
+
+The tile figures come from the run at commit c52f750 of the flow, the trunk
+figures from the runs that their records name, all on the frozen RTL.
 
 ## Tools
 
@@ -88,12 +104,14 @@ end, Verilator, Icarus Verilog, OpenSTA and Python 3 with numpy.
 |---|---|
 | `make check` | the test command: what CI runs (`.ci/run`) |
 | `make cases`, `make cases-check` | regenerate the model's cases, or hold the committed ones to the model |
-| `make tile-synth`, `make tile-place`, `make tile-place-detail` | tile flow stages |
-| `make trunk-synth`, `make trunk-place`, `make trunk-place-detail` | trunk flow stages |
+| `make tile-synth` ... `make tile-cts`, `tile-grt`, `tile-route`, `tile-final` | tile flow stages, each saving its database |
+| `make tile-views` | the routed tile's hand-off views |
+| `make trunk-synth` ... `make trunk-cts`, `trunk-grt`, `trunk-route`, `trunk-final` | trunk flow stages |
 | `make bench-tile`, `make bench-trunk` | `signoff run --only lock,design,bench` at each level |
 | `make early-tile`, `make early-trunk` | `signoff run --early` at each level |
-| `make xprop` | four-state reset run in Icarus |
-| `make signoff` | every level from a clean checkout, and the sign-off |
+| `make xprop`, `make scan-sim-tile`, `make scan-sim-trunk` | four-state reset run, scan shift simulation |
+| `make flat-timing`, `make port-clocks` | flat timing across the hierarchy, clocks at port registers |
+| `make signoff` | every level from an empty build folder to GDS, `signoff run` at each, then every own check and its fault |
 
 `build/` holds every result and may be a link to a cache folder.
 
