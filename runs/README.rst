@@ -2,10 +2,11 @@ Runs
 ====
 
 One row for each run that decided something. Timing is setup at SS in mode
-``func`` at 925.9 ps with placement parasitics and ideal clocks unless the
-record says otherwise; hold is at FF before any clock tree. Overflow is the
-global-route probe's total, where one was made. No run has reached routing,
-so no DRC count exists yet.
+``func`` at 925.9 ps; the parasitics follow the stage (placement estimates up
+to the clock tree, global-route estimates at global route, extracted after
+routing), and clocks are ideal before the tree. Hold is at FF. Overflow is
+the global route's total, from a probe before the clock tree. DRC is the
+detailed router's count at the end of routing.
 
 .. list-table::
    :header-rows: 1
@@ -120,8 +121,99 @@ so no DRC count exists yet.
      - 
      - 
      - 
+   * - tile-gap-crossing, unguided with gap buffers
+     - tile
+     - detailed placement
+     - +21.9
+     - 0
+     - -13.9
+     - 1,121
+     - 
+     - 6,483
+     - 47,971
+   * - tile-gap-crossing, guided
+     - tile
+     - detailed placement
+     - +12.7
+     - 0
+     - -13.9
+     - 
+     - 
+     - 6,666
+     - 46,641
+   * - tile-gap-crossing, guided
+     - tile
+     - clock tree
+     - +0.2
+     - 0
+     - +0.1
+     - 
+     - 
+     - 7,867
+     - 58,363
+   * - tile-gap-crossing, guided
+     - tile
+     - global route
+     - -64.4
+     - -4,726
+     - +8.8
+     - 0
+     - 
+     - 7,998
+     - 59,848
+   * - signoff-first
+     - tile
+     - GDS, sign-off
+     - -118.2
+     - -6,399
+     - -1.4 (-32.0 at SS)
+     - 0
+     - 4
+     - 7,998
+     - 59,848
+   * - trunk-axi-timing, before
+     - trunk
+     - detailed placement
+     - -396.8
+     - -139,419
+     - +4.6
+     - 
+     - 
+     - 
+     - 29,973
+   * - trunk-axi-timing, after
+     - trunk
+     - detailed placement
+     - -132.1
+     - -1,661
+     - +4.9
+     - 
+     - 
+     - 
+     - 31,284
+   * - trunk-clock-tree
+     - trunk
+     - clock tree
+     - -107.1
+     - -17,244
+     - -12.6
+     - 
+     - 
+     - 
+     - 35,105
+   * - trunk-route, no repair
+     - trunk
+     - global route
+     - -198.4
+     - -81,453
+     - -99.3
+     - 0
+     - 12,410 after one iteration
+     - 
+     - 35,105
 
 Other records: tile-floorplan-pdn (the tile's grid), tile-gp-check (the
 placement check and its faults), trunk-clock-plan (the trunk's tree and the
-early branch for the port registers, derived before any tree was built).
-Trunk figures rest on tile abstracts and are estimates.
+early branch for the port registers, derived before any tree was built),
+trunk-scan (the trunk's chains). Trunk figures rest on tile views from the
+placed tile unless the record says otherwise, and are estimates.
