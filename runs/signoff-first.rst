@@ -67,7 +67,10 @@ Own checks on the routed tile:
    * - floorplan and scan targets at the final stage
      - PASS, 6 of 6, after the chain trace was allowed 40 buffers on a link
        instead of 6, since hold repair puts long delay chains on scan links
-   * - flat timing, port-register clocks, trunk scan simulation
+   * - port-register clocks (``make port-clocks``)
+     - tile sessions run (figures below); the trunk sessions fail for want of
+       the trunk's sign-off run
+   * - flat timing, trunk scan simulation
      - not run: they need the trunk's routed database and sign-off run
 
 Figures of the routed tile (``6_final``, extracted parasitics):
@@ -98,6 +101,23 @@ Figures of the routed tile (``6_final``, extracted parasitics):
        on 10 threads, 22.9 GB
    * - sign-off run time
      - 33 min with 4 jobs
+
+Not met
+-------
+
+The SRAM early branch taps the clock at the port, while the tree builder
+delays the registers' root by about 150 ps to balance its two halves. The
+port-register report (``make port-clocks``, tile sessions) reads the SRAM
+clock pins at 77 ps at FF and the registers at a mean of 313.5 ps, so the
+macros lead by about 237 ps instead of the planned 60 ps, and by about
+385 ps at SS (125 ps against 509 ps). Their hold is met with room, but the
+paths into the SRAMs lose that lead at SS. The tile's port registers arrive
+at a mean of 511.6 ps at SS with a spread of 69.1 ps, and 317.9 ps at FF
+with 50.5 ps.
+
+No SDC of the project limits the slew on clock paths
+(``set_max_transition -clock_path``), so the project has no clock-pin slew
+script; sign-off's clocks check reads clock slew at TT against 60 ps.
 
 Not run
 -------

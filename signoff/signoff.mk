@@ -88,12 +88,12 @@ SIGNOFF_TILE_OUT ?= $(BUILD)/signoff/tile
 SIGNOFF_TRUNK_OUT ?= $(BUILD)/signoff/trunk
 SIGNOFF_DIR = $(BUILD)/signoff-steps
 SIGNOFF_SUMMARY = $(BUILD)/signoff-summary.txt
-SIGNOFF_STEPS = signoff-fresh tile-final trunk-tile-views trunk-final signoff-tile signoff-trunk \
+SIGNOFF_STEPS = signoff-fresh tile-final tile-views trunk-final signoff-tile signoff-trunk \
   flat-timing port-clocks scan-sim-tile scan-sim-trunk xprop vt-share-tile vt-share-trunk signoff-floorplan \
   flat-timing-fault port-clocks-fault scan-sim-tile-fault xprop-fault vt-share-fault check-floorplan-fault
 
-$(SIGNOFF_DIR)/trunk-tile-views.step: $(SIGNOFF_DIR)/tile-final.step
-$(SIGNOFF_DIR)/trunk-final.step: $(SIGNOFF_DIR)/trunk-tile-views.step
+$(SIGNOFF_DIR)/tile-views.step: $(SIGNOFF_DIR)/tile-final.step
+$(SIGNOFF_DIR)/trunk-final.step: $(SIGNOFF_DIR)/tile-views.step
 
 SIGNOFF_ARGS_vt-share-tile = VT_SHARE_TILE_NETLIST=$(SIGNOFF_TILE_OUT)/layout/final.v
 SIGNOFF_ARGS_vt-share-trunk = VT_SHARE_TRUNK_NETLIST=$(SIGNOFF_TRUNK_OUT)/layout/final.v

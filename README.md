@@ -60,6 +60,8 @@ Open:
   SS against 350 ps, and stands 240 ps ahead of the mean arrival, outside
   the window that sign-off's clocks check allows port registers
   (runs/trunk-clock-tree.rst).
+- The SRAM early branch leads the tile's registers by about 237 ps at FF
+  instead of about 60 ps, because it taps the clock at the port.
 - `make signoff` as one command from an empty build folder.
 - The ECO revision at 1.125 GHz.
 
