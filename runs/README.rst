@@ -211,6 +211,26 @@ detailed router's count at the end of routing.
      - 12,410 after one iteration
      - 
      - 35,105
+   * - trunk-route, tile's global-route views
+     - trunk
+     - global route
+     - -324.7
+     - -204,098
+     - -160.0
+     - 0
+     - 
+     - 5,130
+     - 36,960
+   * - trunk-route, tile's global-route views
+     - trunk
+     - GDS
+     - -287.6
+     - -133,960
+     - -136.4
+     - 
+     - 0
+     - 5,130
+     - 36,960
 
 Other records: tile-floorplan-pdn (the tile's grid), tile-gp-check (the
 placement check and its faults), trunk-clock-plan (the trunk's tree and the

@@ -6,11 +6,11 @@ The tile went from synthesis to GDS in the flow (``make tile-final``,
 with every check, in both modes and at every corner. The steps of ``make
 signoff`` were run one by one from the stages already built, not as the one
 command from an empty build folder, so that command's first full run is
-still to be made. The trunk was placed, given its clock tree and globally
-routed on views of the tile's global-route database (``TILE_STAGE=5_1_grt``),
-without the repair at global route (``SKIP_INCREMENTAL_REPAIR=1``), and its
-detailed routing had not finished when this record was written. It has had no
-sign-off run.
+still to be made. The trunk was placed, given its clock tree and routed
+to GDS on views of the tile's global-route database (``TILE_STAGE=5_1_grt``),
+without the repair at global route (``SKIP_INCREMENTAL_REPAIR=1``); its
+detailed routing ended with no violation (runs/trunk-route.rst). It has had
+no sign-off run.
 
 Tile
 ----

@@ -76,3 +76,93 @@ extracted timing or GDS exists yet::
 Run times: synthesis 41 s, floorplan 90 s, placement 7 min, clock tree
 7.5 min (155 s in the balance and repair hook), pin access 213 s, global
 route 339 s, repair_design 1,345 s.
+
+Run on the tile's global-route views
+------------------------------------
+
+The trunk was then built again from synthesis on views of the tile's
+global-route database, which has its clock tree (``make trunk-final
+TILE_STAGE=5_1_grt SKIP_INCREMENTAL_REPAIR=1``, ``NUM_CORES`` 4, and 10 for
+detailed routing), so that its tree could be balanced against a tile with
+one. The tile's routed views came later and differ from these by the
+routing's parasitics. Global routing again ended with no overflow after 15
+iterations, in 12 min 47 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Setup WNS / TNS at SS (ps)
+     - Hold WNS at FF (ps)
+     - Failing setup / hold endpoints
+   * - clock tree
+     - 36,960
+     - -170.3 / -127,965
+     - -7.8
+     - 2,306 / 74
+   * - global route, no repair
+     - 36,960
+     - -324.7 / -204,098
+     - -160.0
+     - 2,165 / 1,225
+
+Clock arrivals at global route, SS::
+
+   slow core_clk: mean register arrival 901.6 ps
+   slow tile clock pins, ps: 589.4 602.9 601.8 597.9 407.8 566.5 575.6 584.7
+   slow fout_* and fin_ready registers: 615.0 to 621.3 ps
+
+The spine's balance does not hold after global routing here either: the
+tile pins spread over 195 ps, ``u_tile_4`` the earliest, and the paths from
+one hop to the next and from each tile's ``tout_valid`` into its hop fail by
+up to 325 ps. The balance places each position's registers the middle of
+the view's two insertion delays after the tile's pin. The routed tile's
+view gives 90.5 and 528.9 ps at SS, and the smaller is the SRAM early
+branch, so the middle stands about 200 ps ahead of the tile's registers; the
+registers' mean (about 510 ps at SS) is the figure to balance against. The
+early branch arrives at 615 to 621 ps, against 350 ps.
+
+Detailed routing of that run took 60 min on 10 threads (13.3 GB) and ended
+with no violation::
+
+   [INFO DRT-0199]   Number of violations = 13235.
+   [INFO DRT-0199]   Number of violations = 2776.
+   [INFO DRT-0199]   Number of violations = 2111.
+   [INFO DRT-0199]   Number of violations = 280.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+
+The tile's routed views were written while the trunk was in detailed
+routing, and the flow's finish target then found its synthesis out of date
+and began the trunk again. That run was stopped after its floorplan, and
+the finish and GDS steps were run on the routed database by the stock
+flow's own targets (``do-finish``, ``do-gds``). The first GDS merge failed
+because the trunk's configuration named no layout for ``npu_tile``
+(``LEF Cell 'npu_tile' has no matching GDS/OAS cell``); the routed tile's
+GDS is now passed in as ``ADDITIONAL_GDS``. The final report read the
+routed tile's views and the extracted SPEF at each corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (``6_final``, extracted)
+     - Value
+   * - standard cells
+     - 36,960 (4,932 flops, 16,287 buffers and inverters)
+   * - setup WNS / TNS at SS
+     - -287.6 / -133,960 ps, 1,510 endpoints
+   * - hold WNS at SS and FF
+     - -144.5 and -136.4 ps, 951 endpoints
+   * - mean ``core_clk`` register arrival
+     - 852.5 ps at SS, 560.3 ps at FF
+   * - tile clock pins at SS
+     - 394.2 to 549.9 ps (``u_tile_4`` earliest)
+   * - ``fout_*`` and ``fin_ready`` registers
+     - 562.6 to 572.1 ps at SS, against 350 ps
+   * - router violations
+     - 0
+
+The worst setup path runs from one hop's slice into the next
+(``u_hop_2/u_slice`` to ``u_hop_3/u_slice``), and the hold misses are on the
+same hops, both from the skew along the spine.

@@ -22,6 +22,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 # npu_tile as a black box and reads neither view
 export TILE_VIEWS ?= $(WORK_HOME)/tile
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/npu_tile.lef
+# the routed tile's layout, merged into the trunk's GDS
+export ADDITIONAL_GDS = $(TILE_GDS)
 
 # libraries and corners
 export ASAP7_USE_VT = LVT SLVT RVT

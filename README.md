@@ -23,13 +23,14 @@ The RTL is frozen from commit 8833aa5, the RTL of the benches, mutants,
 coverage and both flows' runs below. From that commit on, an RTL change
 needs a reason from a report, a review or a failing test.
 
-The design is **not signed off**. The tile has reached GDS and one whole
-`signoff run` (runs/signoff-first.rst), whose open items are timing, clock
-and scan-enable slew and four M4 spacing violations at SRAM pins; every
-other check passes, DRC and LVS included. The trunk is placed, has its clock
-tree and is globally routed without overflow on views of the tile's global
-route; its detailed routing and its sign-off run are still to come. Every
-open item stands in `signoff/pending` with its figure.
+The design is **not signed off**. Both levels have reached GDS. The tile
+has had one whole `signoff run` (runs/signoff-first.rst), whose open items
+are timing, clock and scan-enable slew and four M4 spacing violations at
+SRAM pins; every other check passes, DRC and LVS included. The trunk routed
+with no router violation on views of the tile's global route, and misses
+timing by 287.6 ps at SS because the spine's balance does not survive
+routing (runs/trunk-route.rst); it has had no sign-off run yet. Every open
+item stands in `signoff/pending` with its figure.
 
 Closed:
 
@@ -44,8 +45,8 @@ Closed:
   and GDS; its hand-off views (`make tile-views`: LEF, Liberty at each corner
   written one corner a session, netlist, SPEF, GDS and constraints).
 - Trunk: scan chains through the eight tiles and its own chains by clock,
-  `core_clk` spine and early branch, AXI repeaters, global route with no
-  overflow.
+  `core_clk` spine and early branch, AXI repeaters, routing in M1 to M7 with
+  no router violation, and GDS with the routed tile merged in.
 - Own checks: scan shift simulation, four-state reset run, SLVT share,
   floorplan and scan targets, flat timing and port-register clocks, each
   with a fault that must fail; `make signoff` runs them after the command.
@@ -54,8 +55,9 @@ Open:
 
 - Tile timing after routing (setup -118.2 ps, hold -32.0 ps at SS), clock
   slew at TT and the scan enable's slew.
-- The trunk's detailed routing, its placement on the routed tile's views,
-  its clock skew after global route and its sign-off run; flat timing.
+- The trunk's timing (setup -287.6 ps, hold -136.4 ps at FF), its clock
+  skew after routing, its placement on the routed tile's views and its
+  sign-off run; flat timing across the hierarchy.
 - The early branch for `fout_*` and `fin_ready` arrives at 410 to 418 ps at
   SS against 350 ps, and stands 240 ps ahead of the mean arrival, outside
   the window that sign-off's clocks check allows port registers
@@ -69,18 +71,18 @@ Open:
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, base | 1.08 GHz (925.9 ps) at SS | tile routed: setup WNS -118.2 ps, TNS -6.40 ns, hold -32.0 ps at SS and -1.4 ps at FF; trunk at global route on the tile's global-route views: not yet measured after the run without repair | runs/signoff-first.rst, runs/trunk-route.rst |
+| Core clock, base | 1.08 GHz (925.9 ps) at SS | tile routed: setup WNS -118.2 ps, TNS -6.40 ns, hold -32.0 ps at SS and -1.4 ps at FF; trunk routed on the tile's global-route views: setup WNS -287.6 ps, TNS -134.0 ns, hold -144.5 ps at SS and -136.4 ps at FF | runs/signoff-first.rst, runs/trunk-route.rst |
 | Core clock, ECO | 1.125 GHz (888.9 ps) | not run | |
 | Fabric clock | 800 MHz | trunk placed: the `axs_wready` and `axn_wvalid` paths from -396.8 to -132.1 ps with repeaters (placed tile's views) | runs/trunk-axi-timing.rst |
 | Throughput | at most 288 cycles per pixel at 8 lanes (2,304 / `MAC_LANES`) | 288 cycles per pixel, tile and trunk benches | `make bench-tile`, `make bench-trunk` |
 | Tile cells | 28,000 estimated, at most 84,000 synthesized | 47,937 synthesized, 59,848 routed (21,998 buffers and inverters) | runs/signoff-first.rst |
-| Trunk cells, own | 12,000 estimated, at most 36,000 synthesized | 26,968 synthesized, 35,105 after the clock tree | runs/trunk-route.rst |
-| SLVT share | at most 32% per level, about 20% at base | tile 1.1% routed; trunk 1.4% after the clock tree | runs/signoff-first.rst, runs/trunk-route.rst |
+| Trunk cells, own | 12,000 estimated, at most 36,000 synthesized | 26,968 synthesized, 36,960 routed | runs/trunk-route.rst |
+| SLVT share | at most 32% per level, about 20% at base | tile 1.1% routed; trunk 1.4% routed | runs/signoff-first.rst, runs/trunk-route.rst |
 | Tile utilization at start | 53% | 52.7% at the start, 57.4% routed | runs/signoff-first.rst |
 | Channels between tiles | at most 12 um | 12.00 um | runs/trunk-place.rst |
-| Routing layers | tile M1 to M5, trunk M1 to M7 | tile routed in M2 to M5; trunk globally routed in M2 to M7 | runs/signoff-first.rst, runs/trunk-route.rst |
+| Routing layers | tile M1 to M5, trunk M1 to M7 | tile routed in M2 to M5, trunk in M2 to M7 | runs/signoff-first.rst, runs/trunk-route.rst |
 | Static IR drop | 1.5% tile, 1.5% trunk | tile 0.68%; trunk not run | runs/signoff-first.rst |
-| DRC, LVS | no class beyond a stock block's | tile: 0 beyond the stock markers, LVS passes, 4 router spacing violations at SRAM pins | runs/signoff-first.rst |
+| DRC, LVS | no class beyond a stock block's | tile: 0 beyond the stock markers, LVS passes, 4 router spacing violations at SRAM pins; trunk: 0 router violations, decks not run | runs/signoff-first.rst, runs/trunk-route.rst |
 | Outline | about twice as wide as tall | 940.0 x 372.4 um, 2.52 to 1 (tile 99.5 um wide against the plan's 85) | runs/trunk-place.rst |
 | Mutants | 26 of 30, 14 of 20 in control logic | tile 93% and 85%; trunk meets both bars | `make bench-tile`, `make bench-trunk` |
 | Coverage | 90% of lines and branches | tile 100% of lines, 99.6% of branches; trunk 99.1% and 98.7% | runs/signoff-first.rst, `signoff run --only coverage` |
@@ -91,7 +93,9 @@ lanes, 30,080 of them in the lanes), the value within 8 to 16 nearest the
 at 1.08 GHz, which serves two of the four cameras at 30 fps.
 
 The tile figures come from the run at commit c52f750 of the flow, the trunk
-figures from the runs that their records name, all on the frozen RTL.
+figures from the runs that their records name (the routed trunk from the
+flow of commit ceffa79, with the tile's GDS merged by the change that
+followed), all on the frozen RTL.
 
 ## Tools
 
