@@ -90,3 +90,12 @@ tile-views: trunk-tile-views
 	cp $(TILE_RESULTS)/6_final.spef $(TILE_HANDOFF)/npu_tile.spef
 	cp $(TILE_RESULTS)/6_final.gds $(TILE_HANDOFF)/npu_tile.gds
 	cp constraints/tile.sdc constraints/tile_shift.sdc $(TILE_HANDOFF)/
+
+# the README's picture of the routed tile
+.PHONY: tile-picture
+tile-picture: doc/figures/tile_routed.png
+
+doc/figures/tile_routed.png: $(TILE_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory tile-final
+	mkdir -p doc/figures
+	cp $(TILE_WORK)/tile_routed.png $@

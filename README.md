@@ -12,7 +12,8 @@ own clock. The base revision targets 1.08 GHz and the ECO revision 1.125 GHz.
 
 ![routed tile](doc/figures/tile_routed.png)
 
-The tile as routed at full size (`make tile-final`): two macro columns back
+The tile as routed at full size (`make tile-final`, picture written by
+`make tile-picture`): two macro columns back
 to back with pins facing outward, the west logic strip (input stage, conv1,
 skip FIFO write side) and the east strip (conv2, skip add, output stage),
 joined through the gap at mid-height, which carries every net between them.
