@@ -99,8 +99,8 @@ proc node_span {nodes} {
 }
 
 # Buffers the nodes bottom up: leaves of at most 24 loads within 30 um, then
-# levels of at most 8 buffers within 100 um, until at most 8 nodes within
-# 100 um remain for the driver.
+# levels of at most 8 buffers within 100 um (or the least span that pairs
+# them), until at most 8 nodes within 100 um remain for the driver.
 proc grow_tree {nodes leaf_master upper_master sig_type} {
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   set master $leaf_master
@@ -109,7 +109,13 @@ proc grow_tree {nodes leaf_master upper_master sig_type} {
   set upper_span [expr {100 * $units}]
   while {[llength $nodes] > 8 || ([llength $nodes] > 1 && [node_span $nodes] > $upper_span)} {
     set groups [bisect_nodes $nodes $count $span]
-    if {$master eq $upper_master && [llength $groups] == [llength $nodes]} break
+    # Upper nodes too far apart to pair within the span are paired over a
+    # wider one. Left on one net, four of them over 254 um of the east strip
+    # saw 0.41 ns of slew at every corner.
+    if {$master eq $upper_master && [llength $groups] == [llength $nodes]} {
+      set span [expr {2 * $span}]
+      continue
+    }
     set parents {}
     foreach group $groups {
       set x [expr {([tcl::mathop::+ {*}[lmap node $group {lindex $node 1}]]) / [llength $group]}]

@@ -53,8 +53,11 @@ utl::info FLW 933 "$copies leaf buffer copies for clusters over $::env(CTS_LEAF_
 source $::env(TILE_FLOW)/sram_branch.tcl
 
 # Fanout trees
-# every net whose repair buffers stand at least six deep over 64 loads,
-# among them the scan enable
+# Every net whose repair buffers stand at least two deep over 64 loads,
+# among them the scan enable. At six deep, as first built, the control
+# registers that the lanes and the requantizers share kept their repair
+# chains of 40 loads a buffer, and after routing they started 86 of the 132
+# setup misses (u_conv1/first4, u_handoff/channel_q, u_skip_add/add_step_q).
 set chained {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [is_repair_buffer $inst]} continue
@@ -65,7 +68,7 @@ foreach inst [$block getInsts] {
     set found [repair_buffer_tree $net]
     if {![llength $found]} continue
     lassign $found loads buffers depth
-    if {$depth >= 6 && [llength $loads] >= 64} {
+    if {$depth >= 2 && [llength $loads] >= 64} {
       lappend chained $net
     }
   }
