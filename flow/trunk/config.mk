@@ -78,6 +78,8 @@ export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(TRUNK_FLOW)/guides.tcl
 # the axi slices' share of each position, in um from the core's bottom
 export TRUNK_AXI_HEIGHT = 50
+# the north AXI inputs' port buffers, at their pins
+export TRUNK_AXI_INPUT_BUFFER = BUFx6f_ASAP7_75t_L
 export POST_GLOBAL_PLACE_TCL = $(TRUNK_FLOW)/scan_stitch.tcl
 # every net over a tile gets a driver beside its launching register once the
 # chains are stitched, ahead of the stock slew repair

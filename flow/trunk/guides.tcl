@@ -152,6 +152,12 @@ foreach inst [$trunk::block getInsts] {
   }
 }
 
+proc place_repeater {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus FIRM
+}
+
 # port buffers by the position of their pin
 set positions [trunk::positions]
 foreach bterm [$trunk::block getBTerms] {
@@ -168,6 +174,14 @@ foreach bterm [$trunk::block getBTerms] {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[string match {input*} [$inst getName]] || [string match {output*} [$inst getName]]} {
+      # An AXI input from the north crosses the die to its slice in the
+      # south band. Its port buffer, drawn towards the slice, left up to
+      # 37 fF on the port (167 ps) and 16 fF on a BUFx2 (0.43 ns of slew),
+      # so it stands at its pin instead, one size up.
+      if {[string match axn_* [$bterm getName]] && [$bterm getIoType] eq "INPUT" && [$bterm getName] ne "axn_wvalid"} {
+        $inst swapMaster [[ord::get_db] findMaster $::env(TRUNK_AXI_INPUT_BUFFER)]
+        place_repeater $inst $x [expr {[$trunk::core yMax] - [[$inst getMaster] getHeight]}]
+      }
       if {[string match axs_* [$bterm getName]]} {
         dict lappend axi_members $position $inst
       } else {
@@ -190,11 +204,6 @@ set axi_top [expr {[$trunk::core yMin] + round($::env(TRUNK_AXI_HEIGHT) * $trunk
 # BUFx6f behind it that took 64 ps of the valid's path.
 set axi_middle [expr {([$trunk::core yMin] + $axi_top) / 2}]
 set centres [lmap position $positions {expr {([lindex $position 0] + [lindex $position 1]) / 2}}]
-proc place_repeater {inst x y} {
-  set master [$inst getMaster]
-  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-  $inst setPlacementStatus FIRM
-}
 proc repeater {name master x y} {
   set inst [odb::dbInst_create $trunk::block [[ord::get_db] findMaster $master] $name]
   place_repeater $inst $x $y

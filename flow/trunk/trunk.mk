@@ -106,10 +106,12 @@ trunk-final: trunk-route
 # Restart from one stage on the saved database before it, without the
 # stock flow's check of every earlier stage (trunk-restart-cts, -grt,
 # -route, -finish), then report it.
+TRUNK_RESTART_place = do-place
 TRUNK_RESTART_cts = do-cts
 TRUNK_RESTART_grt = do-5_1_grt
 TRUNK_RESTART_route = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 TRUNK_RESTART_finish = do-finish do-gds
+TRUNK_REPORT_place = 3_place placement
 TRUNK_REPORT_cts = 4_cts placement
 TRUNK_REPORT_grt = 5_1_grt global_routing
 TRUNK_REPORT_finish = 6_final spef
