@@ -157,11 +157,17 @@ signoff-floorplan:
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_STAGE=final TILE_PLACEMENT= TRUNK_PLACEMENT= \
 	  TILE_PLACED_ODB=$(TILE_BASE)/6_final.odb TRUNK_PLACED_ODB=$(TRUNK_BASE)/6_final.odb
 
+# The command ends without an error on an open verdict too, so the step
+# fails on any verdict but SIGNOFF PASS.
 signoff-tile:
-	$(SIGNOFF) run signoff/tile.toml -j $(TILE_SIGNOFF_JOBS) --out $(SIGNOFF_TILE_OUT)
+	mkdir -p $(dir $(SIGNOFF_TILE_OUT))
+	$(SIGNOFF) run signoff/tile.toml -j $(TILE_SIGNOFF_JOBS) --out $(SIGNOFF_TILE_OUT) > $(SIGNOFF_TILE_OUT).log 2>&1; \
+	  status=$$?; cat $(SIGNOFF_TILE_OUT).log; [ $$status -eq 0 ] && grep -q '^SIGNOFF PASS' $(SIGNOFF_TILE_OUT).log
 
 signoff-trunk:
-	$(SIGNOFF) run signoff/trunk.toml -j $(TRUNK_SIGNOFF_JOBS) --out $(SIGNOFF_TRUNK_OUT)
+	mkdir -p $(dir $(SIGNOFF_TRUNK_OUT))
+	$(SIGNOFF) run signoff/trunk.toml -j $(TRUNK_SIGNOFF_JOBS) --out $(SIGNOFF_TRUNK_OUT) > $(SIGNOFF_TRUNK_OUT).log 2>&1; \
+	  status=$$?; cat $(SIGNOFF_TRUNK_OUT).log; [ $$status -eq 0 ] && grep -q '^SIGNOFF PASS' $(SIGNOFF_TRUNK_OUT).log
 
 # ci steps
 CHECK_DIR = $(BUILD)/check
