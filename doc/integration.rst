@@ -83,10 +83,10 @@ lies about one trunk insertion delay after the edge at the ``core_clk`` pin
 (budgeted at 1,000 ps at SS). The chip's tree must clock its registers on the
 other side of these ports with the same insertion, in the way the trunk's tree
 is balanced against the tile's, so that the budgets hold as stated. The
-figures below were read on the trunk routed on the present outline of
-832.48 x 417.22 um, with extracted parasitics, in its flow's final report
-(run record on the trunk on the new outline); that trunk was built on views
-of the tile from its global route.
+figures below were read on the trunk that ``make signoff`` built from an
+empty build folder at commit 7a0b7c2, on the views of the routed tile of
+the present outline, with extracted parasitics, in its flow's final report
+(run record of that clean build).
 
 .. list-table::
    :header-rows: 1
@@ -97,19 +97,19 @@ of the tile from its global route.
      - Mean register arrival, FF
      - Latest register, FF
    * - ``core_clk``
-     - 970.9 ps
-     - 1,054.5 ps
-     - 637.2 ps
-     - 714.1 ps
+     - 838.4 ps
+     - 916.5 ps
+     - 549.8 ps
+     - 610.4 ps
    * - ``fabric_clk``
-     - 537.0 ps
-     - 604.5 ps
-     - 386.4 ps
-     - 456.9 ps
+     - 531.4 ps
+     - 597.6 ps
+     - 382.2 ps
+     - 451.5 ps
 
 With 5% early and late derates on the clock paths, the trunk's side of each
 port loses about 5% of its insertion beyond the common point of the two
-trees, about 50 ps at SS for ``core_clk``, and the chip's side loses the same
+trees, about 42 ps at SS for ``core_clk``, and the chip's side loses the same
 on its own tree.
 
 Clocks and resets

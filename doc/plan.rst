@@ -549,6 +549,15 @@ The three gaps spread those nets, the scan crossings and the router's access
 to the SRAM pins, and no point of a strip lies more than about 95 um from a
 gap.
 
+A few control registers drive a whole array: the slot's first-cycle flag
+into every lane's accumulator, the hand-off channel into conv1's
+requantizer and the skip add's step into all four requantizer units, each
+a few hundred loads over up to 280 um of a strip. Placement repair buffers
+such a net as a chain of about 40 loads a buffer, which routed about 70 ps
+slower than global routing read it. After the clock tree, every net whose
+repair buffers stand two or more deep over 64 loads is rebuilt as a tree by
+bisection, with leaves of at most 24 loads within 30 um.
+
 Trunk floorplan
 ---------------
 
@@ -651,6 +660,13 @@ centre group, over the channel between ``u_tile_3`` and ``u_tile_4`` at x =
 with the clock and reset pins in its middle. The other eight each carry one
 64-bit lane of ``wdata`` with its eight strobe bits, and the registers and
 multiplexers of each bit are placed in that lane's position.
+
+The slice registers stand in a band along the south edge, so a north input
+crosses the whole die height within the 575 ps that its 675 ps input delay
+leaves. Its port buffer, a BUFx6f, therefore stands at the pin and drives
+the crossing, and the port itself sees only the buffer's input. Drawn
+towards its slice by the placer, the buffer left up to 37 fF of wire on the
+port and 0.43 ns of slew on its own output.
 
 .. list-table::
    :header-rows: 1

@@ -362,8 +362,100 @@ detailed router's count at the end of routing.
      - 4,826
      - 33,760
 
+   * - signoff-clean (make signoff, 7a0b7c2)
+     - tile
+     - GDS
+     - -94.7
+     - -2,723
+     - -9.6
+     - 0
+     - 0
+     - 7,834
+     - 57,721
+   * - signoff-clean (make signoff, 7a0b7c2)
+     - trunk
+     - GDS
+     - -96.4
+     - -2,315
+     - -41.1
+     - 
+     - 0
+     - 4,821
+     - 33,700
+   * - tile-clock-balance, not adopted
+     - tile
+     - clock tree
+     - +0.1
+     - 0
+     - +7.9
+     - 
+     - 
+     - 7,614
+     - 54,949
+   * - tile-clock-balance, not adopted
+     - tile
+     - global route
+     - -18.1
+     - -104
+     - -32.7
+     - 
+     - 
+     - 7,911
+     - 58,785
+   * - tile-clock-balance, not adopted
+     - tile
+     - GDS
+     - -91.5
+     - -3,053
+     - -20.0
+     - 
+     - 0
+     - 7,911
+     - 58,785
+   * - tile-control-trees
+     - tile
+     - clock tree
+     - -2.2
+     - -2
+     - +1.2
+     - 
+     - 
+     - 7,655
+     - 55,526
+   * - tile-control-trees
+     - tile
+     - global route
+     - -15.6
+     - -78
+     - +2.6
+     - 0
+     - 
+     - 7,903
+     - 58,713
+   * - tile-control-trees
+     - tile
+     - GDS
+     - -73.3
+     - -724
+     - -9.0
+     - 
+     - 0
+     - 7,903
+     - 58,713
+   * - trunk-axi-inputs
+     - trunk
+     - global route
+     - -64.4
+     - -552
+     - -39.4
+     - 
+     - 
+     - 4,902
+     - 33,715
+
 The trunk-clock-balance rows use the routed tile's views; the trunk-outline
-rows use views of the new tile from its global route. Records without a
+rows use views of the new tile from its global route; the signoff-clean and
+trunk-axi-inputs trunk rows use the views of the clean build's routed tile. Records without a
 row: signoff-trunk-first (the trunk's first whole sign-off run, flat timing,
 port clocks and the spread IR check; its figures are those of the last
 trunk-route row). ``runs/signoff.csv`` holds the figures of the last

@@ -57,6 +57,39 @@ router reroutes the whole level whatever the round changed. Iteration 0
 took about 42 minutes at 4 threads and 12.6 GB, against 21 minutes at 8
 threads for the whole route, and a round costs a full detailed route.
 
+A third trunk repair round, on a copy of the trunk routed on the new outline
+(the trunk-outline run, views of the tile from its global route), used the
+recorded sign-off run's parasitics, which read that very database. Its
+edits took hold at FF from -71.0 ps (556 endpoints, TNS -10.25 ns) to
+-11.5 ps by the flow's estimate with 141 hold buffers and 8 more ahead of
+single loads, and added 121 slew buffers; setup on ``fabric_clk`` stayed at
+-47.7 ps (``u_axi_w/u_group_8/spare_valid``), which sizing and Vt swaps
+cannot mend. Its detailed route ran 55 minutes at 4 threads and had reached
+60% of the second iteration with 10,011 violations when it was ended to
+keep the tile's and the clean-build trunk's routing within the machine's
+memory.
+
+A fourth round ran on a copy of the clean build's routed trunk
+(runs/signoff-clean.rst, on the routed tile's views), at 6 threads and then
+8, extracting with the flow's own rules. Its edits took setup at SS from
+-96.4 to -79.1 ps and hold at FF from -41.1 ps (274 endpoints, TNS -2.79
+ns) to +4.5 ps by estimate, with 122 slew buffers, 47 hold buffers and 2
+more ahead of single loads. The kernel's OOM killer ended its first
+detailed route at 15.1 GB, while two other routes, two sign-off runs and a
+CI check shared the machine. Run again with the same edits, its detailed
+router stopped in the first iteration and then crashed::
+
+   INSTTERM: (INST/CELL/TERM/NET) input810 BUFx2_ASAP7_75t_L Y net809
+   INSTTERM: (INST/CELL/TERM/NET) hold3903 BUFx2_ASAP7_75t_R A net809
+   Error: checkConnectivity break, net axn_awaddr[21]
+   Segmentation fault      openroad ... flow/lib/eco_round.tcl
+
+A hold buffer had gone behind the port buffer of ``axn_awaddr[21]``, on
+the net that the port buffer drives. Why the router found the port's own
+net broken was not traced; the round takes the wires off every net whose
+pins changed and every net of a cell that moved. No routed round has
+finished, so the trunk's hold at FF stays open.
+
 .. list-table:: Edits alone, no routing (estimated parasitics on the changed nets)
    :header-rows: 1
 

@@ -2,19 +2,19 @@ name,figure,value
 tile,bench_cycles,94289
 tile,bench_mac_lanes,8
 tile,bench_pixel_cycles,288
-tile,cell_area_um2,7833.7
+tile,cell_area_um2,7902.65
 tile,core_area_um2,33434.9
 tile,die_area_um2,35532
 tile,excepted_endpoints,0
 tile,exceptions,1
-tile,hold_slack_ns,-0.00962
+tile,hold_slack_ns,-0.009015
 tile,period_ns,0.9259
 tile,pixel_lane_cycles,2304
-tile,power_mw,64.781
-tile,setup_slack_ns,-0.094735
+tile,power_mw,64.7857
+tile,setup_slack_ns,-0.073319
 tile,synth_cells,47937
 tile,timed_endpoints,29010
-tile,wire_length_um,518808
+tile,wire_length_um,526072
 trunk,bench_cycles,157447
 trunk,bench_mac_lanes,8
 trunk,bench_pixel_cycles,288

@@ -1,0 +1,49 @@
+Trunk: the north AXI inputs' port buffers at their pins
+=======================================================
+
+The trunk of the clean build (runs/signoff-clean.rst), on the routed tile's
+views, missed setup on ``fabric_clk`` by 96.4 ps after routing, on the
+input path of ``axn_wdata[159]`` into its W group's spare register in the
+south band. The recorded trunk (runs/trunk-outline.rst) missed the same
+path by 82.5 ps, and its 69 slew misses stood on the same buffers::
+
+   0.6750    1.2494 v input external delay
+     37.4946 0.0847 0.1673 1.4167 v axn_wdata[159] (in)
+     15.8611 0.0911 0.1135 1.5302 v input145/Y (BUFx2_ASAP7_75t_L)
+
+The port buffer (``buffer_ports``, a BUFx2) joins the region of its pin's
+position, which runs the full height of the die, and global placement drew
+it towards its loads in the south band: 37 fF of wire hung on the port,
+whose driving cell is the specification's BUFx4, and 16 fF on the BUFx2.
+The input delay of 675 ps leaves about 545 ps for a path that crosses the
+whole die height.
+
+Each north AXI input's port buffer now becomes a BUFx6f
+(``TRUNK_AXI_INPUT_BUFFER``) and is held at its pin through global
+placement (``flow/trunk/guides.tcl``), as the ``axn_wvalid`` buffer already
+was; legalization places it beside the pin. The run restarts the clean
+build's trunk at placement on the same synthesis, floorplan and tile views
+(``make trunk-restart-place`` and the later restart targets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst north AXI data input (setup at SS, ps)
+     - Clean build
+     - Buffers at the pins
+   * - Placement (ideal clocks)
+     - not in the 25 worst
+     - not in the 25 worst
+   * - Global route
+     - +16.7 (``axn_awaddr[16]``)
+     - +41.3 (``axn_awaddr[15]``)
+   * - Routed
+     - -96.4 (``axn_wdata[159]``)
+     - ROUTED_AXI
+
+ROUTED_DETAIL
+
+The remaining ``fabric_clk`` miss is ``axn_wvalid`` into the outer W
+groups (-64.4 ps at global route, -82.2 ps routed in the clean build), a
+path of 11 cells over about 770 um from the centre of the north edge to the
+end strips, which the port buffer change does not touch.

@@ -25,19 +25,31 @@ The RTL is frozen from commit 8833aa5, the RTL of the benches, mutants,
 coverage and both flows' runs below. From that commit on, an RTL change
 needs a reason from a report, a review or a failing test.
 
-The design is **not signed off**. The tile on the present outline is routed
-without a router violation and has a recorded `signoff run` that fails on
-the skew of two port registers and is open on setup (-94.7 ps), hold at FF
-(-9.6 ps) and slew on 119 pins; every other check passes, DRC, LVS and IR
-drop included (runs/tile-outline.rst). The trunk on the present outline (832.48 x 417.22 um, 1.995 to 1) is routed
-without a router violation, built on views of the tile from its global
-route, with the hop's handshake gates west of each tile, a driver of BUFx4
-strength on every net over a tile and M5 straps at 2.7 um
-(runs/trunk-crossings.rst). Its sign-off run is open on timing, slew and
-static IR drop, where the command's solver puts each tile's current at the
-middle of its pins; its port registers now lie within the window at every
-corner, and LVS, routing and the benches on the netlist pass
-(runs/trunk-outline.rst). Every open item stands in
+The design is **not signed off**. `make signoff` has run once end to end
+from an empty build folder, on a fresh clone of commit 7a0b7c2: it rebuilt
+both levels to GDS and ran the command at both and every own check, and
+neither level reached `SIGNOFF PASS` (runs/signoff-clean.rst). The tile it
+built is identical to the tile recorded before it (runs/tile-outline.rst).
+Its trunk, the first built
+on the routed tile's views, misses setup at SS by 95.2 ps on AXI inputs
+and hold at FF by 41.1 ps, and fails the command's record check, because
+the recorded trunk was built on views of the tile from its global route.
+
+Since that run, the tile's clock tree stage rebuilds every broadcast
+control net as a tree (commit b98b9d4). Restarted at the tree from the
+clean build's placement, the routed tile misses setup at SS by 73.3 ps
+instead of 94.7 ps (51 endpoints instead of 132) and hold at FF by 9.0 ps,
+and its recorded sign-off run is open on slack, clocks and electrical
+(runs/tile-control-trees.rst). A balance of the gated clock
+groups after the tree was tried and not adopted
+(runs/tile-clock-balance.rst). The trunk's north AXI inputs now have their
+port buffers at the pins (commit 5952f99); judged at global
+route, the worst AXI data input reads +41.3 ps against +16.7 ps on the same
+views, and its routed trunk has not finished
+(runs/trunk-axi-inputs.rst). A repair round on the clean build's routed
+trunk took hold at FF from -41.1 to +4.5 ps
+by estimate, but its detailed route was ended by the OOM killer once and
+crashed once (runs/eco-rounds.rst). Every open item stands in
 `signoff/pending` with its figure.
 
 Closed:
@@ -49,73 +61,82 @@ Closed:
 - Self-checking benches of both levels, mutants and coverage: `signoff run
   --only lock,design,bench,mutants,coverage` passes at both levels.
 - Constraints by level and mode (`constraints/`), `signoff run --early`.
-- Tile: scan, clock tree with the SRAM early branch, routing in M1 to M5
-  and GDS; its hand-off views (`make tile-views`: LEF, Liberty at each corner
-  written one corner a session, netlist, SPEF, GDS and constraints).
+- The outline: trunk 832.48 x 417.22 um (1.995 to 1), tile 88.56 x 401.22
+  um with three gaps in each macro column.
+- Tile: scan, clock tree with the SRAM early branch, fanout trees for the
+  broadcast control nets, routing in M1 to M5 and GDS, DRC, LVS and IR drop
+  (0.64% against 1.0%); its hand-off views (`make tile-views`: LEF,
+  Liberty at each corner written one corner a session, netlist, SPEF, GDS
+  and constraints).
 - Trunk: scan chains through the eight tiles and its own chains by clock,
-  `core_clk` and `fabric_clk` spines with a tap and a head in each position,
-  balanced against the tile's register insertion on placement and again on
-  global-route parasitics, AXI repeaters, routing in M1 to M7, and GDS with
-  the routed tile merged in.
+  `core_clk` and `fabric_clk` spines with a tap and a head in each
+  position, balanced against the tile's register insertion, AXI repeaters
+  and port buffers at the pins, routing in M1 to M7, and GDS with the
+  routed tile merged in; scan shift simulation through every chain of the
+  clean build's routed trunk.
 - Own checks: scan shift simulation, four-state reset run, SLVT share,
   floorplan and scan targets, flat timing, port-register clocks and a static
   IR drop with the tiles' current spread over their pins, each with a fault
-  that must fail; `make signoff` runs them after the command.
+  that must fail; `make signoff` runs them after the command, and a level's
+  step there fails on any verdict but `SIGNOFF PASS`.
 
 Open:
 
-- Tile timing: setup -94.7 ps at SS on the skip add's select
-  (`u_skip_add/add_step_q[0]`), whose four units spread over the 397 um
-  east strip; hold -9.6 ps at FF on 94 scan inputs; 119 slew pins on long
-  single wires. A placement guide for the skip add is the next change.
-- Tile clocks: the register tree takes 382.9 ps at SS and 241.1 ps at FF
-  (497.5 and 308.4 ps before), not the 300 ps aimed at, and the tree
-  builder leaves gated groups tens of picoseconds off the mean, so two port
-  registers stand 59.5 ps from it. The SRAM branch leads by 22.9 to 78.8 ps
-  at FF after routing (64 ps as built), with a hold miss of -7.6 ps on a
-  row buffer's write data.
-- Trunk timing on the present outline: setup -82.5 ps at SS on AXI inputs
-  into their slices, hold -71.0 ps at FF on 548 hop-to-hop and hop-to-tile
-  paths (no timing repair after the balance at global route), the latest
-  port register at 1,041.6 ps against the 1,000 ps budget, 69 slew pins on
-  AXI input buffers. The trunk is not yet rebuilt on the routed tile's
-  views.
+- Tile timing: setup -73.3 ps at SS on conv2's closing flag into the skip
+  add's byte selects (`u_conv2/last3`), hold -9.0 ps at FF on 65 scan
+  inputs, and 136 slew pins on long single wires into the skip add; the
+  routed tile reads about 60 ps worse than its global route. At 888.9 ps
+  setup reads -110.3 ps.
+- Tile clocks: the register tree takes about 383 ps at SS and 242 ps at FF,
+  not the 300 ps aimed at; the tree builder leaves the gated groups from
+  57 ps early to 54 ps late at SS, and a balance on placement parasitics
+  did not survive routing.
+  Two port registers stand up to 62.9 ps from the mean at SS against 46.3
+  ps, and the clock slew at TT is 60.5 ps on two pins against 60 ps. The
+  SRAM branch leads by 36.5 to 70.4 ps at FF after routing (64 ps as
+  built), with a hold miss of -4.1 ps on a skip bank's write data.
+- Trunk timing: setup -95.2 ps at SS in the clean build on AXI inputs into
+  their slices (the port buffers stood far from the pins and are now at
+  them) and on `axn_wvalid` into the outer W groups (-82.2 ps); hold -41.1
+  ps at FF on 254 hop-to-hop paths, with no routed repair round finished;
+  83 slew pins on the AXI input buffers. The latest port register stands at
+  898.5 ps at SS against the 1,000 ps budget.
 - Static IR drop in the trunk: the sign-off's solver feeds each tile's
-  current at the middle of its pins (5.37% and 5.72%), listed as a fault
-  of the tool; the stand-in check (`make ir-tiles`) passes with 0.69% and
-  0.62% against 2.0%.
-- Repair and ECO rounds: the scripts exist (`make tile-repair`,
-  `trunk-repair`, `tile-eco`, `trunk-eco`, runs/eco-rounds.rst), and no
-  routed round has finished; the ECO revision at 1.125 GHz is not built.
+  current at the middle of its pins (5.37% and 5.72% on the recorded
+  trunk), listed as a fault of the tool; the stand-in check (`make
+  ir-tiles`) passes with 0.58% and 0.52% on the clean build against 2.0%.
+- Repair and ECO rounds: a routed round costs a whole detailed route of its
+  level; the trunk's round took hold at FF to +4.5 ps by estimate, but
+  no routed round has finished (out of memory once, a router crash on a
+  port net once). The ECO revision at 1.125 GHz is not built, and
+  neither are its views.
 - Mutant survivors at both levels (five each): each was traced to the ports
-  and found equivalent there, so no bench check can catch it; the check
-  left their proofs undecided, no formal proof of the project backs the
-  verdicts, and they stay counted as survivors (runs/mutant-survivors.rst).
-  Both bars are met.
-- `make signoff` as one command from an empty build folder has not run end
-  to end; each step has run on its own.
+  and found equivalent there, so no bench check can catch it; no formal
+  proof of the project backs the verdicts, and they stay counted as
+  survivors (runs/mutant-survivors.rst). Both bars are met.
 
 ## Targets and results
 
-Figures come from the routed tile on the present outline (flow of commit
-08b1b49) and the trunk routed on it (flow of commit ce8cb53 on the tile's
-views from global route), each with its sign-off run, unless the row says
-otherwise.
+Tile figures come from the recorded tile (flow of commit b98b9d4 from the
+clock tree on, on the placement of the clean build of commit 7a0b7c2, with
+its `signoff run --record`), and trunk figures from the trunk of the clean
+build of commit 7a0b7c2 (`make signoff`, on that build's routed tile's
+views), unless the row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, base | 1.08 GHz (925.9 ps) at SS | tile routed on the present outline: setup WNS -94.7 ps, TNS -2.72 ns, hold +16.0 ps at SS and -9.6 ps at FF; trunk routed on the present outline: setup WNS -82.5 ps, TNS -1.79 ns, hold -16.2 ps at SS and -71.0 ps at FF (second routed trunk on the earlier outline: -141.1 ps, -49.1 ps) | runs/tile-outline.rst, runs/trunk-outline.rst |
-| Core clock, ECO | 1.125 GHz (888.9 ps) | not built; the routed tile reads -131.7 ps at SS at 888.9 ps, and every SRAM path keeps at least 115 ps | runs/tile-outline.rst |
-| Fabric clock | 800 MHz | trunk on the present outline: AXI inputs into their slices up to -82.5 ps at SS, `axn_wvalid` into the outer W groups -50.5 ps; slice registers within 51.0 ps of their mean against the 62.5 ps window | runs/trunk-outline.rst |
+| Core clock, base | 1.08 GHz (925.9 ps) at SS | tile: setup WNS -73.3 ps, TNS -0.72 ns, hold +1.1 ps at SS and -9.0 ps at FF; trunk: setup WNS -95.2 ps (AXI inputs on `fabric_clk`), hold -8.2 ps at SS and -41.1 ps at FF | runs/tile-control-trees.rst, runs/signoff-clean.rst |
+| Core clock, ECO | 1.125 GHz (888.9 ps) | not built; the recorded tile reads -110.3 ps at SS at 888.9 ps in its flow report, and every SRAM path keeps at least 138 ps | runs/tile-control-trees.rst |
+| Fabric clock | 800 MHz | trunk: AXI inputs into their slices up to -95.2 ps at SS, `axn_wvalid` into the outer W groups -82.2 ps; slice registers within 55.8 ps of each other | runs/signoff-clean.rst |
 | Throughput | at most 288 cycles per pixel at 8 lanes (2,304 / `MAC_LANES`) | 288 cycles per pixel, tile and trunk benches | `make bench-tile`, `make bench-trunk` |
-| Tile cells | 28,000 estimated, at most 84,000 synthesized | 47,937 synthesized, 57,721 routed | runs/tile-outline.rst |
-| Trunk cells, own | 12,000 estimated, at most 36,000 synthesized | 26,968 synthesized, 33,760 routed | runs/trunk-outline.rst |
-| SLVT share | at most 32% per level, about 20% at base | tile 2.7% routed; trunk 0.5% routed | runs/tile-outline.rst, runs/trunk-outline.rst |
-| Tile utilization at start | 53% | 52.8% at the start, 57.5% routed | runs/tile-outline.rst |
+| Tile cells | 28,000 estimated, at most 84,000 synthesized | 47,937 synthesized, 58,713 routed | runs/tile-control-trees.rst |
+| Trunk cells, own | 12,000 estimated, at most 36,000 synthesized | 26,968 synthesized, 33,700 routed | runs/signoff-clean.rst |
+| SLVT share | at most 32% per level, about 20% at base | tile 2.4% routed; trunk 0.5% routed | runs/tile-control-trees.rst, runs/signoff-clean.rst |
+| Tile utilization at start | 53% | 52.8% at the start, 57.7% routed | runs/tile-control-trees.rst |
 | Channels between tiles | at most 12 um | 12.00 um | runs/trunk-place.rst |
 | Routing layers | tile M1 to M5, trunk M1 to M7 | tile routed in M2 to M5, trunk in M2 to M7 | runs/signoff-first.rst, runs/trunk-route.rst |
-| Static IR drop | 1.0% tile, 2.0% trunk | tile 0.64%; trunk 5.37% VDD and 5.72% VSS as the sign-off's solver models the tiles, 0.69% and 0.62% with their current spread over the strap crossings (`make ir-tiles`) | runs/tile-outline.rst, runs/trunk-outline.rst |
-| DRC, LVS | no class beyond a stock block's | tile: 0 beyond the stock markers in 74 of 369 windows, LVS passes, 0 router violations; trunk: 0 beyond the stock markers in 706 of 3,528 windows, LVS passes, 0 router violations | runs/tile-outline.rst, runs/trunk-outline.rst |
+| Static IR drop | 1.0% tile, 2.0% trunk | tile 0.72%; trunk 5.37% VDD and 5.72% VSS as the sign-off's solver models the tiles, 0.58% and 0.52% with their current spread over the strap crossings (`make ir-tiles`) | runs/tile-control-trees.rst, runs/signoff-clean.rst |
+| DRC, LVS | no class beyond a stock block's | tile and trunk: DRC passes, LVS passes, 0 router violations | runs/tile-control-trees.rst, runs/signoff-clean.rst |
 | Outline | trunk 1.8 to 2.2 times as wide as tall and at most 352,000 um2, tile at most 36,000 um2 | trunk 832.48 x 417.22 um, 1.995 to 1, 347,327 um2; tile 88.56 x 401.22 um, 35,532 um2, both routed | runs/tile-outline.rst, runs/trunk-outline.rst |
 | Mutants | 26 of 30, 14 of 20 in control logic | tile 93% and 85%; trunk meets both bars | `make bench-tile`, `make bench-trunk` |
 | Coverage | 90% of lines and branches | tile 100% of lines, 99.6% of branches; trunk 99.1% and 98.7% | runs/signoff-first.rst, `signoff run --only coverage` |
@@ -125,14 +146,12 @@ lanes, 30,080 of them in the lanes), the value within 8 to 16 nearest the
 28,000-cell estimate. A tile then takes 288 cycles per pixel, 3.75 Mpixel/s
 at 1.08 GHz, which serves two of the four cameras at 30 fps.
 
-The recorded tile on the present outline comes from the flow of commit
-08b1b49 (placement from commit e4996c6's flow, the tree from 97eccb8's,
-global routing again from 08b1b49's), and its sign-off run from a clone of
-commit a776906. The earlier tiles come from the flows of commits c52f750 and
-42979f0. The trunk's second routed
-database comes from the flow of commit 1a06269, restarted at the clock tree
-from the placement of the first routed trunk (flow of commit ceffa79), on
-the recorded tile's views. All runs are on the frozen RTL.
+The clean build ran on a fresh clone of commit 7a0b7c2 from an empty build
+folder, and its tile equals the earlier recorded tile, whose stages had come
+from the flows of commits e4996c6, 97eccb8 and 08b1b49. The recorded tile
+restarts that build at the clock tree with the flow of commit b98b9d4, and
+its sign-off run comes from a clone of commit 9680f86. All runs are on the
+frozen RTL.
 
 ## Tools
 
@@ -154,9 +173,9 @@ end, Verilator, Icarus Verilog, OpenSTA and Python 3 with numpy.
 | `make early-tile`, `make early-trunk` | `signoff run --early` at each level |
 | `make xprop`, `make scan-sim-tile`, `make scan-sim-trunk` | four-state reset run, scan shift simulation |
 | `make flat-timing`, `make port-clocks`, `make ir-tiles` | flat timing across the hierarchy, clocks at port registers, static IR drop of the trunk with the tiles' current spread over their pins |
-| `make tile-restart-floorplan` (`-place`, `-cts`, `-grt`, `-route`, `-finish`), `make trunk-restart-cts` (`-grt`, `-route`, `-finish`) | one stage again on the saved database before it |
+| `make tile-restart-floorplan` (`-place`, `-cts`, `-grt`, `-route`, `-finish`), `make trunk-restart-place` (`-cts`, `-grt`, `-route`, `-finish`) | one stage again on the saved database before it |
 | `make tile-repair`, `trunk-repair`, `tile-eco`, `trunk-eco`, `eco-count-fault` | repair or ECO rounds on a routed database, and the ECO cell count's fault |
-| `make signoff` | every level from an empty build folder to GDS, `signoff run` at each, then every own check and its fault |
+| `make signoff` | every level from an empty build folder to GDS, `signoff run` at each, then every own check and its fault; a level fails unless its verdict is `SIGNOFF PASS` |
 
 `build/` holds every result and may be a link to a cache folder.
 
