@@ -452,6 +452,16 @@ detailed router's count at the end of routing.
      - 
      - 4,902
      - 33,715
+   * - trunk-axi-inputs
+     - trunk
+     - GDS
+     - -46.0
+     - -1,305
+     - -49.2
+     - 
+     - 0
+     - 4,902
+     - 33,715
 
 The trunk-clock-balance rows use the routed tile's views; the trunk-outline
 rows use views of the new tile from its global route; the signoff-clean and

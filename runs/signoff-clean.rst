@@ -30,9 +30,39 @@ were read.
    * - signoff-trunk
      - 7,203
      - SIGNOFF FAIL: 24 passed; failed: record; open: ir, slack, electrical, levels
-   * - own checks
+   * - own checks and their faults
      - 
-     - OWN_CHECKS
+     - 17 steps: 15 pass, ``port-clocks`` and ``flat-timing`` fail
+
+The run took 4 hours 56 minutes from the empty folder to the last step,
+with other runs sharing the machine for most of it, and ended::
+
+   19 passed, 3 failed
+
+The own checks, each with the fault that must fail it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - four-state reset run (``xprop``) and its fault
+     - pass, fault rejected
+   * - scan shift simulation, tile and trunk, and the tile's fault
+     - pass through every chain, 3 broken netlists rejected
+   * - SLVT share, tile and trunk, and its fault
+     - 2.71% and 0.51% against 32%, fault rejected
+   * - floorplan and scan targets at final, and the fault
+     - 7 met at the trunk, wrong settings rejected
+   * - ``ir-tiles`` and its fault
+     - 0.58% (VDD) and 0.52% (VSS) against 2.0%, one-node feed rejected
+   * - ``port-clocks`` and its fault
+     - fails: two of the tile's port registers stand 59.6 ps from its mean at
+       SS and one 48.1 ps at FF, against the ECO period's 44.4 ps; the
+       trunk's latest port register at 898.5 ps passes the 1,000 ps budget
+   * - ``flat-timing`` and its fault
+     - fails: setup -95.2 ps at SS (TNS -21.95 ns with the tiles' own
+       misses), hold -8.2 ps at SS and -41.1 ps at FF, in both modes
 
 The tile came out identical to the recorded tile of runs/tile-outline.rst,
 whose stages had been run from several commits: 57,721 cells, setup -94.7

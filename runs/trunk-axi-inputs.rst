@@ -39,9 +39,26 @@ build's trunk at placement on the same synthesis, floorplan and tile views
      - +41.3 (``axn_awaddr[15]``)
    * - Routed
      - -96.4 (``axn_wdata[159]``)
-     - ROUTED_AXI
+     - -46.0 (``axn_wstrb[29]``)
 
-ROUTED_DETAIL
+After routing, the flow's report on the trunk with the buffers at the pins
+reads setup -46.0 ps at SS (90 endpoints, TNS -1.30 ns) against -96.4 ps
+(125, -2.31 ns) in the clean build, hold -49.2 ps at FF against -41.1 ps,
+and 0 router violations. Those are the flow's extraction, not a sign-off
+run. The port now sees 1.3 fF and 2.8 ps, but the crossing itself still
+reads far slower than global routing estimated it: the repair's repeaters
+stand about 170 um apart, and each wire after them takes 77 to 116 ps with
+up to 354 ps of slew at the register's input gate::
+
+   1247.9 v axn_wstrb[29] (in)                                  1.3 fF
+   1270.7 v input614/Y (BUFx6f_ASAP7_75t_L)                    11.5 fF
+   1350.0 v u_axi_w/u_group_3/wire1891/Y (BUFx16f_ASAP7_75t_R)  37.5 fF, then 77.2 ps of wire
+   1507.2 v u_axi_w/u_group_3/wire1890/Y (BUFx16f_ASAP7_75t_R)  33.8 fF, then 116.5 ps of wire
+   1699.5 v u_axi_w/u_group_3/_0823_/Y (OR2x2_ASAP7_75t_L)      input slew 353.6 ps
+   -46.0 slack (VIOLATED)
+
+The next step is closer repeaters or the upper layers for these nets, so
+that the routed crossing matches its estimate; that was not run.
 
 The remaining ``fabric_clk`` miss is ``axn_wvalid`` into the outer W
 groups (-64.4 ps at global route, -82.2 ps routed in the clean build), a

@@ -12,12 +12,12 @@ own clock. The base revision targets 1.08 GHz and the ECO revision 1.125 GHz.
 
 ![routed tile](doc/figures/tile_routed.png)
 
-The tile as routed at full size on the present outline, 88.56 x 401.22 um
-(`make tile-final`, picture written by `make tile-picture`, from the flow of
-commit 08b1b49): two macro columns back to back with pins facing outward,
-three gaps between the macros of each column, the west logic strip (input
-stage, conv1, skip FIFO write side) and the east strip (conv2, skip add,
-output stage).
+The recorded tile as routed at full size, 88.56 x 401.22 um (flow of
+commit b98b9d4, picture scaled from its flow report's layout image with
+`flow/lib/scale_image.py`): two macro columns back to back with pins facing
+outward, three gaps between the macros of each column, the west logic strip
+(input stage, conv1, skip FIFO write side) and the east strip (conv2, skip
+add, output stage).
 
 ## Status
 
@@ -27,11 +27,13 @@ needs a reason from a report, a review or a failing test.
 
 The design is **not signed off**. `make signoff` has run once end to end
 from an empty build folder, on a fresh clone of commit 7a0b7c2: it rebuilt
-both levels to GDS and ran the command at both and every own check, and
-neither level reached `SIGNOFF PASS` (runs/signoff-clean.rst). The tile it
-built is identical to the tile recorded before it (runs/tile-outline.rst).
-Its trunk, the first built
-on the routed tile's views, misses setup at SS by 95.2 ps on AXI inputs
+both levels to GDS and ran the command at both and every own check in 4
+hours 56 minutes, and neither level reached `SIGNOFF PASS`. It ended with
+19 steps passed and 3 failed (the trunk's sign-off, `port-clocks` and
+`flat-timing`); the tile's open verdict was then counted as a pass, which a
+level's step no longer is (runs/signoff-clean.rst). The tile it built is
+identical to the tile recorded before it (runs/tile-outline.rst). Its
+trunk, the first built on the routed tile's views, misses setup at SS by 95.2 ps on AXI inputs
 and hold at FF by 41.1 ps, and fails the command's record check, because
 the recorded trunk was built on views of the tile from its global route.
 
@@ -43,9 +45,10 @@ and its recorded sign-off run is open on slack, clocks and electrical
 (runs/tile-control-trees.rst). A balance of the gated clock
 groups after the tree was tried and not adopted
 (runs/tile-clock-balance.rst). The trunk's north AXI inputs now have their
-port buffers at the pins (commit 5952f99); judged at global
-route, the worst AXI data input reads +41.3 ps against +16.7 ps on the same
-views, and its routed trunk has not finished
+port buffers at the pins (commit 5952f99); restarted at
+placement from the clean build, the routed trunk's worst AXI data input
+reads -46.0 ps in the flow's report against -96.4 ps, still short because
+the routed crossing is slower than its estimate
 (runs/trunk-axi-inputs.rst). A repair round on the clean build's routed
 trunk took hold at FF from -41.1 to +4.5 ps
 by estimate, but its detailed route was ended by the OOM killer once and
@@ -65,7 +68,7 @@ Closed:
   um with three gaps in each macro column.
 - Tile: scan, clock tree with the SRAM early branch, fanout trees for the
   broadcast control nets, routing in M1 to M5 and GDS, DRC, LVS and IR drop
-  (0.64% against 1.0%); its hand-off views (`make tile-views`: LEF,
+  (0.72% against 1.0%); its hand-off views (`make tile-views`: LEF,
   Liberty at each corner written one corner a session, netlist, SPEF, GDS
   and constraints).
 - Trunk: scan chains through the eight tiles and its own chains by clock,
@@ -96,14 +99,16 @@ Open:
   SRAM branch leads by 36.5 to 70.4 ps at FF after routing (64 ps as
   built), with a hold miss of -4.1 ps on a skip bank's write data.
 - Trunk timing: setup -95.2 ps at SS in the clean build on AXI inputs into
-  their slices (the port buffers stood far from the pins and are now at
-  them) and on `axn_wvalid` into the outer W groups (-82.2 ps); hold -41.1
-  ps at FF on 254 hop-to-hop paths, with no routed repair round finished;
-  83 slew pins on the AXI input buffers. The latest port register stands at
-  898.5 ps at SS against the 1,000 ps budget.
+  their slices (the port buffers stood far from the pins; with them at the
+  pins the restarted trunk reads -46.0 ps by the flow's extraction) and on
+  `axn_wvalid` into the outer W groups (-82.2 ps); hold -41.1 ps at FF on
+  254 hop-to-hop paths, with no routed repair round finished;
+  83 slew pins on the AXI input buffers. Flat timing fails with the same
+  figures. The latest port register stands at 898.5 ps at SS, within the
+  1,000 ps budget.
 - Static IR drop in the trunk: the sign-off's solver feeds each tile's
   current at the middle of its pins (5.37% and 5.72% on the recorded
-  trunk), listed as a fault of the tool; the stand-in check (`make
+  trunk and again on the clean build), listed as a fault of the tool; the stand-in check (`make
   ir-tiles`) passes with 0.58% and 0.52% on the clean build against 2.0%.
 - Repair and ECO rounds: a routed round costs a whole detailed route of its
   level; the trunk's round took hold at FF to +4.5 ps by estimate, but
