@@ -474,5 +474,7 @@ recorded sign-off run of each level, written by ``signoff run --record``.
 Other records: tile-floorplan-pdn (the tile's grid), tile-gp-check (the
 placement check and its faults), trunk-clock-plan (the trunk's tree and the
 early branch for the port registers, derived before any tree was built),
-trunk-scan (the trunk's chains). Trunk figures rest on tile views from the
+trunk-scan (the trunk's chains), eco-rounds (repair and ECO rounds on
+routed databases, none of which has finished routing), mutant-survivors
+(the survivors traced to the ports). Trunk figures rest on tile views from the
 placed tile unless the record says otherwise, and are estimates.
