@@ -5,9 +5,9 @@ make signoff from an empty build folder
 with ``build`` a link to an empty folder, ``NUM_CORES`` 8 and
 ``SIGNOFF_PARALLEL`` 2 (two steps side by side), on the 15-core machine.
 It rebuilt both levels from the RTL to GDS, ran ``signoff run`` on each and
-then every own check and its fault. The clone holds no locked limits, so
-``lock`` is not applicable there; the repository's own copies of the limits
-were read.
+then every own check and its fault. No lock stood beside the clone to
+compare with, so the command's ``lock`` check was not applicable there; the
+limits were read from the repository's own copies.
 
 .. list-table:: Steps, as the run's summary gives them
    :header-rows: 1
