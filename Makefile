@@ -17,6 +17,7 @@ include flow/lib/checks.mk
 include flow/lib/scan_sim.mk
 include flow/lib/ir.mk
 include flow/lib/eco.mk
+include flow/lib/views.mk
 
 clean:
 	rm -rf $(BUILD)/*

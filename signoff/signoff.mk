@@ -13,6 +13,9 @@ TILE_BASE = $(BUILD)/tile/results/asap7/npu_tile/base
 TILE_START_ODB ?= $(TILE_BASE)/2_1_floorplan.odb
 TILE_PLACED_ODB ?= $(TILE_BASE)/3_3_place_gp.odb
 TRUNK_BASE = $(BUILD)/trunk/results/asap7/trunk/base
+# the final databases, after each level's repair round
+TILE_FINAL = $(BUILD)/tile/results/asap7/npu_tile/repair
+TRUNK_FINAL = $(BUILD)/trunk/results/asap7/trunk/repair
 TRUNK_PLACED_ODB ?= $(TRUNK_BASE)/3_3_place_gp.odb
 TRUNK_EARLY_INPUT ?= $(TRUNK_PLACED_ODB)
 CHECK_TILE_STAGE = 3_3_place_gp
@@ -93,20 +96,20 @@ SIGNOFF_DIR = $(BUILD)/signoff-steps
 # steps side by side: on 15 cores, the trunk's flow beside the tile's sign-off
 SIGNOFF_PARALLEL ?= 2
 SIGNOFF_SUMMARY = $(BUILD)/signoff-summary.txt
-SIGNOFF_STEPS = signoff-fresh tile-final tile-views trunk-final signoff-tile signoff-trunk \
+SIGNOFF_STEPS = signoff-fresh tile-repair tile-views trunk-repair signoff-tile signoff-trunk \
   flat-timing port-clocks ir-tiles scan-sim-tile scan-sim-trunk xprop vt-share-tile vt-share-trunk signoff-floorplan \
   flat-timing-fault port-clocks-fault ir-tiles-fault scan-sim-tile-fault xprop-fault vt-share-fault check-floorplan-fault
 
 # A step waits for the steps whose results it reads. After a flow step it
 # is not run when that failed; after a sign-off run it runs whatever the
 # verdict, because the run's layout and parasitics are still written.
-$(SIGNOFF_DIR)/tile-final.step: $(SIGNOFF_DIR)/signoff-fresh.step
-$(SIGNOFF_DIR)/tile-views.step: $(SIGNOFF_DIR)/tile-final.step
-$(SIGNOFF_DIR)/trunk-final.step: $(SIGNOFF_DIR)/tile-views.step
-$(SIGNOFF_DIR)/signoff-tile.step $(SIGNOFF_DIR)/scan-sim-tile.step: $(SIGNOFF_DIR)/tile-final.step
-$(SIGNOFF_DIR)/scan-sim-tile-fault.step $(SIGNOFF_DIR)/check-floorplan-fault.step: $(SIGNOFF_DIR)/tile-final.step
-$(SIGNOFF_DIR)/signoff-trunk.step $(SIGNOFF_DIR)/scan-sim-trunk.step: $(SIGNOFF_DIR)/trunk-final.step
-$(SIGNOFF_DIR)/signoff-floorplan.step: $(SIGNOFF_DIR)/trunk-final.step
+$(SIGNOFF_DIR)/tile-repair.step: $(SIGNOFF_DIR)/signoff-fresh.step
+$(SIGNOFF_DIR)/tile-views.step: $(SIGNOFF_DIR)/tile-repair.step
+$(SIGNOFF_DIR)/trunk-repair.step: $(SIGNOFF_DIR)/tile-views.step
+$(SIGNOFF_DIR)/signoff-tile.step $(SIGNOFF_DIR)/scan-sim-tile.step: $(SIGNOFF_DIR)/tile-repair.step
+$(SIGNOFF_DIR)/scan-sim-tile-fault.step $(SIGNOFF_DIR)/check-floorplan-fault.step: $(SIGNOFF_DIR)/tile-repair.step
+$(SIGNOFF_DIR)/signoff-trunk.step $(SIGNOFF_DIR)/scan-sim-trunk.step: $(SIGNOFF_DIR)/trunk-repair.step
+$(SIGNOFF_DIR)/signoff-floorplan.step: $(SIGNOFF_DIR)/trunk-repair.step
 $(SIGNOFF_DIR)/vt-share-tile.step: | $(SIGNOFF_DIR)/signoff-tile.step
 $(SIGNOFF_DIR)/vt-share-trunk.step: | $(SIGNOFF_DIR)/signoff-trunk.step
 $(SIGNOFF_DIR)/flat-timing.step $(SIGNOFF_DIR)/port-clocks.step: | $(SIGNOFF_DIR)/signoff-tile.step $(SIGNOFF_DIR)/signoff-trunk.step
@@ -155,7 +158,7 @@ signoff-fresh:
 
 signoff-floorplan:
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_STAGE=final TILE_PLACEMENT= TRUNK_PLACEMENT= \
-	  TILE_PLACED_ODB=$(TILE_BASE)/6_final.odb TRUNK_PLACED_ODB=$(TRUNK_BASE)/6_final.odb
+	  TILE_PLACED_ODB=$(TILE_FINAL)/6_final.odb TRUNK_PLACED_ODB=$(TRUNK_FINAL)/6_final.odb
 
 # The command ends without an error on an open verdict too, so the step
 # fails on any verdict but SIGNOFF PASS.

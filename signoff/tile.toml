@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/tile/results/asap7/npu_tile/base/1_2_yosys.v"
-odb = "build/tile/results/asap7/npu_tile/base/6_final.odb"
-gds = "build/tile/results/asap7/npu_tile/base/6_final.gds"
+odb = "build/tile/results/asap7/npu_tile/repair/6_final.odb"
+gds = "build/tile/results/asap7/npu_tile/repair/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -7,8 +7,8 @@ tile_views = "build/trunk/tile"
 
 [files]
 synth = "build/trunk/results/asap7/trunk/base/1_2_yosys.v"
-odb = "build/trunk/results/asap7/trunk/base/6_final.odb"
-gds = "build/trunk/results/asap7/trunk/base/6_final.gds"
+odb = "build/trunk/results/asap7/trunk/repair/6_final.odb"
+gds = "build/trunk/results/asap7/trunk/repair/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -17,7 +17,7 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name = "npu_tile"
 lef = "$tile_views/npu_tile.lef"
-gds = "build/tile/results/asap7/npu_tile/base/6_final.gds"
+gds = "build/tile/results/asap7/npu_tile/repair/6_final.gds"
 lib = { slow = "$tile_views/npu_tile_slow.lib", typical = "$tile_views/npu_tile_typical.lib", fast = "$tile_views/npu_tile_fast.lib" }
 
 [[mode]]

@@ -8,7 +8,7 @@ ECO_PERIOD ?= 888.9
 SIGNOFF_TILE_OUT ?= $(BUILD)/signoff/tile
 SIGNOFF_TRUNK_OUT ?= $(BUILD)/signoff/trunk
 
-TILE_REPAIR_RESULTS = $(TILE_WORK)/results/asap7/npu_tile/repair
+TILE_REPAIR_RESULTS = $(TILE_FINAL_RESULTS)
 TILE_REPAIR_REPORTS = $(TILE_WORK)/reports/asap7/npu_tile/repair
 TILE_ECO_RESULTS = $(TILE_WORK)/results/asap7/npu_tile/eco
 TILE_ECO_REPORTS = $(TILE_WORK)/reports/asap7/npu_tile/eco
@@ -21,8 +21,11 @@ TRUNK_ECO_REPORTS = $(TRUNK_WORK)/reports/asap7/trunk/eco
 TRUNK_ECO_VIEWS = $(TRUNK_WORK)/tile_eco
 TRUNK_ECO_ORFS = $(TRUNK_FLOW_RUN) TILE_VIEWS=$(TRUNK_ECO_VIEWS) TILE_GDS=$(TILE_ECO_RESULTS)/6_final.gds
 
-TILE_ECO_ROUNDS ?= setup hold
-TRUNK_ECO_ROUNDS ?= setup hold
+# One round a level: a round costs a whole detailed route, and the setup
+# round repairs hold and slew too. A second round on the first round's
+# extraction (hold) is defined in the level's settings.
+TILE_ECO_ROUNDS ?= setup
+TRUNK_ECO_ROUNDS ?= setup
 
 .PHONY: tile-repair trunk-repair tile-eco trunk-eco trunk-eco-views eco-count-tile eco-count-trunk eco-count-fault
 
@@ -43,7 +46,15 @@ eco_finish = cp $(2) $(dir $(2))6_1_fill.odb && cp $(basename $(2)).sdc $(dir $(
 # repair through the prerequisites too.
 ECO_ENV = CORE_CLK_PERIOD=$(ECO_PERIOD)
 
-# base revision, last stage: one repair round at the base period
+# the routed bases, by their own targets where they are missing
+$(TILE_RESULTS)/6_final.odb:
+	$(MAKE) --no-print-directory tile-final
+
+$(TRUNK_RESULTS)/6_final.odb:
+	$(MAKE) --no-print-directory trunk-final
+
+# base revision, last stage: one repair round at the base period, the
+# trunk's on the repaired tile's views
 tile-repair: $(TILE_REPAIR_RESULTS)/6_final.odb
 
 $(TILE_REPAIR_RESULTS)/eco_repair.odb: $(TILE_RESULTS)/6_final.odb flow/lib/eco_round.tcl flow/tile/eco.tcl
@@ -57,7 +68,8 @@ $(TILE_REPAIR_RESULTS)/6_final.odb: $(TILE_REPAIR_RESULTS)/eco_repair.odb
 
 trunk-repair: $(TRUNK_REPAIR_RESULTS)/6_final.odb
 
-$(TRUNK_REPAIR_RESULTS)/eco_repair.odb: $(TRUNK_RESULTS)/6_final.odb flow/lib/eco_round.tcl flow/trunk/eco.tcl
+$(TRUNK_REPAIR_RESULTS)/eco_repair.odb: $(TRUNK_RESULTS)/6_final.odb flow/lib/eco_round.tcl flow/trunk/eco.tcl \
+    $(TRUNK_VIEWS)/npu_tile_slow.lib
 	$(call eco_round,$(TRUNK_FLOW_RUN) FLOW_VARIANT=repair,trunk,$<,repair,$@,$(SIGNOFF_TRUNK_OUT))
 
 $(TRUNK_REPAIR_RESULTS)/6_final.odb: $(TRUNK_REPAIR_RESULTS)/eco_repair.odb
@@ -99,7 +111,7 @@ trunk-eco-views: $(TRUNK_ECO_VIEWS)/npu_tile_slow.lib
 
 $(TRUNK_ECO_VIEWS)/npu_tile_slow.lib: $(TILE_ECO_RESULTS)/6_final.odb
 	$(ECO_ENV) $(MAKE) --no-print-directory trunk-tile-views \
-	  TRUNK_VIEWS=$(TRUNK_ECO_VIEWS) TILE_RESULTS=$(TILE_ECO_RESULTS) TILE_STAGE=6_final
+	  TRUNK_VIEWS=$(TRUNK_ECO_VIEWS) TILE_VIEW_RESULTS=$(TILE_ECO_RESULTS) TILE_STAGE=6_final
 
 trunk-eco: $(TRUNK_ECO_RESULTS)/6_final.odb
 

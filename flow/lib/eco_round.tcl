@@ -116,6 +116,18 @@ foreach net $clock_nets {
   }
 }
 
+# Port nets take no edit, and keep their wires beside a changed cell. On
+# the trunk a hold buffer beside the port buffer of axn_awaddr[21] had the
+# port net rerouted with the buffer's neighbours, and the router then found
+# it broken and crashed.
+set port_nets [dict create]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+  dict set port_nets [$net getName] 1
+  $net setDoNotTouch true
+}
+
 # routing state for the changed nets
 if {[info exists ::env(FASTROUTE_TCL)]} {
   source $::env(FASTROUTE_TCL)
@@ -169,8 +181,26 @@ proc repair_hold_loads {margin} {
   utl::info FLW 974 "$count hold buffers ahead of single loads"
 }
 
+# insert_buffer legalizes its buffer on the detailed placer's grid and
+# crashed (SIGFPE in Opendp::pointOffMacro) before the placer had run in the
+# session. A legalization with every cell locked builds the grid and moves
+# nothing.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+log_cmd detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
 # the round's edits, as the level's settings give them
 eval [dict get $eco_rounds $round]
+lappend report {*}[timing_lines edited] "worst setup paths at slow after the edits: slack (ps), cells, start -> end" \
+  {*}[path_lines 10 slow]
 
 # Cells added, resized and removed by the edits. A Vt swap keeps the
 # cell's pins where they were (the flavors' LEF differ only in the implant
@@ -259,6 +289,15 @@ foreach inst [concat $resized $moved] {
 # cells: a net that keeps its wires there may find no access point once
 # it is ripped up. Nets of every cell that abuts a changed cell in its row
 # are therefore routed afresh too.
+# A round run for its estimate alone (ECO_EDITS_ONLY) stops here.
+if {[info exists ::env(ECO_EDITS_ONLY)] && $::env(ECO_EDITS_ONLY)} {
+  lappend report [format "cells: %d at the start, %d added, %d removed, %d resized, %d swapped in Vt, %d moved; flops added %d" \
+    [dict size $start_cells] [llength $added] $removed [llength $resized] [llength $swapped] [llength $moved] $flops_added]
+  lappend report "edits only: no routing, no database written"
+  write_lines $::env(ECO_REPORT) $report
+  exit
+}
+
 set halo [expr {[[lindex [$block getRows] 0] getSpacing]}]
 set rows [dict create]
 foreach inst [$block getInsts] {
@@ -281,7 +320,7 @@ proc destroy_wires {insts nets_name} {
   foreach inst $insts {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
+      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $::port_nets [$net getName]]} {
         dict set nets [$net getName] $net
       }
     }

@@ -14,11 +14,11 @@ SCAN_LIBERTY = $(foreach vt,LVT SLVT RVT, \
   $(SCAN_NLDM)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz) \
   $(SCAN_NLDM)/fakeram_256x128.lib
 
-# The newest database of each level, or a netlist given on the command line.
-# A later stage left over from an earlier run is older than the stage that
-# the flow wrote last.
+# The newest database of each level, the repair round's included, or a
+# netlist given on the command line. A later stage left over from an
+# earlier run is older than the stage that the flow wrote last.
 SCAN_STAGES = 6_final 5_route 4_cts 3_place 3_3_place_gp
-scan_databases = $(wildcard $(foreach stage,$(SCAN_STAGES),$(1)/$(stage).odb))
+scan_databases = $(wildcard $(foreach stage,$(SCAN_STAGES),$(1)/$(stage).odb) $(dir $(1))repair/6_final.odb)
 scan_latest = $(if $(call scan_databases,$(1)),$(firstword $(shell ls -t $(call scan_databases,$(1)))),$(1)/3_place.odb)
 SCAN_TILE_RESULTS ?= $(BUILD)/tile/results/asap7/npu_tile/base
 SCAN_TRUNK_RESULTS ?= $(BUILD)/trunk/results/asap7/trunk/base

@@ -4,11 +4,149 @@ set eco_slvt_limit 32
 # the gap's horizontal layers as global routing held them back
 set eco_layer_adjustments {M2 0.15 M4 0.15}
 
-# Base revision, last stage: the routed tile's setup misses in the hand-off
-# requantizer, hold on scan inputs at FF and slew in the skip add. The hold
-# margin covers the 4 to 6 ps by which the tile reads worse in flat timing.
+# Clock buffer ahead of each named clock pin, on a net that the round
+# otherwise holds frozen. The new net is a clock net too.
+proc buffer_clock_pins {pins cell prefix} {
+  set count 0
+  foreach pin $pins {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    $net setDoNotTouch false
+    incr count
+    insert_buffer -buffer_cell $cell -load_pins [get_full_name $pin] \
+      -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+    $net setDoNotTouch true
+    set new_net [[sta::sta_to_db_pin $pin] getNet]
+    $new_net setSigType CLOCK
+    $new_net setDoNotTouch true
+  }
+  return $count
+}
+
+# A few clock pins sit far out on a leaf net with a strong driver
+# (BUFx16f), and the wire alone gives 63.7 ps at SS and 60.5 ps at TT
+# against the 60 ps limit. Each pin over the slow corner's margin gets its
+# own buffer beside it.
+proc buffer_slow_clock_sinks {limit cell} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $limit} {
+      lappend pins $pin
+    }
+  }
+  set count [buffer_clock_pins $pins $cell eco_clock_slew]
+  utl::info FLW 976 "$count clock pins over $limit ps of slew buffered"
+}
+
+# Registers behind a port net, through combinational cells: forward from
+# an input, backward from an output. The timer's fanin search crashed in
+# the round's session with two scenes, so the search walks the database.
+proc port_registers {net forward} {
+  set found {}
+  set seen [dict create]
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {$forward == [$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        if {[[$inst getMaster] isSequential]} {
+          if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+            lappend found $inst
+          }
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {$forward != [$other isOutputSignal] || [$other getNet] eq "NULL" || [[$other getNet] isSpecial]} continue
+          lappend next [$other getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return [lsort -unique $found]
+}
+
+# Port registers whose clock arrives more than the window away from the
+# mean of every register at the slow corner. The arrivals here carry the
+# 5% late derate, which sign-off's arrivals do not, so the window is
+# scaled with them. These are scan chain ends that
+# fell in early or late groups of the tree: at SS
+# u_conv2/g_lane[4].u_lane/product_q[10] at 320.1 ps and
+# u_conv2/read_addr_q[1] at 443.9 ps against a mean of 383.0 ps, window
+# 46.3 ps. An early one gets a clock buffer ahead of its clock pin.
+proc balance_port_registers {window cell} {
+  set clock_ports [lmap source [get_property [get_clocks core_clk] sources] { get_full_name $source }]
+  set clock_pins [dict create]
+  foreach pin [all_registers -clock_pins] {
+    dict set clock_pins [[[sta::sta_to_db_pin $pin] getInst] getName] $pin
+  }
+  set registers [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getName] in $clock_ports || [$bterm getName] eq "scan_en" || [$bterm getNet] eq "NULL"} continue
+    foreach inst [port_registers [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT"}]] {
+      if {[dict exists $clock_pins [$inst getName]]} {
+        dict set registers [$inst getName] [dict get $clock_pins [$inst getName]]
+      }
+    }
+  }
+  set sum 0.0
+  dict for {inst pin} $clock_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[dict exists $registers $inst]} {
+      dict set arrivals $inst $arrival
+    }
+    set sum [expr {$sum + $arrival}]
+  }
+  set mean [expr {$sum / [dict size $clock_pins]}]
+  set early {}
+  set late {}
+  dict for {inst arrival} $arrivals {
+    if {$mean - $arrival > $window} {
+      lappend early [dict get $registers $inst]
+    } elseif {$arrival - $mean > $window} {
+      lappend late [dict get $registers $inst]
+    }
+  }
+  set count [buffer_clock_pins $early $cell eco_clock_port]
+  utl::info FLW 978 [format "%d of %d port registers ahead of the mean of %.1f ps by over %.1f ps delayed" \
+    $count [dict size $registers] $mean $window]
+
+  # A late one takes its clock from the input of its leaf buffer, one
+  # stage earlier. Behind a clock gate it would lose the gating, so it is
+  # only reported.
+  foreach pin $late {
+    set iterm [sta::sta_to_db_pin $pin]
+    set leaf [$iterm getNet]
+    set driver [lindex [lmap term [$leaf getITerms] { if {![$term isOutputSignal]} continue; $term getInst }] 0]
+    set name [[$iterm getInst] getName]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      utl::warn FLW 977 [format "port register %s late at %.1f ps against a mean of %.1f ps, behind %s" \
+        $name [dict get $arrivals $name] $mean [expr {$driver eq "" ? "no driver" : [[$driver getMaster] getName]}]]
+      continue
+    }
+    set upstream [[$driver findITerm A] getNet]
+    $leaf setDoNotTouch false
+    $upstream setDoNotTouch false
+    $iterm disconnect
+    $iterm connect $upstream
+    $leaf setDoNotTouch true
+    $upstream setDoNotTouch true
+    utl::info FLW 979 [format "port register %s moved from %s to %s" $name [$leaf getName] [$upstream getName]]
+  }
+}
+
+# Base revision, last stage: slew in the skip add, the port registers and
+# clock pins that the tree left outside their limits, setup into the skip
+# add's byte selects and hold on scan inputs at FF. The hold margin covers
+# the 4 to 6 ps by which the tile reads worse in flat timing.
 dict set eco_rounds repair {
   repair_slew -slew_margin 10 -cap_margin 10 -verbose
+  balance_port_registers 42 BUFx2_ASAP7_75t_R
+  buffer_slow_clock_sinks 57 BUFx4_ASAP7_75t_L
   repair_timing -setup -setup_margin 5 -sequence vt_swap,sizeup -verbose
   repair_timing -hold -hold_margin 10 -verbose
   repair_hold_loads 10
@@ -19,13 +157,14 @@ dict set eco_rounds repair {
 dict set eco_rounds setup {
   repair_timing -setup -setup_margin 5 -sequence vt_swap,sizeup -verbose
   repair_slew -slew_margin 10 -cap_margin 10 -verbose
-  repair_timing -hold -hold_margin 10 -verbose
+  repair_timing -hold -hold_margin 10 -setup_margin 20 -verbose
   repair_hold_loads 10
+  repair_timing -setup -setup_margin 0 -sequence vt_swap,sizeup -verbose
 }
 
 # the second round on the first round's extracted parasitics
 dict set eco_rounds hold {
   repair_timing -setup -setup_margin 0 -sequence vt_swap,sizeup -verbose
-  repair_timing -hold -hold_margin 10 -verbose
+  repair_timing -hold -hold_margin 10 -setup_margin 20 -verbose
   repair_hold_loads 10
 }

@@ -1,6 +1,8 @@
 TILE_WORK = $(abspath $(BUILD))/tile
 TILE_RESULTS = $(TILE_WORK)/results/asap7/npu_tile/base
 TILE_REPORTS = $(TILE_WORK)/reports/asap7/npu_tile/base
+# the base revision ends with a repair round on the routed tile
+TILE_FINAL_RESULTS = $(TILE_WORK)/results/asap7/npu_tile/repair
 
 # the platform's config.mk overwrites DONT_USE_CELLS, so it goes on the
 # command line: no DFFHQx4 (it has no scan twin), no asynchronous reset, no
@@ -104,9 +106,9 @@ TILE_HANDOFF = $(TILE_WORK)/handoff
 tile-views: trunk-tile-views
 	mkdir -p $(TILE_HANDOFF)
 	cp $(TRUNK_VIEWS)/npu_tile.lef $(TRUNK_VIEWS)/npu_tile_*.lib $(TILE_HANDOFF)/
-	cp $(TILE_RESULTS)/6_final.v $(TILE_HANDOFF)/npu_tile.v
-	cp $(TILE_RESULTS)/6_final.spef $(TILE_HANDOFF)/npu_tile.spef
-	cp $(TILE_RESULTS)/6_final.gds $(TILE_HANDOFF)/npu_tile.gds
+	cp $(TILE_FINAL_RESULTS)/6_final.v $(TILE_HANDOFF)/npu_tile.v
+	cp $(TILE_FINAL_RESULTS)/6_final.spef $(TILE_HANDOFF)/npu_tile.spef
+	cp $(TILE_FINAL_RESULTS)/6_final.gds $(TILE_HANDOFF)/npu_tile.gds
 	cp constraints/tile.sdc constraints/tile_shift.sdc $(TILE_HANDOFF)/
 
 # the README's picture of the routed tile

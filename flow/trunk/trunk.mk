@@ -20,16 +20,16 @@ TRUNK_ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
   WORK_HOME=$(TRUNK_WORK) \
   TILE_VIEWS=$(TRUNK_VIEWS) \
   TRUNK_TILE_CHAINS=$(TILE_RESULTS)/scan_chains.txt \
-  TILE_GDS=$(TILE_RESULTS)/6_final.gds \
+  TILE_GDS=$(TILE_FINAL_RESULTS)/6_final.gds \
   NUM_CORES=$(NUM_CORES)
 TRUNK_FLOW_RUN = $(TRUNK_ORFS) DONT_USE_CELLS='$(TRUNK_DONT_USE)'
 
-# tile views from the tile's database: TILE_STAGE=3_place (or 2_floorplan)
-# gives an estimate before the tile is routed
+# tile views from the tile's database: the repaired tile, or TILE_STAGE=3_place
+# (or 2_floorplan) for an estimate before the tile is routed
 TILE_STAGE ?= 6_final
-TILE_RESULTS ?= $(abspath $(BUILD))/tile/results/asap7/npu_tile/base
-TILE_ODB = $(TILE_RESULTS)/$(TILE_STAGE).odb
-TILE_SPEF = $(wildcard $(TILE_RESULTS)/$(TILE_STAGE).spef)
+TILE_VIEW_RESULTS ?= $(if $(filter 6_final,$(TILE_STAGE)),$(TILE_FINAL_RESULTS),$(TILE_RESULTS))
+TILE_ODB = $(TILE_VIEW_RESULTS)/$(TILE_STAGE).odb
+TILE_SPEF = $(wildcard $(TILE_VIEW_RESULTS)/$(TILE_STAGE).spef)
 
 asap7_corner_libs = $(foreach vt,LVT SLVT RVT, \
   $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
@@ -64,14 +64,16 @@ $(TRUNK_VIEWS)/npu_tile_%.lib: $(TILE_ODB) constraints/tile.sdc flow/lib/block_a
 
 $(TRUNK_VIEWS)/npu_tile.lef: $(TRUNK_VIEWS)/npu_tile_slow.lib
 
-# the tile's own targets build its database where it is missing
+# The tile's own targets build its database where it is missing. The
+# repaired tile has its own rule with the repair round.
 TILE_TARGET_2_floorplan = tile-floorplan
 TILE_TARGET_3_3_place_gp = tile-place
 TILE_TARGET_3_place = tile-place-detail
-TILE_TARGET_6_final = tile-final
 
+ifneq ($(TILE_STAGE),6_final)
 $(TILE_ODB):
 	$(MAKE) $(TILE_TARGET_$(TILE_STAGE))
+endif
 
 trunk-synth: trunk-tile-views
 	$(TRUNK_ORFS) DONT_USE_CELLS='$(TRUNK_SYNTH_DONT_USE)' synth
