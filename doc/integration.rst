@@ -13,35 +13,57 @@ Views
 -----
 
 Both revisions are delivered, the base at 1.08 GHz and the ECO revision at
-1.125 GHz, each with the following views of the trunk.
+1.125 GHz. ``make views`` writes the hand-off views of both levels of both
+revisions below ``build/views/REVISION/LEVEL`` (``base`` or ``eco``,
+``tile`` or ``trunk``), and ``make views-base`` or ``make views-eco`` one
+revision. The views are built, never committed. Each set is written from the
+level's final database (the base's repair round, or the ECO revision's last
+round) and from the sign-off run of that database, so ``make signoff`` runs
+first.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Content
+     - File
+     - Content and use
    * - GDS
-     - the trunk with its eight tiles and 64 SRAMs
+     - ``npu_tile.gds``, ``npu_trunk.gds``
+     - the layout for tape-out; the trunk's includes its eight tiles and 64
+       SRAMs
    * - LEF
-     - outline, pins on M4 and M5, supply pins on M7, obstructions on M1 to
-       M7
+     - ``npu_tile.lef``, ``npu_trunk.lef``
+     - abstract for placement at the level above: outline, signal pins,
+       supply pins (M5 straps in the tile, M7 straps in the trunk) and
+       obstructions on every routing layer of the level
    * - Liberty
-     - slow (SS), typical (TT) and fast (FF) timing models, each written by
-       a timer run with one corner loaded and without a port driving cell
+     - ``npu_tile_slow.lib``, ``_typical``, ``_fast`` and the same for the
+       trunk
+     - timing models at SS, TT and FF for timing at the level above, each
+       written by a timer run with one corner loaded, from the level's
+       constraints without the port driving cell, with the tree propagated;
+       the trunk's are written on the tile's views of the same revision
    * - Netlist
-     - the final Verilog netlist with scan inserted
+     - ``npu_tile.v``, ``npu_trunk.v``
+     - the final Verilog netlist with scan, for gate-level simulation and
+       equivalence
    * - SPEF
-     - parasitics of the routed trunk
+     - ``npu_tile_SS.spef``, ``_TT``, ``_FF`` and the same for the trunk
+     - the sign-off run's extracted parasitics at each corner
    * - SDC
-     - the constraints of modes ``func`` and ``shift``
+     - ``npu_tile_func.sdc``, ``npu_tile_shift.sdc`` and the same for the
+       trunk
+     - each mode's constraints as plain SDC, written by the timer from
+       ``constraints/`` with the mode and, for the ECO revision, the 888.9
+       ps period applied
 
-The ``make`` targets for these views are not in the flow yet. Today ``make
-tile`` builds the tile through detailed placement, ``make trunk-tile-views``
-writes the tile's abstract (LEF and the slow and fast Liberty) for the trunk's
-use, and ``make trunk`` builds the trunk through placement, all below
-``build/``. Writing each Liberty view in its own timer run keeps the fast view
-at the fast clock to output, and leaving out the driving cell keeps the
-driver's delay out of the arcs.
+Writing each Liberty view in its own timer run keeps the fast view at the
+fast clock to output, and leaving out the driving cell keeps the driver's
+delay out of the arcs. The ECO scripts that lead from the base to the ECO
+revision are ``flow/lib/eco_round.tcl`` with ``flow/tile/eco.tcl`` and
+``flow/trunk/eco.tcl`` (``make tile-eco``, ``make trunk-eco``). No set of
+views has been built from a signed-off database yet; the run table lists
+the runs that the views would come from.
 
 Pins
 ----

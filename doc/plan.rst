@@ -737,6 +737,18 @@ between a tile and its hop then carries the 5% derate on the tile's tree and
 on the trunk's matching delay, about 30 ps at 300 ps of insertion against
 about 53 ps at the earlier tile's 528.9 ps.
 
+Every register behind a tile port must stand within 5% of the period of the
+mean clock arrival of the tile's registers (46.3 ps at 925.9 ps). The scan
+chains end where placement stitched them, so a chain's first or last flop
+can fall in a gated group whose clock arrives early or late. The base
+revision's repair round checks every register behind a port at SS. One
+more than the window ahead of the mean gets a clock buffer in front of its
+clock pin. One more than the window behind takes its clock from the input of
+its leaf buffer, one stage earlier, where that driver is a buffer and not a
+clock gate. The same round buffers each clock pin that sits far out on its
+leaf net, whose wire alone gave 63.7 ps of slew at SS against the 60 ps
+limit.
+
 Trunk tree
 ~~~~~~~~~~
 
@@ -1016,3 +1028,15 @@ The base revision keeps its placement density below the bound so that the 2%
 of added cells can be legalized near their paths, and its SLVT share near 20%
 so that Vt swaps remain. The ECO revision has its own sign-off configuration
 with the same limits, a table of what is frozen and its own targets.
+
+Both revisions end in rounds of one script on a routed database
+(``flow/lib/eco_round.tcl``), with each level's edits in ``flow/tile/eco.tcl``
+and ``flow/trunk/eco.tcl``. The base revision's last stage is one repair
+round at 925.9 ps on each level: slew, setup by Vt swaps and sizing, hold
+with 20 ps of setup slack kept, and a last sizing pass for setup. The tile's
+round also corrects its port registers' clock arrivals (section Tile tree).
+The trunk's round reads the repaired tile's views. The ECO revision's round
+starts from the repaired base at 888.9 ps with the tree frozen, and the
+trunk's ECO round reads the ECO tile's views. A round keeps port nets out of
+its edits, legalizes only added and resized cells, routes the changed nets
+again and writes its database and a report of slack before and after.

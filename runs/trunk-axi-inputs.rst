@@ -64,3 +64,93 @@ The remaining ``fabric_clk`` miss is ``axn_wvalid`` into the outer W
 groups (-64.4 ps at global route, -82.2 ps routed in the clean build), a
 path of 11 cells over about 770 um from the centre of the north edge to the
 end strips, which the port buffer change does not touch.
+
+Layers and parasitics of the crossing
+-------------------------------------
+
+The routed trunk of this run was read with OpenDB for the layers of each
+crossing segment, and its SPEF for their extracted resistance and
+capacitance. The two long segments of ``axn_wstrb[29]`` run in the channel
+between ``u_tile_2`` and ``u_tile_3``, one on M5 and one on M3, and the
+valid's descent from the north edge runs on M3 and M5 too, while the
+valid's arms along the AXI band run on M6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net (driver)
+     - Routed length by layer (um)
+     - Extracted R (ohm)
+     - Extracted C (fF)
+   * - ``u_axi_w/u_group_3/net1874`` (``wire1891``)
+     - M5 142.0
+     - 2,839
+     - about 30
+   * - ``u_axi_w/u_group_3/net1873`` (``wire1890``)
+     - M3 152.7
+     - 4,953
+     - about 30
+   * - ``net656`` (``axn_wvalid`` port buffer)
+     - M3 129.5
+     - 3,203
+     - 
+   * - ``axn_wvalid_down_1_net``
+     - M3 61.2, M5 68.0
+     - 3,390
+     - 
+
+Summed over the 4,127 signal nets longer than 40 um, the extraction
+against the platform's layer figures (``setRC.tcl``), which the flow's
+estimates use, reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Main layer
+     - Nets
+     - Length (um)
+     - C extracted / estimated
+     - R extracted / estimated
+   * - M3
+     - 1,432
+     - 177,409
+     - 0.85
+     - 0.89
+   * - M5
+     - 364
+     - 52,176
+     - 0.92
+     - 1.03
+   * - M6
+     - 725
+     - 75,033
+     - 0.82
+     - 1.12
+   * - M7
+     - 92
+     - 13,192
+     - 1.19
+     - 1.09
+   * - mixed
+     - 1,502
+     - 215,107
+     - 0.95
+     - 1.08
+
+So the estimate does not understate the wires: the crossing is slow because
+its segments lie on M3 and M5 at 140 to 155 um a segment, which the repair
+at placement accepts and which leave no margin once the fabric clock's
+arrivals after routing are known. The probe scripts were run from a scratch
+folder and are not part of the flow.
+
+A global route with ``-critical_nets_percentage 10`` was tried on the same
+placement and tree (the flow's own report at global route: setup -64.4 ps
+on ``axn_wvalid``, the AXI data inputs no longer among the worst). Its
+guides for the segments above were identical to the clean build's, layer
+for layer, because the option orders nets in the congestion iterations and
+this trunk has no congestion to resolve. The run was stopped before
+detailed routing and the option was not kept. The global router has no
+per-net layer range for signal nets (only non-leaf clock nets take the
+clock layers), so moving the crossings to M7 needs either repeaters placed
+for M3 and M5 spans of about 70 um or a different plan for the slices;
+neither was run.

@@ -238,11 +238,23 @@ if {$slvt_share > $eco_slvt_limit} {
 }
 
 # Only added and resized cells may move: every other placed cell is locked
-# while the placer legalizes, and set back to PLACED after it.
+# while the placer legalizes, and set back to PLACED after it. The router
+# found no access point on the scan inputs of two unchanged flops beside a
+# hold buffer (DRT-1231) in the tile's round, so a moving cell keeps one
+# site from its neighbours.
 set locked {}
 set free [dict create]
 foreach inst [concat $added $resized] {
   dict set free [$inst getName] 1
+}
+set free_cells {}
+foreach cell [get_cells *] {
+  if {[dict exists $free [[sta::sta_to_db_inst $cell] getName]]} {
+    lappend free_cells $cell
+  }
+}
+if {[llength $free_cells]} {
+  set_placement_padding -instances $free_cells -left 1 -right 1
 }
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} {
@@ -253,6 +265,9 @@ foreach inst [$block getInsts] {
 log_cmd detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+if {[llength $free_cells]} {
+  set_placement_padding -instances $free_cells -left 0 -right 0
 }
 check_placement
 
@@ -354,15 +369,21 @@ if {[dict size $rerouted]} {
     set failed [catch {log_cmd detailed_route -output_drc $out_root.drc.rpt -verbose 1 {*}$route_args} message]
     set routing_log [utl::teeStringEnd]
     if {!$failed} break
-    if {$attempt >= 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $routing_log -> pin]} {
+    set pins [regexp -all -inline {DRT-1231\] Pin \S+ does not have access point} $routing_log]
+    if {$attempt >= 3 || ![llength $pins]} {
       error $message
     }
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} {
-      error "no instance for $pin"
+    set insts {}
+    foreach line $pins {
+      regexp {Pin (\S+) does} $line -> pin
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        error "no instance for $pin"
+      }
+      utl::warn FLW 975 "detailed routing stopped at $pin, routed again without the wires of [$inst getName]"
+      lappend insts $inst
     }
-    utl::warn FLW 975 "detailed routing stopped at $pin, routed again without the wires of [$inst getName]"
-    destroy_wires [list $inst] rerouted
+    destroy_wires $insts rerouted
   }
   unset routing_log
   if {[file exists $out_root.drc.rpt]} {
