@@ -21,7 +21,7 @@ TRUNK_EARLY_INPUT ?= $(TRUNK_PLACED_ODB)
 CHECK_TILE_STAGE = 3_3_place_gp
 
 .PHONY: bench bench-tile bench-trunk early-tile early-trunk mutants-tile mutants-trunk
-.PHONY: signoff signoff-fresh signoff-tile signoff-trunk signoff-floorplan check check-floorplan check-floorplan-tile
+.PHONY: signoff signoff-fresh signoff-tile signoff-trunk signoff-tile-eco signoff-trunk-eco signoff-floorplan check check-floorplan check-floorplan-tile
 .PHONY: check-floorplan-trunk check-floorplan-fault
 
 # benches on the rtl
@@ -92,13 +92,17 @@ check-floorplan-fault:
 # failed. One line per step goes to the summary.
 SIGNOFF_TILE_OUT ?= $(BUILD)/signoff/tile
 SIGNOFF_TRUNK_OUT ?= $(BUILD)/signoff/trunk
+SIGNOFF_TILE_ECO_OUT ?= $(BUILD)/signoff/tile_eco
+SIGNOFF_TRUNK_ECO_OUT ?= $(BUILD)/signoff/trunk_eco
 SIGNOFF_DIR = $(BUILD)/signoff-steps
 # steps side by side: on 15 cores, the trunk's flow beside the tile's sign-off
 SIGNOFF_PARALLEL ?= 2
 SIGNOFF_SUMMARY = $(BUILD)/signoff-summary.txt
 SIGNOFF_STEPS = signoff-fresh tile-repair tile-views trunk-repair signoff-tile signoff-trunk \
   flat-timing port-clocks ir-tiles scan-sim-tile scan-sim-trunk xprop vt-share-tile vt-share-trunk signoff-floorplan \
-  flat-timing-fault port-clocks-fault ir-tiles-fault scan-sim-tile-fault xprop-fault vt-share-fault check-floorplan-fault
+  flat-timing-fault port-clocks-fault ir-tiles-fault scan-sim-tile-fault xprop-fault vt-share-fault check-floorplan-fault \
+  tile-eco trunk-eco-views trunk-eco signoff-tile-eco signoff-trunk-eco eco-count-tile eco-count-trunk eco-count-fault \
+  views
 
 # A step waits for the steps whose results it reads. After a flow step it
 # is not run when that failed; after a sign-off run it runs whatever the
@@ -116,6 +120,15 @@ $(SIGNOFF_DIR)/flat-timing.step $(SIGNOFF_DIR)/port-clocks.step: | $(SIGNOFF_DIR
 $(SIGNOFF_DIR)/flat-timing-fault.step $(SIGNOFF_DIR)/port-clocks-fault.step: | $(SIGNOFF_DIR)/signoff-tile.step $(SIGNOFF_DIR)/signoff-trunk.step
 $(SIGNOFF_DIR)/ir-tiles.step $(SIGNOFF_DIR)/ir-tiles-fault.step: | $(SIGNOFF_DIR)/signoff-trunk.step
 $(SIGNOFF_DIR)/xprop.step $(SIGNOFF_DIR)/xprop-fault.step $(SIGNOFF_DIR)/vt-share-fault.step: | $(SIGNOFF_DIR)/signoff-fresh.step
+
+# the ECO revision starts from the repaired base and its sign-off runs
+$(SIGNOFF_DIR)/tile-eco.step: $(SIGNOFF_DIR)/tile-repair.step | $(SIGNOFF_DIR)/signoff-tile.step
+$(SIGNOFF_DIR)/trunk-eco-views.step: $(SIGNOFF_DIR)/tile-eco.step
+$(SIGNOFF_DIR)/trunk-eco.step: $(SIGNOFF_DIR)/trunk-eco-views.step $(SIGNOFF_DIR)/trunk-repair.step | $(SIGNOFF_DIR)/signoff-trunk.step
+$(SIGNOFF_DIR)/signoff-tile-eco.step $(SIGNOFF_DIR)/eco-count-tile.step: $(SIGNOFF_DIR)/tile-eco.step
+$(SIGNOFF_DIR)/signoff-trunk-eco.step $(SIGNOFF_DIR)/eco-count-trunk.step: $(SIGNOFF_DIR)/trunk-eco.step
+$(SIGNOFF_DIR)/views.step: | $(SIGNOFF_DIR)/signoff-tile.step $(SIGNOFF_DIR)/signoff-trunk.step \
+  $(SIGNOFF_DIR)/signoff-tile-eco.step $(SIGNOFF_DIR)/signoff-trunk-eco.step
 
 SIGNOFF_ARGS_vt-share-tile = VT_SHARE_TILE_NETLIST=$(SIGNOFF_TILE_OUT)/layout/final.v
 SIGNOFF_ARGS_vt-share-trunk = VT_SHARE_TRUNK_NETLIST=$(SIGNOFF_TRUNK_OUT)/layout/final.v
@@ -153,7 +166,7 @@ $(SIGNOFF_DIR)/%.step:
 	printf '%-4s  %-20s %6d s  %s\n' $$status $* $$seconds "$$(echo "$$detail" | cut -c1-160)" | tee -a $(SIGNOFF_SUMMARY)
 
 signoff-fresh:
-	@rm -rf $(BUILD)/tile $(BUILD)/trunk $(SIGNOFF_TILE_OUT) $(SIGNOFF_TRUNK_OUT)
+	@rm -rf $(BUILD)/tile $(BUILD)/trunk $(SIGNOFF_TILE_OUT) $(SIGNOFF_TRUNK_OUT) $(SIGNOFF_TILE_ECO_OUT) $(SIGNOFF_TRUNK_ECO_OUT) $(BUILD)/views
 	@echo "removed both levels' builds and sign-off runs"
 
 signoff-floorplan:
@@ -171,6 +184,16 @@ signoff-trunk:
 	mkdir -p $(dir $(SIGNOFF_TRUNK_OUT))
 	$(SIGNOFF) run signoff/trunk.toml -j $(TRUNK_SIGNOFF_JOBS) --out $(SIGNOFF_TRUNK_OUT) > $(SIGNOFF_TRUNK_OUT).log 2>&1; \
 	  status=$$?; cat $(SIGNOFF_TRUNK_OUT).log; [ $$status -eq 0 ] && grep -q '^SIGNOFF PASS' $(SIGNOFF_TRUNK_OUT).log
+
+signoff-tile-eco:
+	mkdir -p $(dir $(SIGNOFF_TILE_ECO_OUT))
+	$(SIGNOFF) run signoff/tile_eco.toml -j $(TILE_SIGNOFF_JOBS) --out $(SIGNOFF_TILE_ECO_OUT) > $(SIGNOFF_TILE_ECO_OUT).log 2>&1; \
+	  status=$$?; cat $(SIGNOFF_TILE_ECO_OUT).log; [ $$status -eq 0 ] && grep -q '^SIGNOFF PASS' $(SIGNOFF_TILE_ECO_OUT).log
+
+signoff-trunk-eco:
+	mkdir -p $(dir $(SIGNOFF_TRUNK_ECO_OUT))
+	$(SIGNOFF) run signoff/trunk_eco.toml -j $(TRUNK_SIGNOFF_JOBS) --out $(SIGNOFF_TRUNK_ECO_OUT) > $(SIGNOFF_TRUNK_ECO_OUT).log 2>&1; \
+	  status=$$?; cat $(SIGNOFF_TRUNK_ECO_OUT).log; [ $$status -eq 0 ] && grep -q '^SIGNOFF PASS' $(SIGNOFF_TRUNK_ECO_OUT).log
 
 # ci steps
 CHECK_DIR = $(BUILD)/check

@@ -116,10 +116,9 @@ foreach net $clock_nets {
   }
 }
 
-# Port nets take no edit, and keep their wires beside a changed cell. On
-# the trunk a hold buffer beside the port buffer of axn_awaddr[21] had the
-# port net rerouted with the buffer's neighbours, and the router then found
-# it broken and crashed.
+# Port nets take no edit: the trunk's port buffers stand at their pins by
+# design, and a hold buffer behind one of them came before a router crash
+# on the port net axn_awaddr[21] in an earlier trunk round.
 set port_nets [dict create]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -281,29 +280,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Wires of every net whose pins changed, moved or were resized go, and the
-# incremental global route gives those nets new guides.
-set rerouted [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {![dict exists $start_nets $name] || [dict get $start_nets $name] ne [net_pins $net]} {
-    dict set rerouted $name $net
-  }
-}
-foreach inst [concat $resized $moved] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set rerouted [$net getName] $net
-    }
-  }
-}
-# The router stopped the tile's repair in its third iteration with
-# DRT-1231 on a scan enable pin of an unchanged flop beside the changed
-# cells: a net that keeps its wires there may find no access point once
-# it is ripped up. Nets of every cell that abuts a changed cell in its row
-# are therefore routed afresh too.
 # A round run for its estimate alone (ECO_EDITS_ONLY) stops here.
 if {[info exists ::env(ECO_EDITS_ONLY)] && $::env(ECO_EDITS_ONLY)} {
   lappend report [format "cells: %d at the start, %d added, %d removed, %d resized, %d swapped in Vt, %d moved; flops added %d" \
@@ -313,49 +289,45 @@ if {[info exists ::env(ECO_EDITS_ONLY)] && $::env(ECO_EDITS_ONLY)} {
   exit
 }
 
-set halo [expr {[[lindex [$block getRows] 0] getSpacing]}]
-set rows [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+# Every signal wire goes, and the detailed router routes the level afresh
+# on the incremental global route's guides. Its first iteration rerouted
+# the whole level whatever a round had changed, while the wires kept beside
+# the changed cells left the scan inputs of unchanged flops without an
+# access point (DRT-1231) in three tile rounds and a port net broken in a
+# trunk round.
+set changed_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $start_nets $name] || [dict get $start_nets $name] ne [net_pins $net]} {
+    incr changed_nets
+  }
 }
-set neighbours [dict create]
-foreach inst [concat $added $resized $moved] {
-  set box [$inst getBBox]
-  foreach entry [dict get $rows [$box yMin]] {
-    lassign $entry left right other
-    if {$right >= [$box xMin] - $halo && $left <= [$box xMax] + $halo} {
-      dict set neighbours [$other getName] $other
+set route_level [expr {$changed_nets || [llength $added] || [llength $resized] || [llength $moved]}]
+if {$route_level} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
 }
-proc destroy_wires {insts nets_name} {
-  upvar 1 $nets_name nets
+proc destroy_wires {insts} {
   foreach inst $insts {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $::port_nets [$net getName]]} {
-        dict set nets [$net getName] $net
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
       }
     }
   }
-  dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
 }
-destroy_wires [dict values $neighbours] rerouted
 log_cmd global_route -end_incremental -congestion_iterations 5 -allow_congestion \
   -congestion_report_file $out_root.congestion.rpt
 set route_violations 0
 
-# Detailed routing of the open nets with the router's usual options from
-# the flow. Its first iteration reroutes the whole level, so a round that
-# opens no net skips it.
-if {[dict size $rerouted]} {
+# Detailed routing with the router's usual options from the flow. A round
+# that changes no net keeps its wires and skips it.
+if {$route_level} {
   set route_args {}
   append_env_var route_args dbProcessNode -db_process_node 1
   append_env_var route_args OR_SEED -or_seed 1
@@ -383,7 +355,7 @@ if {[dict size $rerouted]} {
       utl::warn FLW 975 "detailed routing stopped at $pin, routed again without the wires of [$inst getName]"
       lappend insts $inst
     }
-    destroy_wires $insts rerouted
+    destroy_wires $insts
   }
   unset routing_log
   if {[file exists $out_root.drc.rpt]} {
@@ -409,8 +381,8 @@ extract_routed $out_root.spef
 read_sdc $eco_sdc
 lappend report [format "cells: %d at the start, %d added, %d removed, %d resized, %d swapped in Vt, %d moved; flops added %d" \
   [dict size $start_cells] [llength $added] $removed [llength $resized] [llength $swapped] [llength $moved] $flops_added]
-lappend report [format "nets rerouted %d, detailed route violations %d, antenna violations %d" \
-  [dict size $rerouted] $route_violations $antenna_violations]
+lappend report [format "nets changed %d, detailed route violations %d, antenna violations %d" \
+  $changed_nets $route_violations $antenna_violations]
 lappend report {*}[timing_lines after]
 lappend report [format "run time %.1f min, peak memory %.1f GB" [expr {([clock seconds] - $start_time) / 60.0}] \
   [expr {[lindex [exec grep VmHWM /proc/[pid]/status] 1] / 1048576.0}]]

@@ -5,8 +5,6 @@
 # The SPEF comes from the sign-off run of the same database, which make
 # signoff runs first.
 VIEWS_DIR = $(abspath $(BUILD))/views
-SIGNOFF_TILE_ECO_OUT ?= $(BUILD)/signoff/tile_eco
-SIGNOFF_TRUNK_ECO_OUT ?= $(BUILD)/signoff/trunk_eco
 VIEW_CORNERS = slow typical fast
 VIEW_SPEF_CORNERS = SS TT FF
 
