@@ -147,3 +147,42 @@ on routed databases and their finish, views and sign-off runs
 ``signoff validate``), the trunk round on the ECO tile's views, and the
 second ECO round. The trunk's hold at FF on ``u_status/status_sent`` stays
 at -4.2 ps, where setup leaves no room for a hold buffer.
+
+Rounds that route the level afresh
+----------------------------------
+
+The round script was changed in four places after the runs above, each
+from a failure seen in a run:
+
+- ``insert_buffer`` legalizes its buffer on the detailed placer's grid, and
+  before the placer had run in the session it crashed (SIGFPE in
+  ``Opendp::pointOffMacro``). A round now legalizes once with every cell
+  locked before its edits, which builds the grid and moves nothing.
+- Port nets take no edit (``set_dont_touch``): a hold buffer behind the
+  port buffer of ``axn_awaddr[21]`` came before the trunk round's router
+  crash. Marking the port buffers themselves as well stopped slew repair
+  (RSZ-3006, a load pin on a port buffer was ``dont_touch``), so only the
+  nets are marked.
+- Added and resized cells keep one site from their neighbours while they
+  are legalized, and a router stop on a pin without an access point
+  (DRT-1231) takes the wires off every instance that the router names.
+- Since the router's first iteration reroutes the whole level anyway, a
+  round that changes anything removes every signal wire and routes the
+  level afresh on the incremental global route's guides. With wires kept
+  beside the changed cells, the tile's round stopped twice on DRT-1231 at
+  scan inputs of unchanged flops beside its two hold buffers
+  (runs/tile-repair.rst); routed afresh, it finished with 0 violations.
+
+Hold repair now keeps 20 ps of setup slack (``-setup_margin``), and a last
+sizing pass for setup follows it: in an edit-only trunk round, the hold
+buffers on the ``fout_ready`` inputs had taken those paths from +10.0 to
+-24.6 ps of setup by estimate and left 193 endpoints failing; with the
+setup margin, 9 failed, all of them ``axn_wvalid`` into the outer W groups
+(-26.2 ps), which sizing cannot mend.
+
+Routing the level afresh moves slack against the round's estimate: the
+tile's first finished round came out 47 ps below its estimate on setup and
+26 ps below on hold. The tile's rounds therefore aim 50 ps above on setup
+and 15 ps above on hold; a 25 ps hold margin was tried first and put about
+5,800 hold buffers into the tile at the edits, so that round was stopped
+before routing.

@@ -141,30 +141,37 @@ proc balance_port_registers {window cell} {
 
 # Base revision, last stage: slew in the skip add, the port registers and
 # clock pins that the tree left outside their limits, setup into the skip
-# add's byte selects and hold on scan inputs at FF. The hold margin covers
-# the 4 to 6 ps by which the tile reads worse in flat timing.
+# add's byte selects and hold on scan inputs at FF. The router routes the
+# whole tile again, and the first round with a 5 ps setup margin came out
+# of routing 47 ps below its estimate (+5.0 to -41.8 ps), so setup aims 50
+# ps above. Hold came out 26 ps below (+10.0 to -15.9 ps, 3 endpoints), but
+# a 25 ps hold margin put about 5,800 hold buffers into the tile, so hold
+# aims 15 ps above. The hold margin also covers the 4 to 6 ps by which the
+# tile reads worse in flat timing.
 dict set eco_rounds repair {
   repair_slew -slew_margin 10 -cap_margin 10 -verbose
   balance_port_registers 42 BUFx2_ASAP7_75t_R
   buffer_slow_clock_sinks 57 BUFx4_ASAP7_75t_L
-  repair_timing -setup -setup_margin 5 -sequence vt_swap,sizeup -verbose
-  repair_timing -hold -hold_margin 10 -verbose
-  repair_hold_loads 10
+  repair_timing -setup -setup_margin 50 -sequence vt_swap,sizeup -verbose
+  repair_timing -hold -hold_margin 15 -setup_margin 30 -verbose
+  repair_hold_loads 15
+  repair_timing -setup -setup_margin 30 -sequence vt_swap,sizeup -verbose
 }
 
-# ECO revision at 888.9 ps. Setup takes Vt swaps, which keep every
-# pin, and sizing. Slew repair then buffers, and hold is repaired last.
+# ECO revision at 888.9 ps, with the repair round's margins for the
+# tile's routing afresh. Setup takes Vt swaps, which keep every pin, and
+# sizing. Slew repair then buffers, and hold is repaired last.
 dict set eco_rounds setup {
-  repair_timing -setup -setup_margin 5 -sequence vt_swap,sizeup -verbose
+  repair_timing -setup -setup_margin 50 -sequence vt_swap,sizeup -verbose
   repair_slew -slew_margin 10 -cap_margin 10 -verbose
-  repair_timing -hold -hold_margin 10 -setup_margin 20 -verbose
-  repair_hold_loads 10
-  repair_timing -setup -setup_margin 0 -sequence vt_swap,sizeup -verbose
+  repair_timing -hold -hold_margin 15 -setup_margin 30 -verbose
+  repair_hold_loads 15
+  repair_timing -setup -setup_margin 30 -sequence vt_swap,sizeup -verbose
 }
 
-# the second round on the first round's extracted parasitics
+# a second round on the first round's extracted parasitics
 dict set eco_rounds hold {
-  repair_timing -setup -setup_margin 0 -sequence vt_swap,sizeup -verbose
-  repair_timing -hold -hold_margin 10 -setup_margin 20 -verbose
-  repair_hold_loads 10
+  repair_timing -setup -setup_margin 30 -sequence vt_swap,sizeup -verbose
+  repair_timing -hold -hold_margin 15 -setup_margin 30 -verbose
+  repair_hold_loads 15
 }

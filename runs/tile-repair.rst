@@ -1,0 +1,90 @@
+Tile: the repair round as the base revision's last stage
+========================================================
+
+The recorded tile (runs/tile-control-trees.rst) was open on setup at SS
+(-73.3 ps, 51 endpoints, ``u_conv2/last3`` into the skip add's byte
+selects), hold at FF (-9.0 ps, 65 scan inputs), slew (136 pins on long
+single wires into the skip add), port-register skew (62.9 ps at SS against
+46.3 ps) and clock slew at TT (60.5 ps on two pins against 60 ps). The
+base revision now ends with one repair round on the routed tile
+(``make tile-repair``, ``flow/lib/eco_round.tcl`` with the ``repair``
+round of ``flow/tile/eco.tcl``), and sign-off, the trunk's tile views and
+the own checks read its database.
+
+Besides slew, setup and hold repair, the round corrects the tree where the
+clocks check reads it, with the tree builder's result left as it is
+elsewhere:
+
+- Every register behind a port (592, the same count as sign-off's) is read
+  at SS against the mean arrival of all registers. A register more than 42
+  ps ahead (the 40 ps window with the 5% late derate that the round's
+  arrivals carry) gets a BUFx2 ahead of its clock pin; one more than 42 ps
+  behind takes its clock from the input of its leaf buffer, one stage
+  earlier, where that driver is a buffer and not a clock gate.
+- Each register clock pin with more than 57 ps of slew at SS gets a BUFx4
+  beside it. The worst pins hung on a BUFx16f leaf net of 10 loads whose
+  wire alone gave 63.7 ps at SS.
+
+The round reads the sign-off run's SPEF where that run read the same
+database, which it did here::
+
+   [INFO FLW-0978] 2 of 592 port registers ahead of the mean of 413.1 ps by over 42.0 ps delayed
+   [INFO FLW-0979] port register u_conv2/part0_q\[30\]$_DFF_P_ moved from clknet_2_1__leaf_u_conv2\/part_clk\[0\] to clknet_0_u_conv2\/part_clk\[0\]
+   [INFO FLW-0976] 3 clock pins over 57 ps of slew buffered
+
+Three attempts at routing the round failed before one finished. With the
+wires of the changed nets and of their row neighbours removed, the router
+stopped at the end of its third iteration, twice, on scan inputs of
+unchanged flops beside the round's two hold buffers::
+
+   [ERROR DRT-1231] Pin u_conv2/u_bias1/q\[38\]$_SDFF_PN0_/SI does not have access point
+   [ERROR DRT-1231] Pin u_skip_add/g_out\[0\].group_q\[8\]$_DFF_P_/SI does not have access point
+
+One site of padding around the moved cells cleared the first pin but not
+the second. Since the router's first iteration reroutes the whole tile in
+any case (9,290 violations after it, as many as a route from nothing), the
+round now removes every signal wire and routes the tile afresh on the
+incremental global route's guides, and that route finished with 0
+violations in 39.5 minutes at 8 threads and 23.2 GB.
+
+The first finished round used a 5 ps setup margin and a 10 ps hold margin.
+Figures are the round's own reports (sign-off's parasitics before, the
+estimate after the edits, the flow's extraction after routing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - Edits, estimate
+     - Routed
+   * - Setup WNS at SS (ps)
+     - -73.3
+     - +5.0
+     - -41.8
+   * - Setup TNS at SS (ps), endpoints
+     - -723.7, 51
+     - 0, 0
+     - -113.5, 10
+   * - Hold WNS at FF (ps), endpoints
+     - -9.0, 65
+     - +10.0, 0
+     - -15.9, 3
+   * - Slew misses
+     - 136
+     - 0
+     - 3
+   * - Cells, SLVT
+     - 58,713, 2.37%
+     - 59,361, 2.55%
+     - 59,361, 2.55%
+
+The round added 648 cells (240 slew buffers, 3 clock buffers for the slew
+limit, 2 for the early port registers, 2 hold buffers and the fill that
+the estimate does not count), resized 44, swapped 97 in Vt and moved 27.
+After routing, the two worst endpoints are again ``u_conv2/last3`` into
+``u_skip_add/g_unit[1]`` and ``[2]`` ``mult_byte_q[6]`` (-41.8 and -38.7
+ps), where an OR3x1 drives 21 fF from conv2 into the skip add with 237 ps
+of slew, and the rest lie within 15 ps. Routing the whole tile again moved
+slack by up to 47 ps against the round's estimate on these paths, and by 26
+ps on hold.

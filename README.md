@@ -172,15 +172,17 @@ end, Verilator, Icarus Verilog, OpenSTA and Python 3 with numpy.
 | `make check` | the test command: what CI runs (`.ci/run`) |
 | `make cases`, `make cases-check` | regenerate the model's cases, or hold the committed ones to the model |
 | `make tile-synth` ... `make tile-cts`, `tile-grt`, `tile-route`, `tile-final` | tile flow stages, each saving its database |
-| `make tile-views` | the routed tile's hand-off views |
+| `make tile-views` | the repaired tile's views as the trunk reads them |
 | `make trunk-synth` ... `make trunk-cts`, `trunk-grt`, `trunk-route`, `trunk-final` | trunk flow stages |
 | `make bench-tile`, `make bench-trunk` | `signoff run --only lock,design,bench` at each level |
 | `make early-tile`, `make early-trunk` | `signoff run --early` at each level |
 | `make xprop`, `make scan-sim-tile`, `make scan-sim-trunk` | four-state reset run, scan shift simulation |
 | `make flat-timing`, `make port-clocks`, `make ir-tiles` | flat timing across the hierarchy, clocks at port registers, static IR drop of the trunk with the tiles' current spread over their pins |
 | `make tile-restart-floorplan` (`-place`, `-cts`, `-grt`, `-route`, `-finish`), `make trunk-restart-place` (`-cts`, `-grt`, `-route`, `-finish`) | one stage again on the saved database before it |
-| `make tile-repair`, `trunk-repair`, `tile-eco`, `trunk-eco`, `eco-count-fault` | repair or ECO rounds on a routed database, and the ECO cell count's fault |
-| `make signoff` | every level from an empty build folder to GDS, `signoff run` at each, then every own check and its fault; a level fails unless its verdict is `SIGNOFF PASS` |
+| `make tile-repair`, `make trunk-repair` | the base revision's last stage: one repair round on the routed database |
+| `make tile-eco`, `make trunk-eco`, `make eco-count-tile`, `make eco-count-trunk`, `make eco-count-fault` | the ECO revision's rounds at 888.9 ps on the repaired base, the cell counts against the frozen base and the count's fault |
+| `make views`, `make views-base`, `make views-eco` | hand-off views of both levels (GDS, LEF, Liberty at each corner, netlist, SPEF at each corner, SDC of each mode) below `build/views` |
+| `make signoff` | every level of both revisions from an empty build folder to GDS, `signoff run` at each, every own check and its fault, then the views; a level fails unless its verdict is `SIGNOFF PASS` |
 
 `build/` holds every result and may be a link to a cache folder.
 
