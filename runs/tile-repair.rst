@@ -88,3 +88,61 @@ ps), where an OR3x1 drives 21 fF from conv2 into the skip add with 237 ps
 of slew, and the rest lie within 15 ps. Routing the whole tile again moved
 slack by up to 47 ps against the round's estimate on these paths, and by 26
 ps on hold.
+
+The round was run again from the recorded tile with a 50 ps setup margin
+and a 15 ps hold margin (hold repair keeping 30 ps of setup slack, and a
+sizing pass after it at 30 ps); a 25 ps hold margin had first put about
+5,800 hold buffers into the tile at the edits and was stopped before
+routing. It added 1,907 cells, resized 241, swapped 697 in Vt and moved 154,
+and routed with 0 violations in 39.1 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - Edits, estimate
+     - Routed, flow
+     - Sign-off
+   * - Setup WNS at SS (ps)
+     - -73.3
+     - +27.9
+     - +9.0
+     - passes
+   * - Hold WNS at FF (ps), endpoints
+     - -9.0, 65
+     - +15.0, 0
+     - -6.7, 2
+     - -6.7, 2 of 14,363
+   * - Slew misses at SS
+     - 136
+     - 0
+     - 11
+     - 11, up to 0.357 ns
+   * - Port-register skew, clock slew
+     - 62.9 ps, 60.5 ps at TT
+     - 
+     - 
+     - both pass
+   * - Cells, SLVT
+     - 58,713, 2.37%
+     - 60,620, 3.45%
+     - 60,620, 3.45%
+     - 
+
+The sign-off run on this database (from a clone of commit 7f6b6dd, ended
+after 852 s once its verdict was settled, with DRC, mutants, gate-level
+simulation and IR drop not reached) read::
+
+   OPEN  slack        34 of 36 items passed
+         fail hold/func/FF: -0.006698 ns (at least 0), u_conv1/g_lane[3].g_hold[0].hold_word[13]$_DFF_P_/QN
+              to u_conv1/g_lane[5].g_hold[1].hold_word[13]$_DFF_P_/SI; 2 of 14363 endpoints miss
+   OPEN  electrical   9 of 13 items passed
+         fail slew/func/SS: 11 pins over; worst u_skip_add/g_unit[1].u_requant/shift_q[0]$_DFF_P_/D 0.3569 ns
+   FAIL  clocks       10 of 11 items passed
+         fail pending/*: nothing fails under the pending row tile:clocks: remove the row
+
+Setup at SS and the clocks check pass; the clocks check fails only because
+its pending row still stood. The two hold misses are scan inputs of the
+hold word whose clock pin took a slew buffer, so its clock now arrives
+later than its scan neighbour's.

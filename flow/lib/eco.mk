@@ -60,7 +60,11 @@ tile-repair: $(TILE_REPAIR_RESULTS)/6_final.odb
 $(TILE_REPAIR_RESULTS)/eco_repair.odb: $(TILE_RESULTS)/6_final.odb flow/lib/eco_round.tcl flow/tile/eco.tcl
 	$(call eco_round,$(TILE_FLOW_RUN) FLOW_VARIANT=repair,tile,$<,repair,$@,$(SIGNOFF_TILE_OUT))
 
-$(TILE_REPAIR_RESULTS)/6_final.odb: $(TILE_REPAIR_RESULTS)/eco_repair.odb
+# a second round settles what routing the tile afresh left
+$(TILE_REPAIR_RESULTS)/eco_settle.odb: $(TILE_REPAIR_RESULTS)/eco_repair.odb
+	$(call eco_round,$(TILE_FLOW_RUN) FLOW_VARIANT=repair,tile,$<,settle,$@,$(SIGNOFF_TILE_OUT))
+
+$(TILE_REPAIR_RESULTS)/6_final.odb: $(TILE_REPAIR_RESULTS)/eco_settle.odb
 	$(call eco_finish,$(TILE_FLOW_RUN) FLOW_VARIANT=repair,$<)
 	$(TILE_FLOW_RUN) FLOW_VARIANT=repair run RUN_SCRIPT=$(abspath flow/tile/report.tcl) RUN_LOG_NAME_STEM=tile_6_final_report \
 	  REPORT_ODB=$@ REPORT_PARASITICS=spef REPORT_FILE=$(TILE_REPAIR_REPORTS)/tile_6_final.rpt \

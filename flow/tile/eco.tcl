@@ -158,6 +158,17 @@ dict set eco_rounds repair {
   repair_timing -setup -setup_margin 30 -sequence vt_swap,sizeup -verbose
 }
 
+# Base revision, second round, on the first round's routed tile and the
+# flow's extraction of it: after routing afresh, the first round left hold
+# at FF 6.7 ps short on two scan inputs (behind the clock pin that took a
+# slew buffer) and 11 slew pins up to 0.357 ns at SS.
+dict set eco_rounds settle {
+  repair_slew -slew_margin 20 -cap_margin 10 -verbose
+  repair_timing -setup -setup_margin 30 -sequence vt_swap,sizeup -verbose
+  repair_timing -hold -hold_margin 15 -setup_margin 30 -verbose
+  repair_hold_loads 15
+}
+
 # ECO revision at 888.9 ps, with the repair round's margins for the
 # tile's routing afresh. Setup takes Vt swaps, which keep every pin, and
 # sizing. Slew repair then buffers, and hold is repaired last.
