@@ -462,10 +462,40 @@ detailed router's count at the end of routing.
      - 0
      - 4,902
      - 33,715
+   * - tile-repair, 5 ps margin
+     - tile
+     - repair round, GDS
+     - -41.8
+     - -114
+     - -15.9
+     - 
+     - 0
+     - 7,972
+     - 59,361
+   * - tile-repair, 50 ps margin
+     - tile
+     - repair round, GDS
+     - +9.0
+     - 0
+     - -6.7
+     - 
+     - 0
+     - 8,072
+     - 60,620
+   * - trunk-repair
+     - trunk
+     - repair round, GDS
+     - -39.4
+     - -1,178
+     - +0.2
+     - 
+     - 0
+     - 4,967
+     - 34,542
 
 The trunk-clock-balance rows use the routed tile's views; the trunk-outline
 rows use views of the new tile from its global route; the signoff-clean and
-trunk-axi-inputs trunk rows use the views of the clean build's routed tile. Records without a
+trunk-axi-inputs and trunk-repair rows use the views of the clean build's routed tile. Records without a
 row: signoff-trunk-first (the trunk's first whole sign-off run, flat timing,
 port clocks and the spread IR check; its figures are those of the last
 trunk-route row). ``runs/signoff.csv`` holds the figures of the last
@@ -474,7 +504,7 @@ recorded sign-off run of each level, written by ``signoff run --record``.
 Other records: tile-floorplan-pdn (the tile's grid), tile-gp-check (the
 placement check and its faults), trunk-clock-plan (the trunk's tree and the
 early branch for the port registers, derived before any tree was built),
-trunk-scan (the trunk's chains), eco-rounds (repair and ECO rounds on
-routed databases, none of which has finished routing), mutant-survivors
+trunk-scan (the trunk's chains), eco-rounds (the round script and the
+edit-only and stopped rounds), mutant-survivors
 (the survivors traced to the ports). Trunk figures rest on tile views from the
 placed tile unless the record says otherwise, and are estimates.

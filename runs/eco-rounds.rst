@@ -139,14 +139,17 @@ swaps, but also sized up 8 cells and swapped pins on 19, which opened nets
 and sent it into routing, where it was ended for the same reason. The round
 now skips routing when no net opens, and swaps no longer count as resized.
 
-Not run or not met: any routed round (before and after slack from
-extraction, run time and peak memory of a whole round, the finish with
-GDS), the ECO rounds
-on routed databases and their finish, views and sign-off runs
+Not run or not met at the time of the runs above: any routed round. The
+base revision's repair rounds have since routed at both levels
+(runs/tile-repair.rst, runs/trunk-repair.rst). Still not run: a routed ECO
+round and its finish at either level (a tile ECO round at 888.9 ps reached
+routing, +32.5 ps at SS and +15.0 ps of hold at FF by estimate with 4.79%
+SLVT, and was stopped to give the machine to the tile's second repair
+round), the ECO tile's views, the trunk round on them, the ECO sign-off runs
 (``signoff/tile_eco.toml`` and ``signoff/trunk_eco.toml`` only passed
-``signoff validate``), the trunk round on the ECO tile's views, and the
-second ECO round. The trunk's hold at FF on ``u_status/status_sent`` stays
-at -4.2 ps, where setup leaves no room for a hold buffer.
+``signoff validate``) and the views of either revision. An edit-only trunk
+ECO round at 888.9 ps on the repaired trunk read -34.1 ps at SS, all of it
+on ``fabric_clk``, whose period the ECO does not change.
 
 Rounds that route the level afresh
 ----------------------------------

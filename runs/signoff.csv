@@ -2,34 +2,34 @@ name,figure,value
 tile,bench_cycles,94289
 tile,bench_mac_lanes,8
 tile,bench_pixel_cycles,288
-tile,cell_area_um2,7902.65
+tile,cell_area_um2,8115.72
 tile,core_area_um2,33434.9
 tile,die_area_um2,35532
 tile,excepted_endpoints,0
 tile,exceptions,1
-tile,hold_slack_ns,-0.009015
+tile,hold_slack_ns,0.009112
 tile,period_ns,0.9259
 tile,pixel_lane_cycles,2304
-tile,power_mw,64.7857
-tile,setup_slack_ns,-0.073319
+tile,power_mw,64.9901
+tile,setup_slack_ns,0.012954
 tile,synth_cells,47937
 tile,timed_endpoints,29010
-tile,wire_length_um,526072
+tile,wire_length_um,527601
 trunk,bench_cycles,157447
 trunk,bench_mac_lanes,8
 trunk,bench_pixel_cycles,288
-trunk,cell_area_um2,4825.73
+trunk,cell_area_um2,4966.85
 trunk,core_area_um2,344568
 trunk,die_area_um2,347327
 trunk,excepted_endpoints,12
 trunk,exceptions,5
-trunk,hold_slack_ns,-0.070979
+trunk,hold_slack_ns,-0.002549
 trunk,max_delays_ns,0.9
 trunk,outline_aspect,1.9953
 trunk,period_ns,0.9259
 trunk,pixel_lane_cycles,2304
-trunk,power_mw,535.176
-trunk,setup_slack_ns,-0.082498
+trunk,power_mw,17.6499
+trunk,setup_slack_ns,-0.03651
 trunk,synth_cells,26968
 trunk,timed_endpoints,24334
-trunk,wire_length_um,668187
+trunk,wire_length_um,663674

@@ -146,3 +146,95 @@ Setup at SS and the clocks check pass; the clocks check fails only because
 its pending row still stood. The two hold misses are scan inputs of the
 hold word whose clock pin took a slew buffer, so its clock now arrives
 later than its scan neighbour's.
+
+Second round
+------------
+
+The base revision now ends with a second round (``settle`` in
+``flow/tile/eco.tcl``) on the first round's routed tile, with the flow's
+extraction of it: slew repair with a 20 ps margin, sizing at 30 ps, and
+hold at 15 ps. It added 436 cells (237 slew buffers, 6 hold buffers and
+fill), resized 23, swapped 12 in Vt and moved 17, and routed the tile
+afresh with 0 violations in 44.0 minutes at 23.5 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First round, routed
+     - Edits, estimate
+     - Routed
+   * - Setup WNS at SS (ps)
+     - +9.0
+     - +14.0
+     - +13.0
+   * - Hold WNS at FF (ps), endpoints
+     - -6.7, 2
+     - +15.0, 0
+     - +9.1, 0
+   * - Slew misses at SS
+     - 11
+     - 0
+     - 0
+   * - Setup at SS at 888.9 ps (ps)
+     - 
+     - 
+     - -24.0, 5 endpoints
+   * - Cells, SLVT
+     - 60,620, 3.45%
+     - 61,056, 3.48%
+     - 61,056, 3.48%
+
+The SRAM branch leads the registers by 26.1 to 70.8 ps at FF (54.3 on
+average) and by 53.8 to 105.3 ps at SS, and the worst SRAM paths keep 195.1
+ps of setup into the macros and 10.8 ps of hold at their inputs. At 888.9
+ps the worst paths are conv2's accumulators into the skip add's value
+registers, which the ECO revision's sizing and Vt swaps can reach.
+
+Sign-off
+--------
+
+``signoff run --record`` on the tile after both rounds, from a clone of
+commit 7f6b6dd with the tile's pending rows removed and its build folder
+linked to the run's, gave::
+
+   SIGNOFF PASS tile: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The lock check was not applicable only because the clone stood outside the
+project's usual folder; the limits in the clone are the committed ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Recorded tile before
+     - After both rounds
+   * - Setup WNS at SS (ps)
+     - -73.3 (51 endpoints)
+     - +13.0
+   * - Hold WNS at FF, SS, TT (ps)
+     - -9.0, +1.1, -1.0
+     - +9.1, +21.6, +16.0
+   * - Port-register skew at SS (ps)
+     - 62.9
+     - 33.4
+   * - Clock slew (ps)
+     - 60.5 at TT on 2 pins
+     - 46.8
+   * - Slew misses
+     - 136
+     - 0
+   * - IR drop
+     - 0.72%
+     - 0.73%
+   * - Power (mW)
+     - 64.8
+     - 65.0
+   * - Placed cells
+     - 58,713
+     - 61,056
+
+DRC, LVS, equivalence, gate-level simulation, mutants, coverage and the
+goals pass. ``runs/signoff.csv`` holds this run's figures. The trunk in
+runs/trunk-repair.rst was built and signed off on the views of the tile
+after its first round, so it does not yet contain this tile.

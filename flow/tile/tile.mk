@@ -115,7 +115,8 @@ tile-views: trunk-tile-views
 .PHONY: tile-picture
 tile-picture: doc/figures/tile_routed.png
 
-doc/figures/tile_routed.png: $(TILE_RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory tile-final
+doc/figures/tile_routed.png: $(TILE_FINAL_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory tile-repair
 	mkdir -p doc/figures
-	cp $(TILE_WORK)/tile_routed.png $@
+	klayout -zz -rd source=$(TILE_WORK)/reports/asap7/npu_tile/repair/tile_6_final_full.png -rd target=$(abspath $@) \
+	  -rd width=240 -r $(abspath flow/lib/scale_image.py)

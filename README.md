@@ -12,9 +12,9 @@ own clock. The base revision targets 1.08 GHz and the ECO revision 1.125 GHz.
 
 ![routed tile](doc/figures/tile_routed.png)
 
-The recorded tile as routed at full size, 88.56 x 401.22 um (flow of
-commit b98b9d4, picture scaled from its flow report's layout image with
-`flow/lib/scale_image.py`): two macro columns back to back with pins facing
+The signed-off tile at full size after its repair rounds, 88.56 x 401.22
+um (flow of commit 3d79364, picture scaled from its flow report's layout
+image with `flow/lib/scale_image.py`): two macro columns back to back with pins facing
 outward, three gaps between the macros of each column, the west logic strip
 (input stage, conv1, skip FIFO write side) and the east strip (conv2, skip
 add, output stage).
@@ -26,34 +26,36 @@ coverage and both flows' runs below. From that commit on, an RTL change
 needs a reason from a report, a review or a failing test.
 
 The design is **not signed off**. `make signoff` has run once end to end
-from an empty build folder, on a fresh clone of commit 7a0b7c2: it rebuilt
-both levels to GDS and ran the command at both and every own check in 4
-hours 56 minutes, and neither level reached `SIGNOFF PASS`. It ended with
-19 steps passed and 3 failed (the trunk's sign-off, `port-clocks` and
-`flat-timing`); the tile's open verdict was then counted as a pass, which a
-level's step no longer is (runs/signoff-clean.rst). The tile it built is
-identical to the tile recorded before it (runs/tile-outline.rst). Its
-trunk, the first built on the routed tile's views, misses setup at SS by 95.2 ps on AXI inputs
-and hold at FF by 41.1 ps, and fails the command's record check, because
-the recorded trunk was built on views of the tile from its global route.
+from an empty build folder, on a fresh clone of commit 7a0b7c2 (4 hours 56
+minutes, 19 steps passed and 3 failed, runs/signoff-clean.rst). It has not
+been run again since each level's base revision gained its repair rounds.
 
-Since that run, the tile's clock tree stage rebuilds every broadcast
-control net as a tree (commit b98b9d4). Restarted at the tree from the
-clean build's placement, the routed tile misses setup at SS by 73.3 ps
-instead of 94.7 ps (51 endpoints instead of 132) and hold at FF by 9.0 ps,
-and its recorded sign-off run is open on slack, clocks and electrical
-(runs/tile-control-trees.rst). A balance of the gated clock
-groups after the tree was tried and not adopted
-(runs/tile-clock-balance.rst). The trunk's north AXI inputs now have their
-port buffers at the pins (commit 5952f99); restarted at
-placement from the clean build, the routed trunk's worst AXI data input
-reads -46.0 ps in the flow's report against -96.4 ps, still short because
-the routed crossing is slower than its estimate
-(runs/trunk-axi-inputs.rst). A repair round on the clean build's routed
-trunk took hold at FF from -41.1 to +4.5 ps
-by estimate, but its detailed route was ended by the OOM killer once and
-crashed once (runs/eco-rounds.rst). Every open item stands in
-`signoff/pending` with its figure.
+Each level's base revision now ends with repair rounds on its routed
+database (`make tile-repair`, `make trunk-repair`; flow of commit 3d79364).
+A round routes the whole level afresh, because the router's first iteration
+reroutes everything in any case, and that moved slack by up to 47 ps
+against the round's estimate, so the tile's rounds aim 50 ps above on
+setup. The tile's first round also corrects the port registers and clock
+pins that the tree left outside the clocks check's limits. On the recorded
+tile, two rounds took setup at SS from -73.3 to +13.0 ps, hold at FF from
+-9.0 to +9.1 ps and slew misses from 136 to 0 by the flow's extraction, and
+at 888.9 ps the tile now reads -24.0 ps instead of -110.3 ps
+(runs/tile-repair.rst). Its `signoff run --record` gives **`SIGNOFF
+PASS`** at the tile (27 checks passed; setup +13.0 ps at SS, hold +9.1
+ps at FF, port-register skew 33.4 ps, no slew misses, IR drop 0.73%),
+from a clone of commit 7f6b6dd.
+
+The trunk's repair round, on the trunk with the AXI port buffers at their
+pins and on the views of the clean build's tile, met hold at FF (+0.2 ps
+from -49.2 ps on 305 endpoints) and left setup misses on `fabric_clk` only
+(runs/trunk-repair.rst). Its sign-off run, with the first repaired tile's
+views, is not signed off: setup misses by 36.5 ps at SS on the AXI
+crossings, hold by 2.5 ps at FF on one scan input path, 55 pins miss the
+slew limit, and the trunk was built with an earlier tile LEF (macros
+check). Its IR drop now passes in sign-off (0.52% VDD, 0.55% VSS against
+2.0%), and clocks, DRC, LVS and routing pass. That trunk does not contain
+the signed-off tile, which had its second round after it. Every open item
+stands in `signoff/pending` with its figure.
 
 Closed:
 
@@ -66,17 +68,18 @@ Closed:
 - Constraints by level and mode (`constraints/`), `signoff run --early`.
 - The outline: trunk 832.48 x 417.22 um (1.995 to 1), tile 88.56 x 401.22
   um with three gaps in each macro column.
-- Tile: scan, clock tree with the SRAM early branch, fanout trees for the
-  broadcast control nets, routing in M1 to M5 and GDS, DRC, LVS and IR drop
-  (0.72% against 1.0%); its hand-off views (`make tile-views`: LEF,
-  Liberty at each corner written one corner a session, netlist, SPEF, GDS
-  and constraints).
+- Tile: `SIGNOFF PASS` of the base revision at 925.9 ps (runs/tile-repair.rst):
+  scan, clock tree with the SRAM early branch, fanout trees for the
+  broadcast control nets, two repair rounds that also correct the port
+  registers' clock arrivals, routing in M1 to M5 and GDS, DRC, LVS and IR
+  drop (0.73% against 1.0%); its views for the trunk (`make tile-views`).
 - Trunk: scan chains through the eight tiles and its own chains by clock,
   `core_clk` and `fabric_clk` spines with a tap and a head in each
   position, balanced against the tile's register insertion, AXI repeaters
   and port buffers at the pins, routing in M1 to M7, and GDS with the
-  routed tile merged in; scan shift simulation through every chain of the
-  clean build's routed trunk.
+  routed tile merged in; a repair round that meets hold at FF; static IR
+  drop in sign-off (0.52% and 0.55% against 2.0%); scan shift simulation
+  through every chain of the clean build's routed trunk.
 - Own checks: scan shift simulation, four-state reset run, SLVT share,
   floorplan and scan targets, flat timing, port-register clocks and a static
   IR drop with the tiles' current spread over their pins, each with a fault
@@ -85,36 +88,31 @@ Closed:
 
 Open:
 
-- Tile timing: setup -73.3 ps at SS on conv2's closing flag into the skip
-  add's byte selects (`u_conv2/last3`), hold -9.0 ps at FF on 65 scan
-  inputs, and 136 slew pins on long single wires into the skip add; the
-  routed tile reads about 60 ps worse than its global route. At 888.9 ps
-  setup reads -110.3 ps.
-- Tile clocks: the register tree takes about 383 ps at SS and 242 ps at FF,
-  not the 300 ps aimed at; the tree builder leaves the gated groups from
-  57 ps early to 54 ps late at SS, and a balance on placement parasitics
-  did not survive routing.
-  Two port registers stand up to 62.9 ps from the mean at SS against 46.3
-  ps, and the clock slew at TT is 60.5 ps on two pins against 60 ps. The
-  SRAM branch leads by 36.5 to 70.4 ps at FF after routing (64 ps as
-  built), with a hold miss of -4.1 ps on a skip bank's write data.
-- Trunk timing: setup -95.2 ps at SS in the clean build on AXI inputs into
-  their slices (the port buffers stood far from the pins; with them at the
-  pins the restarted trunk reads -46.0 ps by the flow's extraction) and on
-  `axn_wvalid` into the outer W groups (-82.2 ps); hold -41.1 ps at FF on
-  254 hop-to-hop paths, with no routed repair round finished;
-  83 slew pins on the AXI input buffers. Flat timing fails with the same
-  figures. The latest port register stands at 898.5 ps at SS, within the
-  1,000 ps budget.
-- Static IR drop in the trunk: the sign-off's solver feeds each tile's
-  current at the middle of its pins (5.37% and 5.72% on the recorded
-  trunk and again on the clean build), listed as a fault of the tool; the stand-in check (`make
-  ir-tiles`) passes with 0.58% and 0.52% on the clean build against 2.0%.
-- Repair and ECO rounds: a routed round costs a whole detailed route of its
-  level; the trunk's round took hold at FF to +4.5 ps by estimate, but
-  no routed round has finished (out of memory once, a router crash on a
-  port net once). The ECO revision at 1.125 GHz is not built, and
-  neither are its views.
+- Tile clocks: the register tree takes about 382 ps at SS and 242 ps at FF,
+  not the 300 ps aimed at, and the SRAM branch leads the registers by 26.1
+  to 70.8 ps at FF (runs/tile-repair.rst).
+- Trunk timing, from its sign-off run: setup -36.5 ps at SS on
+  `fabric_clk` (129 endpoints), the north AXI data inputs into their W
+  groups, whose crossings run on M3 and M5 in spans of 140 to 155 um, and
+  `axn_wvalid` into the outer W groups; hold -2.5 ps at FF on one path
+  (`scan_in[0]` to `u_tile_0/scan_in[0]`); 55 slew pins up to 0.367 ns in
+  the AXI groups' logic. The round's hold buffers drive 136 crossings over
+  a tile, against the plan's BUFx4 rule; later rounds move such buffers to
+  their loads, which no routed round has run yet (runs/trunk-repair.rst).
+- Trunk macros: the trunk was built with the earlier tile's LEF, whose
+  obstructions followed the occupied shapes, and sign-off finds 11
+  differences from the repaired tile's LEF. The abstracts now obstruct the
+  whole die on the routing layers (commit 3d79364), and the trunk must be
+  rebuilt from its floorplan on them.
+- The ECO revision at 1.125 GHz: its rounds, sign-off configurations, cell
+  count and `make views` exist, and edit-only rounds ran at both levels
+  (runs/eco-rounds.rst); no routed ECO round has finished, so neither its
+  sign-off nor the views of either revision have been built.
+- `make signoff` has not been run again since the repair rounds, and flat
+  timing has not been run on the repaired layouts. `make port-clocks` on
+  the two sign-off runs above passes (tile 33.5 ps from the mean at SS and
+  30.0 ps at FF against 44.4 ps; the trunk's latest port register at 912.0
+  ps against 1,000 ps).
 - Mutant survivors at both levels (five each): each was traced to the ports
   and found equivalent there, so no bench check can catch it; no formal
   proof of the project backs the verdicts, and they stay counted as
@@ -122,26 +120,27 @@ Open:
 
 ## Targets and results
 
-Tile figures come from the recorded tile (flow of commit b98b9d4 from the
-clock tree on, on the placement of the clean build of commit 7a0b7c2, with
-its `signoff run --record`), and trunk figures from the trunk of the clean
-build of commit 7a0b7c2 (`make signoff`, on that build's routed tile's
-views), unless the row says otherwise.
+Tile figures come from the signed-off tile (the recorded tile of commit
+b98b9d4's flow with the repair rounds of commit 3d79364, and its `signoff
+run --record` from a clone of commit 7f6b6dd), and trunk figures from the
+repaired trunk's sign-off run (the trunk of commit 5952f99's flow on the
+clean build's tile views, with its repair round, signed off on the views of
+the tile after its first round), unless the row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, base | 1.08 GHz (925.9 ps) at SS | tile: setup WNS -73.3 ps, TNS -0.72 ns, hold +1.1 ps at SS and -9.0 ps at FF; trunk: setup WNS -95.2 ps (AXI inputs on `fabric_clk`), hold -8.2 ps at SS and -41.1 ps at FF | runs/tile-control-trees.rst, runs/signoff-clean.rst |
-| Core clock, ECO | 1.125 GHz (888.9 ps) | not built; the recorded tile reads -110.3 ps at SS at 888.9 ps in its flow report, and every SRAM path keeps at least 138 ps | runs/tile-control-trees.rst |
-| Fabric clock | 800 MHz | trunk: AXI inputs into their slices up to -95.2 ps at SS, `axn_wvalid` into the outer W groups -82.2 ps; slice registers within 55.8 ps of each other | runs/signoff-clean.rst |
+| Core clock, base | 1.08 GHz (925.9 ps) at SS | tile: setup WNS +13.0 ps, hold +21.6 ps at SS and +9.1 ps at FF; trunk: `core_clk` meets setup, hold -2.5 ps at FF on one scan input path | runs/tile-repair.rst, runs/trunk-repair.rst |
+| Core clock, ECO | 1.125 GHz (888.9 ps) | no routed ECO round; the signed-off tile reads -24.0 ps at SS at 888.9 ps in its flow report (5 endpoints), and the SRAM paths keep at least 158.1 ps | runs/tile-repair.rst |
+| Fabric clock | 800 MHz | trunk: AXI data inputs into their W groups -36.5 ps at SS (129 endpoints, TNS -1.38 ns), `axn_wvalid` into the outer W groups -31.1 ps in the flow's report | runs/trunk-repair.rst |
 | Throughput | at most 288 cycles per pixel at 8 lanes (2,304 / `MAC_LANES`) | 288 cycles per pixel, tile and trunk benches | `make bench-tile`, `make bench-trunk` |
-| Tile cells | 28,000 estimated, at most 84,000 synthesized | 47,937 synthesized, 58,713 routed | runs/tile-control-trees.rst |
-| Trunk cells, own | 12,000 estimated, at most 36,000 synthesized | 26,968 synthesized, 33,700 routed | runs/signoff-clean.rst |
-| SLVT share | at most 32% per level, about 20% at base | tile 2.4% routed; trunk 0.5% routed | runs/tile-control-trees.rst, runs/signoff-clean.rst |
-| Tile utilization at start | 53% | 52.8% at the start, 57.7% routed | runs/tile-control-trees.rst |
+| Tile cells | 28,000 estimated, at most 84,000 synthesized | 47,937 synthesized, 61,056 placed | runs/tile-repair.rst |
+| Trunk cells, own | 12,000 estimated, at most 36,000 synthesized | 26,968 synthesized, 34,542 placed | runs/trunk-repair.rst |
+| SLVT share | at most 32% per level, about 20% at base | tile 3.5%; trunk 0.7% | runs/tile-repair.rst, runs/trunk-repair.rst |
+| Tile utilization at start | 53% | 52.8% at the start, 57.4% after the first repair round | runs/tile-control-trees.rst, runs/tile-repair.rst |
 | Channels between tiles | at most 12 um | 12.00 um | runs/trunk-place.rst |
 | Routing layers | tile M1 to M5, trunk M1 to M7 | tile routed in M2 to M5, trunk in M2 to M7 | runs/signoff-first.rst, runs/trunk-route.rst |
-| Static IR drop | 1.0% tile, 2.0% trunk | tile 0.72%; trunk 5.37% VDD and 5.72% VSS as the sign-off's solver models the tiles, 0.58% and 0.52% with their current spread over the strap crossings (`make ir-tiles`) | runs/tile-control-trees.rst, runs/signoff-clean.rst |
-| DRC, LVS | no class beyond a stock block's | tile and trunk: DRC passes, LVS passes, 0 router violations | runs/tile-control-trees.rst, runs/signoff-clean.rst |
+| Static IR drop | 1.0% tile, 2.0% trunk | tile 0.73%; trunk 0.52% VDD and 0.55% VSS | runs/tile-repair.rst, runs/trunk-repair.rst |
+| DRC, LVS | no class beyond a stock block's | tile: DRC and LVS pass; trunk: LVS passes, 0 router violations | runs/tile-repair.rst, runs/trunk-repair.rst |
 | Outline | trunk 1.8 to 2.2 times as wide as tall and at most 352,000 um2, tile at most 36,000 um2 | trunk 832.48 x 417.22 um, 1.995 to 1, 347,327 um2; tile 88.56 x 401.22 um, 35,532 um2, both routed | runs/tile-outline.rst, runs/trunk-outline.rst |
 | Mutants | 26 of 30, 14 of 20 in control logic | tile 93% and 85%; trunk meets both bars | `make bench-tile`, `make bench-trunk` |
 | Coverage | 90% of lines and branches | tile 100% of lines, 99.6% of branches; trunk 99.1% and 98.7% | runs/signoff-first.rst, `signoff run --only coverage` |
@@ -155,8 +154,10 @@ The clean build ran on a fresh clone of commit 7a0b7c2 from an empty build
 folder, and its tile equals the earlier recorded tile, whose stages had come
 from the flows of commits e4996c6, 97eccb8 and 08b1b49. The recorded tile
 restarts that build at the clock tree with the flow of commit b98b9d4, and
-its sign-off run comes from a clone of commit 9680f86. All runs are on the
-frozen RTL.
+its two repair rounds run on it with the flow of commit 3d79364. The
+trunk's repair round runs on the trunk of runs/trunk-axi-inputs.rst with
+the round script of commit b2e5451, and its sign-off run comes from a clone
+of commit 1b97a02. All runs are on the frozen RTL.
 
 ## Tools
 
