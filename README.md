@@ -140,7 +140,7 @@ the tile after its first round), unless the row says otherwise.
 | Channels between tiles | at most 12 um | 12.00 um | runs/trunk-place.rst |
 | Routing layers | tile M1 to M5, trunk M1 to M7 | tile routed in M2 to M5, trunk in M2 to M7 | runs/signoff-first.rst, runs/trunk-route.rst |
 | Static IR drop | 1.0% tile, 2.0% trunk | tile 0.73%; trunk 0.52% VDD and 0.55% VSS | runs/tile-repair.rst, runs/trunk-repair.rst |
-| DRC, LVS | no class beyond a stock block's | tile: DRC and LVS pass; trunk: LVS passes, 0 router violations | runs/tile-repair.rst, runs/trunk-repair.rst |
+| DRC, LVS | no class beyond a stock block's | tile and trunk: DRC passes, LVS passes, 0 router violations | runs/tile-repair.rst, runs/trunk-repair.rst |
 | Outline | trunk 1.8 to 2.2 times as wide as tall and at most 352,000 um2, tile at most 36,000 um2 | trunk 832.48 x 417.22 um, 1.995 to 1, 347,327 um2; tile 88.56 x 401.22 um, 35,532 um2, both routed | runs/tile-outline.rst, runs/trunk-outline.rst |
 | Mutants | 26 of 30, 14 of 20 in control logic | tile 93% and 85%; trunk meets both bars | `make bench-tile`, `make bench-trunk` |
 | Coverage | 90% of lines and branches | tile 100% of lines, 99.6% of branches; trunk 99.1% and 98.7% | runs/signoff-first.rst, `signoff run --only coverage` |
