@@ -32,7 +32,7 @@ database, which it did here::
    [INFO FLW-0979] port register u_conv2/part0_q\[30\]$_DFF_P_ moved from clknet_2_1__leaf_u_conv2\/part_clk\[0\] to clknet_0_u_conv2\/part_clk\[0\]
    [INFO FLW-0976] 3 clock pins over 57 ps of slew buffered
 
-Three attempts at routing the round failed before one finished. With the
+Two attempts at routing the round failed before the third finished. With the
 wires of the changed nets and of their row neighbours removed, the router
 stopped at the end of its third iteration, twice, on scan inputs of
 unchanged flops beside the round's two hold buffers::
@@ -41,9 +41,10 @@ unchanged flops beside the round's two hold buffers::
    [ERROR DRT-1231] Pin u_skip_add/g_out\[0\].group_q\[8\]$_DFF_P_/SI does not have access point
 
 One site of padding around the moved cells cleared the first pin but not
-the second. Since the router's first iteration reroutes the whole tile in
-any case (9,290 violations after it, as many as a route from nothing), the
-round now removes every signal wire and routes the tile afresh on the
+the second. Since the router's first iteration took as long with the wires
+kept as without them (about 10 minutes, 9,290 violations after it against
+about 14,500 from nothing), the round now removes every signal wire and
+routes the tile afresh on the
 incremental global route's guides, and that route finished with 0
 violations in 39.5 minutes at 8 threads and 23.2 GB.
 
@@ -79,9 +80,9 @@ estimate after the edits, the flow's extraction after routing):
      - 59,361, 2.55%
      - 59,361, 2.55%
 
-The round added 648 cells (240 slew buffers, 3 clock buffers for the slew
-limit, 2 for the early port registers, 2 hold buffers and the fill that
-the estimate does not count), resized 44, swapped 97 in Vt and moved 27.
+The round added 648 cells, among them 240 slew buffers, 3 clock buffers
+for the slew limit, 2 for the early port registers and 2 hold buffers, and
+it resized 44, swapped 97 in Vt and moved 27.
 After routing, the two worst endpoints are again ``u_conv2/last3`` into
 ``u_skip_add/g_unit[1]`` and ``[2]`` ``mult_byte_q[6]`` (-41.8 and -38.7
 ps), where an OR3x1 drives 21 fF from conv2 into the skip add with 237 ps
@@ -153,8 +154,8 @@ Second round
 The base revision now ends with a second round (``settle`` in
 ``flow/tile/eco.tcl``) on the first round's routed tile, with the flow's
 extraction of it: slew repair with a 20 ps margin, sizing at 30 ps, and
-hold at 15 ps. It added 436 cells (237 slew buffers, 6 hold buffers and
-fill), resized 23, swapped 12 in Vt and moved 17, and routed the tile
+hold at 15 ps. It added 436 cells, among them 237 slew buffers and 6 hold
+buffers, resized 23, swapped 12 in Vt and moved 17, and routed the tile
 afresh with 0 violations in 44.0 minutes at 23.5 GB:
 
 .. list-table::
