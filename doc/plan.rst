@@ -1031,12 +1031,17 @@ with the same limits, a table of what is frozen and its own targets.
 
 Both revisions end in rounds of one script on a routed database
 (``flow/lib/eco_round.tcl``), with each level's edits in ``flow/tile/eco.tcl``
-and ``flow/trunk/eco.tcl``. The base revision's last stage is one repair
+and ``flow/trunk/eco.tcl``. The base revision's last stage is a repair
 round at 925.9 ps on each level: slew, setup by Vt swaps and sizing, hold
-with 20 ps of setup slack kept, and a last sizing pass for setup. The tile's
-round also corrects its port registers' clock arrivals (section Tile tree).
-The trunk's round reads the repaired tile's views. The ECO revision's round
+with setup slack kept, and a last sizing pass for setup. The tile's round
+also corrects its port registers' clock arrivals (section Tile tree), and a
+second round on the tile settles the hold and slew that routing left. The
+trunk's round reads the repaired tile's views. The ECO revision's round
 starts from the repaired base at 888.9 ps with the tree frozen, and the
 trunk's ECO round reads the ECO tile's views. A round keeps port nets out of
-its edits, legalizes only added and resized cells, routes the changed nets
-again and writes its database and a report of slack before and after.
+its edits and legalizes only added and resized cells. It then routes the
+whole level afresh, since the router's first iteration reroutes the level in
+any case, and writes its database and a report of slack before and after.
+Routing afresh moves slack against the round's estimate (by 47 ps on the
+tile's first round), so the tile's rounds aim 50 ps above on setup and 15
+ps above on hold.
