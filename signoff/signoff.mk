@@ -101,8 +101,8 @@ SIGNOFF_SUMMARY = $(BUILD)/signoff-summary.txt
 SIGNOFF_STEPS = signoff-fresh tile-repair tile-views trunk-repair signoff-tile signoff-trunk \
   flat-timing port-clocks ir-tiles scan-sim-tile scan-sim-trunk xprop vt-share-tile vt-share-trunk signoff-floorplan \
   flat-timing-fault port-clocks-fault ir-tiles-fault scan-sim-tile-fault xprop-fault vt-share-fault check-floorplan-fault \
-  tile-eco trunk-eco-views trunk-eco signoff-tile-eco signoff-trunk-eco eco-count-tile eco-count-trunk eco-count-fault \
-  views
+  tile-eco trunk-eco-views trunk-eco signoff-tile-eco signoff-trunk-eco eco-rounds-tile eco-rounds-trunk \
+  eco-count-tile eco-count-trunk eco-count-fault views
 
 # A step waits for the steps whose results it reads. After a flow step it
 # is not run when that failed; after a sign-off run it runs whatever the
@@ -127,6 +127,8 @@ $(SIGNOFF_DIR)/trunk-eco-views.step: $(SIGNOFF_DIR)/tile-eco.step
 $(SIGNOFF_DIR)/trunk-eco.step: $(SIGNOFF_DIR)/trunk-eco-views.step $(SIGNOFF_DIR)/trunk-repair.step | $(SIGNOFF_DIR)/signoff-trunk.step
 $(SIGNOFF_DIR)/signoff-tile-eco.step $(SIGNOFF_DIR)/eco-count-tile.step: $(SIGNOFF_DIR)/tile-eco.step
 $(SIGNOFF_DIR)/signoff-trunk-eco.step $(SIGNOFF_DIR)/eco-count-trunk.step: $(SIGNOFF_DIR)/trunk-eco.step
+$(SIGNOFF_DIR)/eco-rounds-tile.step: $(SIGNOFF_DIR)/tile-eco.step | $(SIGNOFF_DIR)/signoff-tile-eco.step
+$(SIGNOFF_DIR)/eco-rounds-trunk.step: $(SIGNOFF_DIR)/trunk-eco.step | $(SIGNOFF_DIR)/signoff-trunk-eco.step
 $(SIGNOFF_DIR)/views.step: | $(SIGNOFF_DIR)/signoff-tile.step $(SIGNOFF_DIR)/signoff-trunk.step \
   $(SIGNOFF_DIR)/signoff-tile-eco.step $(SIGNOFF_DIR)/signoff-trunk-eco.step
 
@@ -194,6 +196,24 @@ signoff-trunk-eco:
 	mkdir -p $(dir $(SIGNOFF_TRUNK_ECO_OUT))
 	$(SIGNOFF) run signoff/trunk_eco.toml -j $(TRUNK_SIGNOFF_JOBS) --out $(SIGNOFF_TRUNK_ECO_OUT) > $(SIGNOFF_TRUNK_ECO_OUT).log 2>&1; \
 	  status=$$?; cat $(SIGNOFF_TRUNK_ECO_OUT).log; [ $$status -eq 0 ] && grep -q '^SIGNOFF PASS' $(SIGNOFF_TRUNK_ECO_OUT).log
+
+# Every ECO round's own database is proved equivalent to the frozen RTL and
+# held to the frozen table, each in a run of its own, as the final layout is
+# by the full runs above.
+.PHONY: eco-rounds-tile eco-rounds-trunk
+eco-rounds-tile:
+	set -e; for round in $(TILE_ECO_ROUNDS); do \
+	  out=$(BUILD)/signoff/tile_eco_$$round; mkdir -p $$(dirname $$out); \
+	  $(SIGNOFF) run signoff/tile_eco.toml -j $(TILE_SIGNOFF_JOBS) -D database=eco_$$round --only equiv,frozen --out $$out > $$out.log 2>&1 || true; \
+	  cat $$out.log; grep -q '^SIGNOFF PARTIAL' $$out.log; ! grep -q '^FAIL' $$out.log; \
+	done
+
+eco-rounds-trunk:
+	set -e; for round in $(TRUNK_ECO_ROUNDS); do \
+	  out=$(BUILD)/signoff/trunk_eco_$$round; mkdir -p $$(dirname $$out); \
+	  $(SIGNOFF) run signoff/trunk_eco.toml -j $(TRUNK_SIGNOFF_JOBS) -D database=eco_$$round --only equiv,frozen --out $$out > $$out.log 2>&1 || true; \
+	  cat $$out.log; grep -q '^SIGNOFF PARTIAL' $$out.log; ! grep -q '^FAIL' $$out.log; \
+	done
 
 # ci steps
 CHECK_DIR = $(BUILD)/check

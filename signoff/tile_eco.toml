@@ -2,11 +2,15 @@ include = "signoff/tile.limits.toml"
 design = "designs/tile.json"
 patience = 4
 
+# the final layout, or one round's database (-D database=eco_setup)
+[vars]
+database = "6_final"
+
 # the ECO revision's layout, compared with the base's final layout and
 # proved against the base's synthesized netlist
 [files]
 synth = "build/tile/results/asap7/npu_tile/base/1_2_yosys.v"
-odb = "build/tile/results/asap7/npu_tile/eco/6_final.odb"
+odb = "build/tile/results/asap7/npu_tile/eco/$database.odb"
 gds = "build/tile/results/asap7/npu_tile/eco/6_final.gds"
 
 # Timing ECO on the routed base: outline, pins, clock tree and scan chains

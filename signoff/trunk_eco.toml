@@ -5,12 +5,14 @@ patience = 8
 # views of the ECO tile, whose one ECO serves all eight instances
 [vars]
 tile_views = "build/trunk/tile_eco"
+# the final layout, or one round's database (-D database=eco_setup)
+database = "6_final"
 
 # the ECO revision's layout, compared with the base's final layout and
 # proved against the base's synthesized netlist
 [files]
 synth = "build/trunk/results/asap7/trunk/base/1_2_yosys.v"
-odb = "build/trunk/results/asap7/trunk/eco/6_final.odb"
+odb = "build/trunk/results/asap7/trunk/eco/$database.odb"
 gds = "build/trunk/results/asap7/trunk/eco/6_final.gds"
 
 # Timing ECO on the routed base: outline, pins, tiles, clock tree and scan

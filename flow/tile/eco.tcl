@@ -180,6 +180,14 @@ dict set eco_rounds setup {
   repair_timing -setup -setup_margin 30 -sequence vt_swap,sizeup -verbose
 }
 
+# Second round, on the first round's routed tile and the flow's extraction of
+# it. Routing afresh took the first round's estimate from +35.2 ps to
+# -16.2 ps at 888.9 ps (one endpoint). Vt swaps keep every pin and wire, so
+# this round leaves the routing as it is.
+dict set eco_rounds vt {
+  repair_timing -setup -setup_margin 10 -sequence vt_swap -verbose
+}
+
 # a second round on the first round's extracted parasitics
 dict set eco_rounds hold {
   repair_timing -setup -setup_margin 30 -sequence vt_swap,sizeup -verbose

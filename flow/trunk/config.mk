@@ -80,6 +80,9 @@ export PRE_GLOBAL_PLACE_TCL = $(TRUNK_FLOW)/guides.tcl
 export TRUNK_AXI_HEIGHT = 50
 # the north AXI inputs' port buffers, at their pins
 export TRUNK_AXI_INPUT_BUFFER = BUFx6f_ASAP7_75t_L
+# and their repeaters down to the axi band, about 77 um apart
+export TRUNK_AXI_REPEATER = BUFx6f_ASAP7_75t_L
+export TRUNK_AXI_REPEATERS = 4
 export POST_GLOBAL_PLACE_TCL = $(TRUNK_FLOW)/scan_stitch.tcl
 # every net over a tile gets a driver beside its launching register once the
 # chains are stitched, ahead of the stock slew repair
@@ -95,8 +98,11 @@ export POST_CTS_TCL = $(TRUNK_FLOW)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 export TRUNK_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
-# fabric_clk later by this much, in ps, for each position away from the centre
-export TRUNK_FABRIC_SKEW = 12
+# fabric_clk later by this much, in ps, for each position away from the
+# centre. The W handshake state stands at the centre, so the groups need no
+# skew, and with 12 ps the inner groups stood 80 ps before the registers'
+# mean arrival, which the north data inputs' budget counts from.
+export TRUNK_FABRIC_SKEW = 0
 
 # routing
 export MIN_ROUTING_LAYER = M2

@@ -44,13 +44,16 @@ proc hold_buffers_to_loads {distance_um} {
 # which flat timing reads worse than the level alone. Hold buffers on the
 # fout_ready inputs took those paths from +10.0 to -24.6 ps of setup by
 # estimate, so hold repair keeps 20 ps of setup slack and sizing follows it.
+# Routing the level afresh moved the first round's slack by a few ps against
+# its estimate (hold +0.2 ps became -2.5 ps at sign-off), so setup aims 30 ps
+# above and hold 15 ps, as in the tile.
 dict set eco_rounds repair {
   repair_slew -slew_margin 10 -cap_margin 10 -verbose
-  repair_timing -setup -setup_margin 5 -sequence vt_swap,sizeup -verbose
-  repair_timing -hold -hold_margin 10 -setup_margin 20 -verbose
-  repair_hold_loads 10
+  repair_timing -setup -setup_margin 30 -sequence vt_swap,sizeup -verbose
+  repair_timing -hold -hold_margin 15 -setup_margin 20 -verbose
+  repair_hold_loads 15
   hold_buffers_to_loads 40
-  repair_timing -setup -setup_margin 0 -sequence vt_swap,sizeup -verbose
+  repair_timing -setup -setup_margin 20 -sequence vt_swap,sizeup -verbose
 }
 
 # ECO revision at 888.9 ps on the ECO tile's views. Setup takes Vt swaps,

@@ -129,19 +129,126 @@ for {set lane 0} {$lane < 8} {incr lane} {
   }
 }
 
-# Each W group keeps its own copy of the handshake state, which goes with its
-# lane, and the AW slice and the centre group stay at the centre. Their
-# registers stand low in their channel or strip, near the south pins: the
-# ready from the south enables every payload register of a group, arrives
-# late in the cycle, and must reach the end strips. The fabric reset
+# Each W group keeps its own copy of the handshake state, and the AW slice
+# and the centre group stay at the centre. Their registers stand low in their
+# channel or strip, near the south pins: the ready from the south enables
+# every payload register of a group, arrives late in the cycle, and must
+# reach the end strips. The valid from the north reaches only the state
+# registers (out_valid, spare_valid and in_ready) of each copy, so those and
+# the gates that feed only them stand at the centre, where the valid comes
+# down. Taken out to the end strips, the valid crossed about 770 um in 10
+# cells and missed setup by 130 ps at the tree, while the state registers'
+# outputs have the whole cycle to reach their group. The fabric reset
 # synchronizer stands in the centre's band too, beside its clock's head.
 # Placed below fabric_rst_n at the north edge, it took a clone of the head
 # from the tree builder, ahead of the delay chain that the balance puts in
 # front of the head, and was clocked 325 ps before the centre's registers.
+set handshake [dict create]
+foreach inst [$trunk::block getInsts] {
+  if {[regexp {^u_axi_w/u_group_\d/(out_valid|spare_valid|in_ready)\$} [$inst getName]]} {
+    dict set handshake [$inst getName] $inst
+  }
+}
+if {[dict size $handshake] != 27} {
+  utl::error FLW 953 "expected 27 W handshake registers, found [dict size $handshake]"
+}
+set pending [dict values $handshake]
+while {[llength $pending]} {
+  set inst [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach input [$inst getITerms] {
+    if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+    foreach driver [[$input getNet] getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set gate [$driver getInst]
+      if {![combinational $gate] || ![regexp {^u_axi_w/u_group_\d/} [$gate getName]]} continue
+      if {[dict exists $handshake [$gate getName]]} continue
+      set private 1
+      foreach load [[$driver getNet] getITerms] {
+        if {[$load isInputSignal] && ![dict exists $handshake [[$load getInst] getName]]} {
+          set private 0
+        }
+      }
+      if {$private} {
+        dict set handshake [$gate getName] $gate
+        lappend pending $gate
+      }
+    }
+  }
+}
+
+# The state logic also reads the group's own signals (advance, spare_valid)
+# through the buffer trees that synthesis built for the payload registers,
+# and those stay with the group: the ready from the south went out to the end
+# strip and back, and missed setup by 195 ps at the tree. The state logic
+# reads each signal from its root instead, and a gate that it shares with
+# the payload logic gets a copy of its own at the centre.
+proc group_gate {inst} {
+  return [expr {[combinational $inst] && [regexp {^u_axi_w/u_group_\d/} [$inst getName]]}]
+}
+proc signal_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+set copies 0
+set bypassed 0
+set pending [dict values $handshake]
+while {[llength $pending]} {
+  set inst [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach input [$inst getITerms] {
+    if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+    set net [$input getNet]
+    set driver [signal_driver $net]
+    if {$driver eq "" || [dict exists $handshake [[$driver getInst] getName]]} continue
+    while {[group_gate [$driver getInst]] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set source [[[$driver getInst] findITerm A] getNet]
+      if {$source eq "NULL"} break
+      set next [signal_driver $source]
+      if {$next eq ""} break
+      set net $source
+      set driver $next
+    }
+    set gate [$driver getInst]
+    if {[group_gate $gate] && ![dict exists $handshake [$gate getName]]} {
+      set copy [$trunk::block findInst [$gate getName]_state]
+    } else {
+      set copy ""
+    }
+    if {$copy ne "" && $copy ne "NULL"} {
+      set net [[$copy findITerm [[$driver getMTerm] getName]] getNet]
+    } elseif {$copy eq "NULL"} {
+      set copy [odb::dbInst_create $trunk::block [$gate getMaster] [$gate getName]_state]
+      foreach pin [$gate getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+          [$copy findITerm [[$pin getMTerm] getName]] connect [$pin getNet]
+        }
+      }
+      set net [odb::dbNet_create $trunk::block [$gate getName]_state_net]
+      [$copy findITerm [[$driver getMTerm] getName]] connect $net
+      dict set handshake [$copy getName] $copy
+      lappend pending $copy
+      incr copies
+    }
+    if {$net ne [$input getNet]} {
+      $input disconnect
+      $input connect $net
+      incr bypassed
+    }
+  }
+}
+puts "W handshake state: [dict size $handshake] cells at the centre, $copies gates copied, $bypassed inputs taken from their root"
+
 set axi_members [dict create]
 foreach inst [$trunk::block getInsts] {
   set name [$inst getName]
-  if {[regexp {^u_axi_w/u_group_(\d)/} $name -> group]} {
+  if {[dict exists $handshake $name]} {
+    dict lappend axi_members 4 $inst
+  } elseif {[regexp {^u_axi_w/u_group_(\d)/} $name -> group]} {
     dict lappend axi_members $group $inst
   } elseif {[dict exists $lane_cells $name]} {
     dict lappend axi_members [dict get $lane_cells $name] $inst
@@ -156,6 +263,44 @@ proc place_repeater {inst x y} {
   set master [$inst getMaster]
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $inst setPlacementStatus FIRM
+}
+
+# The router took the north inputs' crossings down their channel on M3 and
+# M5, where the repair's repeaters stood about 170 um apart and each segment
+# took 77 to 116 ps. Each input gets a chain of TRUNK_AXI_REPEATERS
+# repeaters under its pin instead, evenly spaced down to the middle of the
+# axi band, and held there through global placement. Neighbouring bits are
+# staggered by a few rows, so that a lane's 72 repeaters do not land in one row.
+set axi_top [expr {[$trunk::core yMin] + round($::env(TRUNK_AXI_HEIGHT) * $trunk::dbu)}]
+set axi_middle [expr {([$trunk::core yMin] + $axi_top) / 2}]
+set axi_input_count 0
+proc axi_input_repeaters {port_buffer x bottom index} {
+  set block $trunk::block
+  set master [[ord::get_db] findMaster $::env(TRUNK_AXI_REPEATER)]
+  set count $::env(TRUNK_AXI_REPEATERS)
+  set top [lindex [$port_buffer getLocation] 1]
+  set step [expr {($top - $bottom) / ($count + 1)}]
+  set stagger [expr {($index % 8) * [$master getHeight] * 2}]
+  set feed [[$port_buffer findITerm Y] getNet]
+  set loads [lmap iterm [$feed getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set iterm
+  }]
+  set repeaters {}
+  for {set step_index 1} {$step_index <= $count} {incr step_index} {
+    set name axi_input_[$port_buffer getName]_$step_index
+    set repeater [odb::dbInst_create $block $master $name]
+    place_repeater $repeater $x [expr {$top - $step_index * $step + $stagger}]
+    [$repeater findITerm A] connect $feed
+    set feed [odb::dbNet_create $block ${name}_net]
+    [$repeater findITerm Y] connect $feed
+    lappend repeaters $repeater
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $feed
+  }
+  return $repeaters
 }
 
 # port buffers by the position of their pin
@@ -181,6 +326,7 @@ foreach bterm [$trunk::block getBTerms] {
       if {[string match axn_* [$bterm getName]] && [$bterm getIoType] eq "INPUT" && [$bterm getName] ne "axn_wvalid"} {
         $inst swapMaster [[ord::get_db] findMaster $::env(TRUNK_AXI_INPUT_BUFFER)]
         place_repeater $inst $x [expr {[$trunk::core yMax] - [[$inst getMaster] getHeight]}]
+        dict lappend members $position {*}[axi_input_repeaters $inst $x $axi_middle [incr axi_input_count]]
       }
       if {[string match axs_* [$bterm getName]]} {
         dict lappend axi_members $position $inst
@@ -191,18 +337,16 @@ foreach bterm [$trunk::block getBTerms] {
   }
 }
 
-set axi_top [expr {[$trunk::core yMin] + round($::env(TRUNK_AXI_HEIGHT) * $trunk::dbu)}]
-
-# The W slice's ready from the south and valid from the north reach all nine
-# groups, up to 460 um from their pins at the centre, and arrive 675 ps into
-# the 1,250 ps cycle. Each gets a chain of repeaters along the axi band, one
-# in every position, which feeds that position's group, so that the net is
-# cut into one-position segments. The valid first comes down the centre
-# channel from the north edge. Each arm starts with a repeater of its own
-# at the centre, beside the centre group's: in the second routed trunk one
-# repeater there fed both arms and its group, and the stock repair put a
-# BUFx6f behind it that took 64 ps of the valid's path.
-set axi_middle [expr {([$trunk::core yMin] + $axi_top) / 2}]
+# The W slice's ready from the south reaches all nine groups, up to 460 um
+# from its pin at the centre, and arrives 675 ps into the 1,250 ps cycle. It
+# gets a chain of repeaters along the axi band, one in every position, which
+# feeds that position's group, so that the net is cut into one-position
+# segments. Each arm starts with a repeater of its own at the centre, beside
+# the centre group's: in the second routed trunk one repeater there fed both
+# arms and its group, and the stock repair put a BUFx6f behind it that took
+# 64 ps of the path. Its loads in the handshake state take the centre's
+# repeater. The valid from the north comes down the centre channel in three
+# segments to the handshake state.
 set centres [lmap position $positions {expr {([lindex $position 0] + [lindex $position 1]) / 2}}]
 proc repeater {name master x y} {
   set inst [odb::dbInst_create $trunk::block [[ord::get_db] findMaster $master] $name]
@@ -226,6 +370,11 @@ foreach port {axs_wready axn_wvalid} {
     if {![regexp {^u_axi_w/u_group_(\d)/} [[$iterm getInst] getName] -> group]} {
       utl::error FLW 950 "$port reaches [[$iterm getInst] getName] outside the W groups"
     }
+    if {[dict exists $handshake [[$iterm getInst] getName]]} {
+      set group 4
+    } elseif {$port eq "axn_wvalid"} {
+      utl::error FLW 952 "axn_wvalid reaches [[$iterm getInst] getName] outside the W handshake state"
+    }
     dict lappend loads $group $iterm
   }
   set feed $source
@@ -240,7 +389,8 @@ foreach port {axs_wready axn_wvalid} {
     }
   }
   set arms [dict create]
-  foreach side {west east} first {3 5} {
+  set arm_sides [expr {$port eq "axn_wvalid" ? {} : {west 3 east 5}}]
+  foreach {side first} $arm_sides {
     set buffer [repeater ${port}_$side BUFx12f_ASAP7_75t_SL [lindex $centres 4] $axi_middle]
     [$buffer findITerm A] connect $feed
     set net [odb::dbNet_create $trunk::block ${port}_${side}_net]
@@ -249,7 +399,7 @@ foreach port {axs_wready axn_wvalid} {
     dict lappend axi_members 4 $buffer
   }
   set nets [dict create]
-  foreach position {4 3 2 1 0 5 6 7 8} {
+  foreach position [expr {$port eq "axn_wvalid" ? {4} : {4 3 2 1 0 5 6 7 8}}] {
     if {$position == 4} {
       set from $feed
     } elseif {[dict exists $arms $position]} {

@@ -19,7 +19,7 @@ foreach group [$block getGroups] {
 
 # the axi repeaters were held in place for global placement only
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM" && [regexp {^(axn_wvalid|axs_wready)_|^input} [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "FIRM" && [regexp {^(axn_wvalid|axs_wready)_|^input|^axi_input_} [$inst getName]]} {
     $inst setPlacementStatus PLACED
   }
 }
