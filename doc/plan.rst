@@ -663,10 +663,12 @@ multiplexers of each bit are placed in that lane's position.
 
 The slice registers stand in a band along the south edge, so a north input
 crosses the whole die height within the 575 ps that its 675 ps input delay
-leaves. Its port buffer, a BUFx6f, therefore stands at the pin and drives
-the crossing, and the port itself sees only the buffer's input. Drawn
-towards its slice by the placer, the buffer left up to 37 fF of wire on the
-port and 0.43 ns of slew on its own output.
+leaves. Its port buffer, a BUFx6f, therefore stands at the pin, and four
+more BUFx6f stand about 77 um apart below it in the same channel, so the
+port itself sees only the buffer's input. Drawn towards its slice by the
+placer, the buffer left up to 37 fF of wire on the port and 0.43 ns of slew
+on its own output, and the repair's own repeaters stood about 170 um apart,
+at 77 to 116 ps a segment once routed on M3 and M5.
 
 .. list-table::
    :header-rows: 1
@@ -693,7 +695,10 @@ port and 0.43 ns of slew on its own output.
      - 10.2 um
 
 The AXI slices' handshake control stands in the centre position and drives the
-load enables of the other positions, up to about 410 um away. The enable has
+load enables of the other positions, up to about 410 um away. Every W group
+has its own copy of the handshake registers, and all nine copies stand in
+the centre, where ``wvalid`` comes down and ``wready`` comes in, because the
+valid would otherwise cross about 770 um to the end strips within its 575 ps. The enable has
 nearly a whole 1250 ps cycle for that distance. The ready path from a south
 input to a north output could not close in one cycle, because 675 + 625 ps
 exceeds 1250 ps before any wire, so each slice registers ``ready`` as well as
