@@ -189,3 +189,59 @@ tile's first finished round came out 47 ps below its estimate on setup and
 and 15 ps above on hold; a 25 ps hold margin was tried first and put about
 5,800 hold buffers into the tile at the edits, so that round was stopped
 before routing.
+
+The tile's ECO rounds
+---------------------
+
+Two routed rounds ran at 888.9 ps on the signed-off tile
+(runs/tile-repair.rst), 6 threads, with the flow of the commit that records
+them. The first (``setup``) read sign-off's own parasitics, since the
+recorded sign-off run had read that very database; the second
+(``resize``) read the flow's extraction of the first round's layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Setup at SS before / edited / routed (ps)
+     - Hold at FF before / edited / routed (ps)
+     - Added, resized, Vt swaps, moved
+     - SLVT after
+     - Time, memory
+   * - setup, margin 50 ps
+     - -24.0 / +35.2 / -16.2 (1 endpoint)
+     - +9.1 / +15.0 / +9.4
+     - 170, 263, 787, 159
+     - 4.68%
+     - 51.1 min, 22.4 GB
+   * - resize, margin 60 ps
+     - -16.2 / +32.9 / -17.0 (1 endpoint)
+     - +9.4 / +15.0 / +10.8
+     - 79, 96, 393, 56
+     - 5.26%
+     - 53.2 min, 22.6 GB
+
+Both rounds came out about 50 ps below their estimate on the same
+endpoint, conv2's lane 3 accumulator into the skip add's requantizer
+(``u_skip_add/g_unit[3].u_requant/value_q[23]``), where an AO21x2 drives
+21.6 fF of routed wire to the last XOR2 with 100 ps of slew::
+
+   1053.1 v u_skip_add/_9401_/Y (AND2x2_ASAP7_75t_SL)
+   1094.0 v u_skip_add/_9402_/Y (AO21x2_ASAP7_75t_SL)    21.6 fF, 100.3 ps slew
+   1181.2 ^ u_skip_add/_9403_/Y (XOR2x2_ASAP7_75t_SL)     87.2 ps
+   -17.0 slack (VIOLATED)
+
+Every cell on that path is already SLVT but for two of the three hold
+buffers at its start. A round of Vt swaps alone, which would keep every
+wire, reached only -12.5 ps by estimate (``-sequence vt_swap
+-skip_pin_swap``; without the second option ``repair_timing`` also swapped
+the pins of three gates, which opens nets and sends a round into routing).
+A wire length limit on every net (``repair_design -max_wire_length 60``)
+put 2,989 buffers on 1,974 nets, beyond the ECO's 2% of added cells, and
+read setup worse by estimate (``RSZ-0065``: the resizer puts the best
+repeater spacing at 151 um). Neither was routed.
+
+The third round (``wire``) buffers, beside its driver, each net on a path
+within 60 ps of the period whose farthest load lies more than 50 um away
+(``buffer_long_drives``): 57 nets, 98 cells added in all, +23.9 ps at SS by
+estimate, the skip add's path at +40.7 ps.

@@ -15,6 +15,23 @@ tile,setup_slack_ns,0.012954
 tile,synth_cells,47937
 tile,timed_endpoints,29010
 tile,wire_length_um,527601
+tile_eco,bench_cycles,94289
+tile_eco,bench_mac_lanes,8
+tile_eco,bench_pixel_cycles,288
+tile_eco,cell_area_um2,8146.09
+tile_eco,cells_added_pct,0.407822
+tile_eco,cells_moved_pct,0.350498
+tile_eco,core_area_um2,33434.9
+tile_eco,die_area_um2,35532
+tile_eco,excepted_endpoints,0
+tile_eco,exceptions,1
+tile_eco,hold_slack_ns,0.010801
+tile_eco,period_ns,0.8889
+tile_eco,pixel_lane_cycles,2304
+tile_eco,setup_slack_ns,-0.017011
+tile_eco,synth_cells,47937
+tile_eco,timed_endpoints,29010
+tile_eco,wire_length_um,527734
 trunk,bench_cycles,157447
 trunk,bench_mac_lanes,8
 trunk,bench_pixel_cycles,288

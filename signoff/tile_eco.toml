@@ -16,6 +16,10 @@ gds = "build/tile/results/asap7/npu_tile/eco/6_final.gds"
 # Timing ECO on the routed base: outline, pins, clock tree and scan chains
 # stay as they are, and only sizes, buffers and swaps may differ in the
 # logic. Cells may move, within the specification's 5%.
+# the workload runs core_clk at the ECO revision's period
+[power]
+workload = "test=workload +period_ns=0.8889"
+
 [frozen]
 start = "build/tile/results/asap7/npu_tile/repair/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]

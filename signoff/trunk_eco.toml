@@ -18,6 +18,10 @@ gds = "build/trunk/results/asap7/trunk/eco/6_final.gds"
 # Timing ECO on the routed base: outline, pins, tiles, clock tree and scan
 # chains stay as they are, and only sizes, buffers and swaps may differ in
 # the logic. Cells may move, within the specification's 5%.
+# the workload runs core_clk at the ECO revision's period
+[power]
+workload = "test=workload +period_ns=0.8889"
+
 [frozen]
 start = "build/trunk/results/asap7/trunk/repair/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]

@@ -182,10 +182,69 @@ dict set eco_rounds setup {
 
 # Second round, on the first round's routed tile and the flow's extraction of
 # it. Routing afresh took the first round's estimate from +35.2 ps to
-# -16.2 ps at 888.9 ps (one endpoint). Vt swaps keep every pin and wire, so
-# this round leaves the routing as it is.
-dict set eco_rounds vt {
-  repair_timing -setup -setup_margin 10 -sequence vt_swap -verbose
+# -16.2 ps at 888.9 ps (one endpoint, whose AO21x2 drove 19 fF of routed
+# wire). Vt swaps alone, which would keep every wire, reached -12.5 ps by
+# estimate, so this round sizes too, 60 ps above, and routes again.
+dict set eco_rounds resize {
+  repair_timing -setup -setup_margin 60 -sequence vt_swap,sizeup -verbose
+  repair_slew -slew_margin 10 -cap_margin 10 -verbose
+  repair_timing -hold -hold_margin 15 -setup_margin 30 -verbose
+  repair_hold_loads 15
+  repair_timing -setup -setup_margin 30 -sequence vt_swap,sizeup -verbose
+}
+
+# A gate that drives a long net alone sets its delay by the wire: on the
+# tile's last ECO miss an AO21x2 drove 97 um to one XOR2, 100 ps of slew.
+# Each net on a path below the margin whose farthest load lies more than
+# length um from its driver gets a buffer beside the driver.
+proc buffer_long_drives {margin length cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [$net isSpecial]} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || ![llength $loads] || [llength [$net getBTerms]]} continue
+    set inst [$driver getInst]
+    if {[$inst isDoNotTouch] || [[$inst getMaster] isSequential] || [strong_driver $inst]} continue
+    lassign [$driver getAvgXY] found x y
+    set far 0
+    foreach load $loads {
+      lassign [$load getAvgXY] found load_x load_y
+      set far [expr {max($far, abs($load_x - $x) + abs($load_y - $y))}]
+    }
+    if {$far < $length * $dbu} continue
+    set pin [get_pins -quiet [$inst getName]/[[$driver getMTerm] getName]]
+    if {![llength $pin] || [get_property $pin slack_max] >= $margin} continue
+    incr count
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $cell -buffer_name eco_drive_$count \
+      -net_name eco_drive_${count}_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  utl::info FLW 986 "$count long nets buffered beside their drivers"
+}
+proc strong_driver {inst} {
+  return [expr {[regexp {^(BUF|INV)x([0-9]+)} [[$inst getMaster] getName] -> kind drive] && $drive >= 4}]
+}
+
+# Third round, on the second round's routed tile. Both earlier rounds lost
+# about 50 ps to routing on the one path above. A wire length limit on
+# every net (repair_design at 60 um) put 2,989 buffers on 1,974 nets, beyond
+# the ECO's 2% of added cells, and left setup worse by estimate, so only
+# long nets on paths within 60 ps of the period get a buffer.
+dict set eco_rounds wire {
+  buffer_long_drives 60 50 BUFx4f_ASAP7_75t_SL
+  repair_timing -setup -setup_margin 50 -sequence vt_swap,sizeup -verbose
+  repair_timing -hold -hold_margin 15 -setup_margin 30 -verbose
+  repair_hold_loads 15
+  repair_timing -setup -setup_margin 30 -sequence vt_swap,sizeup -verbose
 }
 
 # a second round on the first round's extracted parasitics
