@@ -56,6 +56,20 @@ dict set eco_rounds repair {
   repair_timing -setup -setup_margin 20 -sequence vt_swap,sizeup -verbose
 }
 
+# Base revision, second round, on the first round's routed trunk and the
+# flow's extraction of it. Routed afresh, the first round left 43 to 61
+# scan enable pins of u_hop_3's slice at up to 0.395 ns of slew, behind a
+# BUFx24 whose input net the slew repair had estimated from placement, and
+# setup 6.2 ps short on one north AXI input.
+dict set eco_rounds settle {
+  repair_slew -slew_margin 30 -cap_margin 20 -verbose
+  repair_timing -setup -setup_margin 30 -sequence vt_swap,sizeup -verbose
+  repair_timing -hold -hold_margin 15 -setup_margin 20 -verbose
+  repair_hold_loads 15
+  hold_buffers_to_loads 40
+  repair_timing -setup -setup_margin 20 -sequence vt_swap,sizeup -verbose
+}
+
 # ECO revision at 888.9 ps on the ECO tile's views. Setup takes Vt swaps,
 # which keep every pin, and sizing. Slew repair then buffers, and hold is
 # repaired last.

@@ -127,7 +127,7 @@ trunk_report = $(TRUNK_FLOW_RUN) run RUN_SCRIPT=$(abspath flow/trunk/report.tcl)
   REPORT_ODB=$(TRUNK_RESULTS)/$(1).odb REPORT_PARASITICS=$(2) REPORT_SPEF=$(TRUNK_RESULTS)/6_final.spef \
   REPORT_FILE=$(TRUNK_REPORTS)/trunk_$(1).rpt
 
-trunk-picture: trunk-final doc/figures/trunk_routed.png
+trunk-picture: trunk-repair doc/figures/trunk_routed.png
 
 trunk-picture-placed: trunk-place-detail doc/figures/trunk_placed.png
 
@@ -154,7 +154,8 @@ doc/figures/trunk_placed.png: $(TRUNK_RESULTS)/3_place.odb flow/trunk/picture.py
 	klayout -zz -rd def_file=$(TRUNK_WORK)/3_place.def -rd clocks=$(TRUNK_WORK)/3_place_clocks.txt -rd lefs="$(TRUNK_LEFS)" \
 	  -rd png=$(abspath $@) -rd width=1400 -rd height=560 -r flow/trunk/picture.py >> $(TRUNK_WORK)/picture.log 2>&1
 
-doc/figures/trunk_routed.png: $(TRUNK_RESULTS)/6_final.odb flow/trunk/picture.py
+# the repaired trunk, the base revision's final layout
+doc/figures/trunk_routed.png: $(TRUNK_WORK)/results/asap7/trunk/repair/6_final.odb flow/trunk/picture.py
 	mkdir -p doc/figures
 	echo 'read_db $<; write_def $(TRUNK_WORK)/6_final_picture.def; $(call trunk_clock_trace,$(TRUNK_WORK)/6_final_clocks.txt)' \
 	  > $(TRUNK_WORK)/picture_routed.tcl
