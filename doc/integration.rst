@@ -61,9 +61,13 @@ Writing each Liberty view in its own timer run keeps the fast view at the
 fast clock to output, and leaving out the driving cell keeps the driver's
 delay out of the arcs. The ECO scripts that lead from the base to the ECO
 revision are ``flow/lib/eco_round.tcl`` with ``flow/tile/eco.tcl`` and
-``flow/trunk/eco.tcl`` (``make tile-eco``, ``make trunk-eco``). No set of
-views has been built from a signed-off database yet; the run table lists
-the runs that the views would come from.
+``flow/trunk/eco.tcl`` (``make tile-eco``, ``make trunk-eco``).
+
+The tile's views of both revisions have been built from their signed-off
+databases with the view rules of commit 6f5a698: the base from the tile of
+runs/tile-repair.rst, the ECO revision from the tile after its third ECO
+round (runs/eco-rounds.rst). The trunk's views of either revision have not
+been built, since neither trunk is signed off.
 
 Pins
 ----

@@ -492,10 +492,92 @@ detailed router's count at the end of routing.
      - 0
      - 4,967
      - 34,542
+   * - tile-repair, settle round (signed off)
+     - tile
+     - repair round, GDS
+     - +13.0
+     - 0
+     - +9.1
+     - 
+     - 0
+     - 8,116
+     - 61,056
+   * - trunk-axi-handshake, after the tree
+     - trunk
+     - clock tree
+     - +0.8
+     - 0
+     - +10.0
+     - 
+     - 
+     - 4,892
+     - 35,230
+   * - trunk-axi-handshake, global route
+     - trunk
+     - global route
+     - +5.8
+     - 0
+     - -21.2
+     - 
+     - 
+     - 
+     - 
+   * - trunk-axi-handshake, routed
+     - trunk
+     - GDS
+     - -0.3
+     - -0.3
+     - -29.4
+     - 
+     - 0
+     - 4,878
+     - 35,212
+   * - trunk-axi-handshake, repair round
+     - trunk
+     - repair round, GDS
+     - -6.2
+     - -6.2
+     - +5.3
+     - 
+     - 0
+     - 5,022
+     - 37,152
+   * - eco-rounds, tile setup round (888.9 ps)
+     - tile
+     - ECO round, GDS
+     - -16.2
+     - -16.2
+     - +9.4
+     - 
+     - 0
+     - 8,137
+     - 61,226
+   * - eco-rounds, tile resize round (888.9 ps)
+     - tile
+     - ECO round, GDS
+     - -17.0
+     - -17.0
+     - +10.8
+     - 
+     - 0
+     - 8,146
+     - 61,305
+   * - eco-rounds, tile wire round (888.9 ps, signed off)
+     - tile
+     - ECO round, GDS
+     - +1.2
+     - 0
+     - +11.5
+     - 
+     - 0
+     - 8,156
+     - 61,403
 
 The trunk-clock-balance rows use the routed tile's views; the trunk-outline
 rows use views of the new tile from its global route; the signoff-clean and
-trunk-axi-inputs and trunk-repair rows use the views of the clean build's routed tile. Records without a
+trunk-axi-inputs and trunk-repair rows use the views of the clean build's routed tile, and
+the trunk-axi-handshake rows those of the signed-off tile. Rows at 888.9 ps
+time ``core_clk`` at the ECO period. Records without a
 row: signoff-trunk-first (the trunk's first whole sign-off run, flat timing,
 port clocks and the spread IR check; its figures are those of the last
 trunk-route row). ``runs/signoff.csv`` holds the figures of the last

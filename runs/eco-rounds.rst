@@ -244,4 +244,43 @@ repeater spacing at 151 um). Neither was routed.
 The third round (``wire``) buffers, beside its driver, each net on a path
 within 60 ps of the period whose farthest load lies more than 50 um away
 (``buffer_long_drives``): 57 nets, 98 cells added in all, +23.9 ps at SS by
-estimate, the skip add's path at +40.7 ps.
+estimate, the skip add's path at +40.7 ps. Routed afresh (49.1 minutes,
+22.6 GB), it lost 22.7 ps against its estimate instead of about 50::
+
+   cells: 67103 at the start, 98 added, 0 removed, 5 resized, 12 swapped in Vt, 4 moved; flops added 0
+   nets changed 196, detailed route violations 0, antenna violations 0
+   after slow: setup WNS 1.2 ps, TNS 0.0 ps, hold WNS 31.0 ps, TNS 0.0 ps
+   after fast: setup WNS 186.0 ps, TNS 0.0 ps, hold WNS 11.5 ps, TNS 0.0 ps
+   after: failing endpoints setup 0, hold 0; slew violations 0, capacitance 0
+
+.. list-table:: The tile's ECO revision, cumulative against the signed-off base
+   :header-rows: 1
+
+   * - After round
+     - Setup at SS, 888.9 ps (ps)
+     - Hold at FF (ps)
+     - Cells added
+     - SLVT
+   * - base
+     - -24.0 (5 endpoints)
+     - +9.1
+     - 
+     - 3.48%
+   * - setup
+     - -16.2 (1)
+     - +9.4
+     - 170
+     - 4.68%
+   * - resize
+     - -17.0 (1)
+     - +10.8
+     - 249
+     - 5.26%
+   * - wire
+     - +1.2
+     - +11.5
+     - 347
+     - 5.37%
+
+The counts are the rounds' own (cells against each round's start); the
+sign-off run's ``frozen`` check counts against the base.

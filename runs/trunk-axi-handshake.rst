@@ -69,7 +69,7 @@ Results
    :header-rows: 1
 
    * - Setup at SS in func (ps)
-     - Previous trunk (s5c build)
+     - Previous trunk (runs/trunk-axi-inputs.rst)
      - Repeaters, skew 12
      - Handshake at the centre, no copies
      - Handshake with copies, skew 0
@@ -89,3 +89,103 @@ endpoints, against -39.4 ps on 322 in the previous trunk, and its worst
 setup paths are ``fout_ready`` into the output stage. Those figures are the
 flow's own, both corners in one session. The second and third placements
 were stopped after the tree, since their reports showed the cause.
+
+Routed, the trunk read setup -0.3 ps at SS on one path (``fout_ready`` into
+the output stage), hold -29.4 ps at FF on 119 endpoints and -19.3 ps at
+SS, and 83 slew misses, against -46.0 ps, -49.2 ps on 305 endpoints and 69
+in the previous trunk. Its repair round (``make trunk-repair``, 30 ps of
+setup margin and 15 ps of hold margin) added 6 slew buffers and 164 hold
+buffers, moved 68 new buffers to their loads, and read +28.7 ps and +15.0
+ps by estimate with 25 slew misses left. Routed afresh (52.7 minutes, 14.3
+GB at 4 threads), it read::
+
+   after slow: setup WNS -6.2 ps, TNS -6.2 ps, hold WNS 11.0 ps, TNS 0.0 ps
+   after fast: setup WNS 157.7 ps, TNS 0.0 ps, hold WNS 5.3 ps, TNS 0.0 ps
+   after: failing endpoints setup 1, hold 0; slew violations 61, capacitance 0
+
+   slack  cells  start -> end
+    -6.2   7     axn_wstrb[9] -> u_axi_w/u_group_1/spare_data[1]$_DFF_P_/D
+
+The flow's final report on that layout counts 43 slew misses, all on scan
+enable pins of ``u_hop_3``'s slice (up to 0.395 ns), on a net of 73 loads
+behind a BUFx24 (``load_slew2754``) whose input net the round's slew repair
+had estimated from placement.
+
+Sign-off run of the repaired trunk
+----------------------------------
+
+``signoff run signoff/trunk.toml --record`` on that layout, with the signed-off
+tile's GDS and its sign-off run under ``build/signoff/tile``::
+
+   SIGNOFF FAIL trunk (not signed off): 26 passed; failed: ir; open: slack, electrical;
+   not applicable: frozen, antenna, rebuilt, faults, record
+
+``macros`` and ``levels`` pass now: the abstract no longer changes with the
+tile's rounds, and the trunk carries the tile whose own run passed. DRC,
+LVS, clocks, routing, equivalence, the benches and the mutants pass too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Repaired trunk before (runs/trunk-repair.rst)
+     - This trunk
+   * - Setup at SS
+     - -36.5 ps, 129 endpoints
+     - -0.7 ps, 1 endpoint (``axn_wstrb[9]``)
+   * - Hold at FF
+     - -2.5 ps
+     - +5.3 ps
+   * - Slew misses at SS
+     - 55 pins, AXI group logic
+     - 43 pins, scan enable of ``u_hop_3``'s slice
+   * - macros, levels
+     - fail
+     - pass
+   * - Power
+     - 17.6 mW (the tiles left out)
+     - 537.6 mW (each tile with its own run's 65.0 mW)
+
+The IR check now counts the tiles' power, and reads 5.38% on VDD and 5.74%
+on VSS at ``u_tile_1`` against 2.0%. Its solver puts each tile's current
+into one node at the middle of each of the tile's M5 supply pins, so that
+nearly all of it leaves through the one M6 strap beside the middle
+(``ir/VDD.current.csv``)::
+
+   M6,166.4200,207.1770,M7,166.4200,207.1770,6.403e-03
+   M5,168.8120,207.1770,M5,168.8120,208.6260,3.923e-03
+
+The pins run the tile's full height under about 74 M6 straps, and the tile's own
+grid spreads its current along them, so ``trunk:ir`` stands as a tool row
+again. Its stand-in, ``make ir-tiles``, spreads each tile's current over
+the crossings of its pins with the trunk's straps, and passes VDD (0.40%)
+but not VSS::
+
+   ir_tiles VSS: trunk cells worst 2.583% (18.08 mV) at wire1745 (469.6, 5.9 um), 67 pins over 2.0%
+   FAIL ir_tiles: VSS worst drop 2.586% against 2.0% (straps load), worst pin 2.583% (18.08 mV) at wire1745 (469.6, 5.9 um)
+
+The worst pins lie in the top row of the strip below ``u_tile_4``. That
+row's VSS rail (y = 5.94 um) lies at the end of the strip's M5 straps, which
+reach 5.96 um on VSS and 5.69 um on VDD; whether it has vias to M5 was not
+traced.
+
+The second repair round (``settle``) on a copy of this trunk aims at the
+slew misses and the one setup path; it had not finished when this record was
+written, and no sign-off run has read it.
+
+Own checks on the final layouts
+-------------------------------
+
+On the signed-off tile and this trunk (``make flat-timing``, ``make
+port-clocks``, ``make scan-sim-trunk``, ``make signoff-floorplan``):
+
+- Flat timing fails: setup -0.7 ps at SS in ``func`` on the same AXI input
+  path, and hold -7.1 ps at FF in both modes on ``scan_in[2]`` into
+  ``u_tile_0``'s first scan flop (``u_conv1/u_bias2/q[66]`` SI), which the
+  trunk alone, timed on the tile's view, reads as met. Hold inside each
+  tile is 9.1 ps, as in the tile alone.
+- Port-register clocks pass: at FF the trunk's farthest port register is
+  30.6 ps from the mean (``u_parser/u_input/out_data[16]``), against the
+  44.4 ps window.
+- The scan shift simulation passes on all 16 chains (57,788 flops).
+- The floorplan and scan targets pass at both levels (tile 8, trunk 7).

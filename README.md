@@ -25,37 +25,43 @@ The RTL is frozen from commit 8833aa5, the RTL of the benches, mutants,
 coverage and both flows' runs below. From that commit on, an RTL change
 needs a reason from a report, a review or a failing test.
 
-The design is **not signed off**. `make signoff` has run once end to end
+The design is **not signed off**: the tile gives `SIGNOFF PASS` in both
+revisions, the trunk in neither. `make signoff` has run once end to end
 from an empty build folder, on a fresh clone of commit 7a0b7c2 (4 hours 56
-minutes, 19 steps passed and 3 failed, runs/signoff-clean.rst). It has not
-been run again since each level's base revision gained its repair rounds.
+minutes, 19 steps passed and 3 failed, runs/signoff-clean.rst), and has not
+been run again since each level gained its repair and ECO rounds.
 
-Each level's base revision now ends with repair rounds on its routed
-database (`make tile-repair`, `make trunk-repair`; flow of commit 3d79364).
-A round routes the whole level afresh, because the router's first iteration
-reroutes everything in any case, and that moved slack by up to 47 ps
-against the round's estimate, so the tile's rounds aim 50 ps above on
-setup. The tile's first round also corrects the port registers and clock
-pins that the tree left outside the clocks check's limits. On the recorded
-tile, two rounds took setup at SS from -73.3 to +13.0 ps, hold at FF from
--9.0 to +9.1 ps and slew misses from 136 to 0 by the flow's extraction, and
-at 888.9 ps the tile now reads -24.0 ps instead of -110.3 ps
-(runs/tile-repair.rst). Its `signoff run --record` gives **`SIGNOFF
-PASS`** at the tile (27 checks passed; setup +13.0 ps at SS, hold +9.1
-ps at FF, port-register skew 33.4 ps, no slew misses, IR drop 0.73%),
-from a clone of commit 7f6b6dd.
+Tile, base revision at 925.9 ps: **`SIGNOFF PASS`** (27 checks passed;
+setup +13.0 ps at SS, hold +9.1 ps at FF, port-register skew 33.4 ps, no
+slew misses, IR drop 0.73%), after two repair rounds on its routed database
+(`make tile-repair`, runs/tile-repair.rst), from a clone of commit 7f6b6dd.
 
-The trunk's repair round, on the trunk with the AXI port buffers at their
-pins and on the views of the clean build's tile, met hold at FF (+0.2 ps
-from -49.2 ps on 305 endpoints) and left setup misses on `fabric_clk` only
-(runs/trunk-repair.rst). Its sign-off run, with the first repaired tile's
-views, is not signed off: setup misses by 36.5 ps at SS on the AXI
-crossings, hold by 2.5 ps at FF on one scan input path, 55 pins miss the
-slew limit, and the trunk was built with an earlier tile LEF (macros
-check). Its IR drop now passes in sign-off (0.52% VDD, 0.55% VSS against
-2.0%), and clocks, DRC, LVS and routing pass. That trunk does not contain
-the signed-off tile, which had its second round after it. Every open item
-stands in `signoff/pending` with its figure.
+Tile, ECO revision at 888.9 ps: **`SIGNOFF PASS`** (29 checks passed,
+`frozen` and `equiv` against the base among them; setup +1.2 ps at SS, hold
++11.5 ps at FF, 0.57% of cells added and 0.36% moved, SLVT 5.4%, 66.9 mW),
+after three ECO rounds on the signed-off base (`make tile-eco`, flow of
+commit 6f5a698, runs/eco-rounds.rst). The first two rounds each came out
+about 50 ps below their estimate on one skip-add path, where a gate drove 97
+um of wire alone; the third buffers such nets beside their drivers.
+
+Trunk, base revision: rebuilt from synthesis on the views of the signed-off
+tile (flow of commit d3a7d0e, runs/trunk-axi-handshake.rst). The W handshake
+registers now stand at the centre, where `axn_wvalid` comes down, and every
+north AXI input has four repeaters down its channel, which took setup at SS
+after the tree from -130.6 to +0.8 ps and, routed, to -0.3 ps on one path,
+against -46.0 ps before. After its repair round it reads setup -6.2 ps at
+SS on one AXI input path and hold +5.3 ps at FF, and 43 scan-enable pins of
+one hop slice miss the slew limit (flow's extraction). Its `signoff run
+--record` gives `SIGNOFF FAIL` (26 checks passed, `macros`, `levels`, DRC,
+LVS, clocks and routing among them): setup misses by 0.7 ps at SS on that
+one path, the 43 slew misses stand, and the IR check fails at 5.38% and
+5.74%, because its solver puts each tile's current into one node in the
+middle of each supply pin. Its stand-in, `make ir-tiles`, passes VDD (0.40%)
+and fails VSS (2.59% against 2.0%) in the row strip below `u_tile_4`. A
+second repair round for the slew and setup misses was running when these
+figures were written.
+
+Every open item stands in `signoff/pending` with its figure.
 
 Closed:
 
@@ -68,18 +74,19 @@ Closed:
 - Constraints by level and mode (`constraints/`), `signoff run --early`.
 - The outline: trunk 832.48 x 417.22 um (1.995 to 1), tile 88.56 x 401.22
   um with three gaps in each macro column.
-- Tile: `SIGNOFF PASS` of the base revision at 925.9 ps (runs/tile-repair.rst):
-  scan, clock tree with the SRAM early branch, fanout trees for the
-  broadcast control nets, two repair rounds that also correct the port
-  registers' clock arrivals, routing in M1 to M5 and GDS, DRC, LVS and IR
-  drop (0.73% against 1.0%); its views for the trunk (`make tile-views`).
-- Trunk: scan chains through the eight tiles and its own chains by clock,
-  `core_clk` and `fabric_clk` spines with a tap and a head in each
-  position, balanced against the tile's register insertion, AXI repeaters
-  and port buffers at the pins, routing in M1 to M7, and GDS with the
-  routed tile merged in; a repair round that meets hold at FF; static IR
-  drop in sign-off (0.52% and 0.55% against 2.0%); scan shift simulation
-  through every chain of the clean build's routed trunk.
+- Tile, both revisions: `SIGNOFF PASS` at 925.9 ps and at 888.9 ps. Scan,
+  clock tree with the SRAM early branch, fanout trees for the broadcast
+  control nets, repair rounds that also correct the port registers' clock
+  arrivals, ECO rounds of Vt swaps, sizing and buffering within the frozen
+  base, routing in M1 to M5 and GDS, DRC, LVS and IR drop; its views for the
+  trunk (`make tile-views`) and the hand-off views of both revisions.
+- Trunk: scan chains through the eight tiles and its own chains by clock
+  (scan shift simulation passes on every chain of the repaired trunk),
+  `core_clk` and `fabric_clk` spines with a tap and a head in each position,
+  balanced against the tile's register insertion, the W handshake state at
+  the centre, AXI repeaters and port buffers at the pins, routing in M1 to
+  M7 and GDS with the signed-off tile merged in, and a block abstract whose
+  obstructions no round changes (sign-off's `macros` check passes).
 - Own checks: scan shift simulation, four-state reset run, SLVT share,
   floorplan and scan targets, flat timing, port-register clocks and a static
   IR drop with the tiles' current spread over their pins, each with a fault
@@ -88,31 +95,23 @@ Closed:
 
 Open:
 
+- Trunk, base revision: setup -0.7 ps at SS on `axn_wstrb[9]`, 43 slew
+  misses on `u_hop_3`'s scan enable, the IR check's tool row and its
+  stand-in's VSS miss in the strip below `u_tile_4` (runs/trunk-axi-handshake.rst).
+  The second repair round (`settle`) is written and was not finished or
+  signed off.
+- Flat timing of the signed-off tile in the repaired trunk: setup -0.7 ps
+  at SS on the same AXI path, hold -7.1 ps at FF on `scan_in[2]` into
+  `u_tile_0`'s first scan flop, which the trunk alone reads as met on the
+  tile's view (runs/trunk-axi-handshake.rst). Port-register clocks, the scan
+  shift simulation, the SLVT share and the floorplan targets pass there.
 - Tile clocks: the register tree takes about 382 ps at SS and 242 ps at FF,
   not the 300 ps aimed at, and the SRAM branch leads the registers by 26.1
   to 70.8 ps at FF (runs/tile-repair.rst).
-- Trunk timing, from its sign-off run: setup -36.5 ps at SS on
-  `fabric_clk` (129 endpoints), the north AXI data inputs into their W
-  groups, whose crossings run on M3 and M5 in spans of 140 to 155 um, and
-  `axn_wvalid` into the outer W groups; hold -2.5 ps at FF on one path
-  (`scan_in[0]` to `u_tile_0/scan_in[0]`); 55 slew pins up to 0.367 ns in
-  the AXI groups' logic. The round's hold buffers drive 136 crossings over
-  a tile, against the plan's BUFx4 rule; later rounds move such buffers to
-  their loads, which no routed round has run yet (runs/trunk-repair.rst).
-- Trunk macros: the trunk was built with the earlier tile's LEF, whose
-  obstructions followed the occupied shapes, and sign-off finds 11
-  differences from the repaired tile's LEF. The abstracts now obstruct the
-  whole die on the routing layers (commit 3d79364), and the trunk must be
-  rebuilt from its floorplan on them.
-- The ECO revision at 1.125 GHz: its rounds, sign-off configurations, cell
-  count and `make views` exist, and edit-only rounds ran at both levels
-  (runs/eco-rounds.rst); no routed ECO round has finished, so neither its
-  sign-off nor the views of either revision have been built.
-- `make signoff` has not been run again since the repair rounds, and flat
-  timing has not been run on the repaired layouts. `make port-clocks` on
-  the two sign-off runs above passes (tile 33.5 ps from the mean at SS and
-  30.0 ps at FF against 44.4 ps; the trunk's latest port register at 912.0
-  ps against 1,000 ps).
+- The trunk's ECO revision: its round, the ECO tile's views for it and its
+  sign-off run have not been run, and neither have the trunk's hand-off
+  views or the release.
+- `make signoff` has not been run again since the repair rounds.
 - Mutant survivors at both levels (five each): each was traced to the ports
   and found equivalent there, so no bench check can catch it; no formal
   proof of the project backs the verdicts, and they stay counted as
@@ -120,28 +119,32 @@ Open:
 
 ## Targets and results
 
-Tile figures come from the signed-off tile (the recorded tile of commit
-b98b9d4's flow with the repair rounds of commit 3d79364, and its `signoff
-run --record` from a clone of commit 7f6b6dd), and trunk figures from the
-repaired trunk's sign-off run (the trunk of commit 5952f99's flow on the
-clean build's tile views, with its repair round, signed off on the views of
-the tile after its first round), unless the row says otherwise.
+Tile figures come from the signed-off tile of each revision: the base
+(the recorded tile of commit b98b9d4's flow with the repair rounds of commit
+3d79364, and its `signoff run --record` from a clone of commit 7f6b6dd) and
+the ECO revision (its three rounds with the flow of commit 6f5a698, and its
+`signoff run --record` from the checkout at commit 3535f2a). Trunk figures come
+from the repaired trunk of commit d3a7d0e's flow on the signed-off tile's
+views, and its `signoff run --record` from the checkout at commit 3535f2a,
+unless the row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, base | 1.08 GHz (925.9 ps) at SS | tile: setup WNS +13.0 ps, hold +21.6 ps at SS and +9.1 ps at FF; trunk: `core_clk` meets setup, hold -2.5 ps at FF on one scan input path | runs/tile-repair.rst, runs/trunk-repair.rst |
-| Core clock, ECO | 1.125 GHz (888.9 ps) | no routed ECO round; the signed-off tile reads -24.0 ps at SS at 888.9 ps in its flow report (5 endpoints), and the SRAM paths keep at least 158.1 ps | runs/tile-repair.rst |
-| Fabric clock | 800 MHz | trunk: AXI data inputs into their W groups -36.5 ps at SS (129 endpoints, TNS -1.38 ns), `axn_wvalid` into the outer W groups -31.1 ps in the flow's report | runs/trunk-repair.rst |
+| Core clock, base | 1.08 GHz (925.9 ps) at SS | tile: setup +13.0 ps, hold +21.6 ps at SS and +9.1 ps at FF; trunk: setup -0.7 ps at SS on one `fabric_clk` path, hold +5.3 ps at FF | runs/tile-repair.rst, runs/trunk-axi-handshake.rst |
+| Core clock, ECO | 1.125 GHz (888.9 ps) | tile: setup +1.2 ps at SS, hold +11.5 ps at FF, `SIGNOFF PASS`; trunk: no ECO round run | runs/eco-rounds.rst |
+| ECO changes | at most 2% of cells added and 5% moved, no flop added | tile: 0.57% added, 0.36% moved, no flop added | runs/eco-rounds.rst |
+| Fabric clock | 800 MHz | trunk: one north AXI input -0.7 ps at SS, every other `fabric_clk` endpoint met | runs/trunk-axi-handshake.rst |
 | Throughput | at most 288 cycles per pixel at 8 lanes (2,304 / `MAC_LANES`) | 288 cycles per pixel, tile and trunk benches | `make bench-tile`, `make bench-trunk` |
-| Tile cells | 28,000 estimated, at most 84,000 synthesized | 47,937 synthesized, 61,056 placed | runs/tile-repair.rst |
-| Trunk cells, own | 12,000 estimated, at most 36,000 synthesized | 26,968 synthesized, 34,542 placed | runs/trunk-repair.rst |
-| SLVT share | at most 32% per level, about 20% at base | tile 3.5%; trunk 0.7% | runs/tile-repair.rst, runs/trunk-repair.rst |
+| Tile cells | 28,000 estimated, at most 84,000 synthesized | 47,937 synthesized, 61,056 placed (61,403 in the ECO revision) | runs/tile-repair.rst, runs/eco-rounds.rst |
+| Trunk cells, own | 12,000 estimated, at most 36,000 synthesized | 26,968 synthesized, 37,152 placed | runs/trunk-axi-handshake.rst |
+| SLVT share | at most 32% per level | tile 3.5% (ECO revision 5.4%); trunk 0.4% | runs/tile-repair.rst, runs/eco-rounds.rst, runs/trunk-axi-handshake.rst |
 | Tile utilization at start | 53% | 52.8% at the start, 57.4% after the first repair round | runs/tile-control-trees.rst, runs/tile-repair.rst |
-| Channels between tiles | at most 12 um | 12.00 um | runs/trunk-place.rst |
+| Channels between tiles | at most 12 um | 12.00 um | `make signoff-floorplan` on the final layouts |
 | Routing layers | tile M1 to M5, trunk M1 to M7 | tile routed in M2 to M5, trunk in M2 to M7 | runs/signoff-first.rst, runs/trunk-route.rst |
-| Static IR drop | 1.0% tile, 2.0% trunk | tile 0.73%; trunk 0.52% VDD and 0.55% VSS | runs/tile-repair.rst, runs/trunk-repair.rst |
-| DRC, LVS | no class beyond a stock block's | tile and trunk: DRC passes, LVS passes, 0 router violations | runs/tile-repair.rst, runs/trunk-repair.rst |
+| Static IR drop | 1.0% tile, 2.0% trunk | tile 0.73% (ECO revision passes too); trunk: sign-off's solver 5.38% VDD and 5.74% VSS (tool row), `make ir-tiles` 0.40% VDD and 2.59% VSS | runs/tile-repair.rst, runs/trunk-axi-handshake.rst |
+| DRC, LVS | no class beyond a stock block's | tile (both revisions) and trunk: DRC passes, LVS passes, 0 router violations | runs/tile-repair.rst, runs/eco-rounds.rst, runs/trunk-axi-handshake.rst |
 | Outline | trunk 1.8 to 2.2 times as wide as tall and at most 352,000 um2, tile at most 36,000 um2 | trunk 832.48 x 417.22 um, 1.995 to 1, 347,327 um2; tile 88.56 x 401.22 um, 35,532 um2, both routed | runs/tile-outline.rst, runs/trunk-outline.rst |
+| Power | (no limit) | tile 65.0 mW (66.9 mW at 888.9 ps); trunk 537.6 mW, each tile with its own run | sign-off runs above |
 | Mutants | 26 of 30, 14 of 20 in control logic | tile 93% and 85%; trunk meets both bars | `make bench-tile`, `make bench-trunk` |
 | Coverage | 90% of lines and branches | tile 100% of lines, 99.6% of branches; trunk 99.1% and 98.7% | runs/signoff-first.rst, `signoff run --only coverage` |
 
@@ -154,10 +157,10 @@ The clean build ran on a fresh clone of commit 7a0b7c2 from an empty build
 folder, and its tile equals the earlier recorded tile, whose stages had come
 from the flows of commits e4996c6, 97eccb8 and 08b1b49. The recorded tile
 restarts that build at the clock tree with the flow of commit b98b9d4, and
-its two repair rounds run on it with the flow of commit 3d79364. The
-trunk's repair round runs on the trunk of runs/trunk-axi-inputs.rst with
-the round script of commit b2e5451, and its sign-off run comes from a clone
-of commit 1b97a02. All runs are on the frozen RTL.
+its two repair rounds run on it with the flow of commit 3d79364. The ECO
+tile's rounds start from that signed-off tile. The trunk was rebuilt from
+synthesis on the signed-off tile's views with the flow of commit d3a7d0e.
+All runs are on the frozen RTL.
 
 ## Tools
 
