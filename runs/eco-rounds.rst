@@ -284,3 +284,18 @@ estimate, the skip add's path at +40.7 ps. Routed afresh (49.1 minutes,
 
 The counts are the rounds' own (cells against each round's start); the
 sign-off run's ``frozen`` check counts against the base.
+
+``make eco-rounds-tile`` ran ``signoff run signoff/tile_eco.toml --only
+equiv,frozen`` on each round's own database (``-D database=eco_setup``,
+``eco_resize``, ``eco_wire``), each with its own ``--out``: every round
+passed both (``SIGNOFF PARTIAL tile_eco: 2 passed``). The whole sign-off run
+of the final layout gave::
+
+   SIGNOFF PASS tile_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with setup +1.2 ps at SS and hold +11.5 ps at FF at 888.9 ps, 0.57% of the
+base's cells added and 0.36% moved, and 66.9 mW with the workload at that
+period. Its first run, on the second round's layout, had failed ``power``
+and ``ir`` only because the workload ran at the base period; the ECO
+configuration now passes the bench the ECO period (``[power] workload``).
+No trunk ECO round has run.
