@@ -164,10 +164,14 @@ but not VSS::
    ir_tiles VSS: trunk cells worst 2.583% (18.08 mV) at wire1745 (469.6, 5.9 um), 67 pins over 2.0%
    FAIL ir_tiles: VSS worst drop 2.586% against 2.0% (straps load), worst pin 2.583% (18.08 mV) at wire1745 (469.6, 5.9 um)
 
-The worst pins lie in the top row of the strip below ``u_tile_4``. That
-row's VSS rail (y = 5.94 um) lies at the end of the strip's M5 straps, which
-reach 5.96 um on VSS and 5.69 um on VDD; whether it has vias to M5 was not
-traced.
+The worst pins lie in the top row of the strip below ``u_tile_4``. Read
+from the routed database, every VDD and VSS rail of that strip has its via
+stack up to M5 under each of the 29 M5 straps (VSS at y = 1.08 to 5.40 um,
+VDD at 1.35 to 5.67 um) but the top row's VSS rail at y = 5.94 um, where the
+strip's M5 straps end (5.96 um on VSS), so that rail is fed along M1 and M2
+from the channels, 44 um away. The grid needs the strip's M5 straps to reach
+past that rail, or no cell in that row; both need the trunk rebuilt from its
+floorplan.
 
 The second repair round (``settle``) on a copy of this trunk aims at the
 slew misses and the one setup path; it had not finished when this record was

@@ -57,7 +57,8 @@ LVS, clocks and routing among them): setup misses by 0.7 ps at SS on that
 one path, the 43 slew misses stand, and the IR check fails at 5.38% and
 5.74%, because its solver puts each tile's current into one node in the
 middle of each supply pin. Its stand-in, `make ir-tiles`, passes VDD (0.40%)
-and fails VSS (2.59% against 2.0%) in the row strip below `u_tile_4`. A
+and fails VSS (2.59% against 2.0%) in the top row of the strip below
+`u_tile_4`, whose VSS rail has no via stack to the strip's M5 straps. A
 second repair round for the slew and setup misses was running when these
 figures were written.
 
