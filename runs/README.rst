@@ -542,6 +542,16 @@ detailed router's count at the end of routing.
      - 0
      - 5,022
      - 37,152
+   * - trunk-axi-handshake, settle round
+     - trunk
+     - repair round, GDS
+     - +9.2
+     - 0
+     - +10.9
+     - 
+     - 0
+     - 5,041
+     - 37,293
    * - eco-rounds, tile setup round (888.9 ps)
      - tile
      - ECO round, GDS

@@ -173,9 +173,28 @@ from the channels, 44 um away. The grid needs the strip's M5 straps to reach
 past that rail, or no cell in that row; both need the trunk rebuilt from its
 floorplan.
 
-The second repair round (``settle``) on a copy of this trunk aims at the
-slew misses and the one setup path; it had not finished when this record was
-written, and no sign-off run has read it.
+Second repair round
+-------------------
+
+The second repair round (``settle``, slew margin 30 ps, the first round's
+timing margins) ran on a copy of this trunk with the flow's extraction of
+it, at 4 threads::
+
+   cells: 64909 at the start, 141 added, 0 removed, 5 resized, 68 swapped in Vt, 3 moved; flops added 0
+   nets changed 278, detailed route violations 0, antenna violations 0
+   after slow: setup WNS 9.2 ps, TNS 0.0 ps, hold WNS 15.1 ps, TNS 0.0 ps
+   after fast: setup WNS 173.5 ps, TNS 0.0 ps, hold WNS 10.9 ps, TNS 0.0 ps
+   after: failing endpoints setup 0, hold 0; slew violations 0, capacitance 0
+   run time 96.6 min, peak memory 14.4 GB
+
+Its first run was ended by the kernel's OOM killer while two sign-off runs
+and a scan simulation shared the machine, and ran again alone. On that
+layout ``signoff run signoff/trunk.toml --only slack,electrical`` read setup
++13.9 ps at SS and hold +10.9 ps at FF, with no slew, capacitance or fanout
+miss, and failed only on the two pending rows that nothing fails under any
+more; those rows are removed. That run is no sign-off. No whole sign-off
+run has read the second round's layout, so its DRC, LVS and IR figures and
+the levels and macros checks on it are not known yet.
 
 Own checks on the final layouts
 -------------------------------
@@ -193,3 +212,8 @@ port-clocks``, ``make scan-sim-trunk``, ``make signoff-floorplan``):
   44.4 ps window.
 - The scan shift simulation passes on all 16 chains (57,788 flops).
 - The floorplan and scan targets pass at both levels (tile 8, trunk 7).
+
+On the second round's layout, with the parasitics of its ``--only
+slack,electrical`` run, flat timing reads setup +13.1 ps at SS and hold
++12.6 ps at SS, and still -6.8 ps at FF in both modes on the scan inputs
+into ``u_tile_0``'s first scan flops.

@@ -59,8 +59,11 @@ one path, the 43 slew misses stand, and the IR check fails at 5.38% and
 middle of each supply pin. Its stand-in, `make ir-tiles`, passes VDD (0.40%)
 and fails VSS (2.59% against 2.0%) in the top row of the strip below
 `u_tile_4`, whose VSS rail has no via stack to the strip's M5 straps. A
-second repair round for the slew and setup misses was running when these
-figures were written.
+second repair round (`settle`, now part of `make trunk-repair`) then took
+the trunk to setup +9.2 ps at SS, hold +10.9 ps at FF and no slew miss by
+the flow's extraction, and sign-off's `slack` and `electrical` checks alone
+pass on it (+13.9 ps at SS, +10.9 ps at FF); no whole sign-off run has read
+that layout.
 
 Every open item stands in `signoff/pending` with its figure.
 
@@ -96,15 +99,14 @@ Closed:
 
 Open:
 
-- Trunk, base revision: setup -0.7 ps at SS on `axn_wstrb[9]`, 43 slew
-  misses on `u_hop_3`'s scan enable, the IR check's tool row and its
-  stand-in's VSS miss in the strip below `u_tile_4` (runs/trunk-axi-handshake.rst).
-  The second repair round (`settle`) is written and was not finished or
-  signed off.
-- Flat timing of the signed-off tile in the repaired trunk: setup -0.7 ps
-  at SS on the same AXI path, hold -7.1 ps at FF on `scan_in[2]` into
-  `u_tile_0`'s first scan flop, which the trunk alone reads as met on the
-  tile's view (runs/trunk-axi-handshake.rst). Port-register clocks, the scan
+- Trunk, base revision: the IR check's tool row and its stand-in's VSS
+  miss in the strip below `u_tile_4`, whose fix needs the trunk rebuilt from
+  its floorplan, and a whole sign-off run of the layout after the second
+  repair round (runs/trunk-axi-handshake.rst).
+- Flat timing of the signed-off tile in the trunk after its second repair
+  round: setup +13.1 ps at SS, but hold -6.8 ps at FF on the scan inputs
+  into `u_tile_0`'s first scan flops (`scan_in[2]`), which the trunk alone
+  reads as met on the tile's view (runs/trunk-axi-handshake.rst). Port-register clocks, the scan
   shift simulation, the SLVT share and the floorplan targets pass there.
 - Tile clocks: the register tree takes about 382 ps at SS and 242 ps at FF,
   not the 300 ps aimed at, and the SRAM branch leads the registers by 26.1
@@ -131,10 +133,10 @@ unless the row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, base | 1.08 GHz (925.9 ps) at SS | tile: setup +13.0 ps, hold +21.6 ps at SS and +9.1 ps at FF; trunk: setup -0.7 ps at SS on one `fabric_clk` path, hold +5.3 ps at FF | runs/tile-repair.rst, runs/trunk-axi-handshake.rst |
+| Core clock, base | 1.08 GHz (925.9 ps) at SS | tile: setup +13.0 ps, hold +21.6 ps at SS and +9.1 ps at FF; trunk: setup -0.7 ps at SS on one `fabric_clk` path, hold +5.3 ps at FF, and after the second repair round +13.9 ps and +10.9 ps (`signoff run --only slack,electrical`) | runs/tile-repair.rst, runs/trunk-axi-handshake.rst |
 | Core clock, ECO | 1.125 GHz (888.9 ps) | tile: setup +1.2 ps at SS, hold +11.5 ps at FF, `SIGNOFF PASS`; trunk: no ECO round run | runs/eco-rounds.rst |
 | ECO changes | at most 2% of cells added and 5% moved, no flop added | tile: 0.57% added, 0.36% moved, no flop added | runs/eco-rounds.rst |
-| Fabric clock | 800 MHz | trunk: one north AXI input -0.7 ps at SS, every other `fabric_clk` endpoint met | runs/trunk-axi-handshake.rst |
+| Fabric clock | 800 MHz | trunk: one north AXI input -0.7 ps at SS, every other `fabric_clk` endpoint met; met after the second repair round | runs/trunk-axi-handshake.rst |
 | Throughput | at most 288 cycles per pixel at 8 lanes (2,304 / `MAC_LANES`) | 288 cycles per pixel, tile and trunk benches | `make bench-tile`, `make bench-trunk` |
 | Tile cells | 28,000 estimated, at most 84,000 synthesized | 47,937 synthesized, 61,056 placed (61,403 in the ECO revision) | runs/tile-repair.rst, runs/eco-rounds.rst |
 | Trunk cells, own | 12,000 estimated, at most 36,000 synthesized | 26,968 synthesized, 37,152 placed | runs/trunk-axi-handshake.rst |
