@@ -117,6 +117,16 @@ if {$mode eq "shift"} {
   set_output_delay {*}$fabric_ref -min 0 $fabric_scan_out
 }
 
+# The tile chains' inputs reach u_tile_0's first scan flops through port
+# and hold buffers alone. Flat timing, which reads the tile's own tree with
+# its 5% and takes the mean arrival over the tiles' flops too, read hold there
+# 21.2 ps worse than the trunk on the tile's timing model, so the flow sets
+# this extra margin (ps) for its hold repair. Sign-off reads min 0.
+if {[info exists ::env(TRUNK_TILE_SCAN_HOLD_MARGIN)]} {
+  set tile_scan_in [get_ports [lmap chain {0 1 2 3 4 5 6 7} { string cat scan_in\[$chain\] }]]
+  set_input_delay {*}$core_ref -min [expr {-$::env(TRUNK_TILE_SCAN_HOLD_MARGIN)}] $tile_scan_in
+}
+
 # resets
 set core_reset_sync [get_fanout -from [get_ports core_rst_n] -endpoints_only -flat]
 set fabric_reset_sync [get_fanout -from [get_ports fabric_rst_n] -endpoints_only -flat]

@@ -43,8 +43,10 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export POST_SYNTH_TCL = $(TRUNK_FLOW)/scan_swap.tcl
 export TRUNK_TILE_CHAINS ?= $(WORK_HOME)/tile/scan_chains.txt
 
-# the flow leaves scan_en free (see constraints/trunk.sdc)
+# the flow leaves scan_en free, and repairs the tile chains' inputs with
+# more hold margin (see constraints/trunk.sdc)
 export SCAN_EN_FREE = 1
+export TRUNK_TILE_SCAN_HOLD_MARGIN = 25
 
 # the stock adder map builds counters from half-adder chains (HAxp5), which
 # are slow and barred from placement

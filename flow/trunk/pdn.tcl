@@ -23,6 +23,10 @@ add_pdn_connect -grid trunk -layers {M5 M6}
 # rules ask for
 add_pdn_connect -grid trunk -layers {M6 M7} -cut_pitch {0.08 0.08}
 
-# tiles: their M5 supply pins join the M6 straps above them
-define_pdn_grid -name tiles -macro -cells npu_tile -voltage_domains CORE -halo {2 2 2 2}
+# tiles: their M5 supply pins join the M6 straps above them. The rows stop
+# 2 um short of a tile, so a halo of 2 um below and above ended the trunk's M5
+# straps at the top rail of the margin under the tiles (y = 5.94 um), which
+# got no via stack and was fed along M1 and M2 from the channels; at 1 um
+# every rail of the margins has its stacks.
+define_pdn_grid -name tiles -macro -cells npu_tile -voltage_domains CORE -halo {2 1 2 1}
 add_pdn_connect -grid tiles -layers {M5 M6}
