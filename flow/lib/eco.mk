@@ -19,6 +19,7 @@ TRUNK_ECO_REPORTS = $(TRUNK_WORK)/reports/asap7/trunk/eco
 
 # the trunk's ECO rounds read the views of the ECO tile
 TRUNK_ECO_VIEWS = $(TRUNK_WORK)/tile_eco
+TRUNK_ECO_VIEW_FILES = $(TRUNK_ECO_VIEWS)/npu_tile.lef $(foreach corner,slow fast typical,$(TRUNK_ECO_VIEWS)/npu_tile_$(corner).lib)
 TRUNK_ECO_ORFS = $(TRUNK_FLOW_RUN) TILE_VIEWS=$(TRUNK_ECO_VIEWS) TILE_GDS=$(TILE_ECO_RESULTS)/6_final.gds
 
 # One round a level: a round costs a whole detailed route, and the setup
@@ -99,7 +100,7 @@ endef
 
 define trunk_eco_rule
 $(TRUNK_ECO_RESULTS)/eco_$(word $(1),$(TRUNK_ECO_ROUNDS)).odb: $(word $(1),$(TRUNK_ECO_STARTS)) flow/lib/eco_round.tcl flow/trunk/eco.tcl \
-    $(TRUNK_ECO_VIEWS)/npu_tile_slow.lib
+    $(TRUNK_ECO_VIEW_FILES)
 	$$(call eco_round,$(ECO_ENV) $$(TRUNK_ECO_ORFS) FLOW_VARIANT=eco,trunk,$$<,$(word $(1),$(TRUNK_ECO_ROUNDS)),$$@,$$(SIGNOFF_TRUNK_OUT))
 endef
 
@@ -114,12 +115,15 @@ $(TILE_ECO_RESULTS)/6_final.odb: $(lastword $(TILE_ECO_STARTS))
 	  RUN_LOG_NAME_STEM=tile_6_final_report REPORT_ODB=$@ REPORT_PARASITICS=spef \
 	  REPORT_FILE=$(TILE_ECO_REPORTS)/tile_6_final.rpt PICTURE=$(TILE_ECO_REPORTS)/tile_6_final_full.png
 
-# the ECO tile's views, one corner a session as the trunk's own
-trunk-eco-views: $(TRUNK_ECO_VIEWS)/npu_tile_slow.lib
+# The ECO tile's views, one corner a session as the trunk's own. A make of
+# trunk-tile-views into this folder met this rule again and recursed.
+trunk-eco-views: $(TRUNK_ECO_VIEW_FILES)
 
-$(TRUNK_ECO_VIEWS)/npu_tile_slow.lib: $(TILE_ECO_RESULTS)/6_final.odb
-	$(ECO_ENV) $(MAKE) --no-print-directory trunk-tile-views \
-	  TRUNK_VIEWS=$(TRUNK_ECO_VIEWS) TILE_VIEW_RESULTS=$(TILE_ECO_RESULTS) TILE_STAGE=6_final
+$(TRUNK_ECO_VIEWS)/npu_tile_%.lib: $(TILE_ECO_RESULTS)/6_final.odb constraints/tile.sdc flow/lib/block_abstract.tcl
+	$(call tile_view,$<,$(TILE_ECO_RESULTS)/6_final.spef,$(TRUNK_ECO_VIEWS),$*,1,$(ECO_ENV))
+	echo "6_final" > $(TRUNK_ECO_VIEWS)/source_stage
+
+$(TRUNK_ECO_VIEWS)/npu_tile.lef: $(TRUNK_ECO_VIEWS)/npu_tile_slow.lib
 
 trunk-eco: $(TRUNK_ECO_RESULTS)/6_final.odb
 

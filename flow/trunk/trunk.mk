@@ -50,16 +50,19 @@ trunk: trunk-final
 # sign-off also reads a typical view, for power
 trunk-tile-views: $(TRUNK_VIEWS)/npu_tile.lef $(foreach corner,slow fast typical,$(TRUNK_VIEWS)/npu_tile_$(corner).lib)
 
-# one session for each corner, and scan_en left free so that the views keep
-# the shift arcs next to the functional ones
+# One session for each corner, and scan_en left free so that the views keep
+# the shift arcs next to the functional ones: $(1) database, $(2) its
+# parasitics, $(3) folder, $(4) corner, $(5) 1 once the tree is built,
+# $(6) variables of the revision.
+tile_view = mkdir -p $(3) && \
+  $(6) ABSTRACT_ODB=$(1) ABSTRACT_SDC=$(abspath constraints/tile.sdc) \
+  ABSTRACT_LIBS="$(call asap7_corner_libs,$(TILE_CORNER_$(4)))" \
+  ABSTRACT_CORNER=$(4) ABSTRACT_SPEF=$(2) ABSTRACT_OUT=$(3) ABSTRACT_CLOCK_TREE=$(5) \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SCAN_EN_FREE=1 \
+  openroad -exit -no_init -threads $(NUM_CORES) flow/lib/block_abstract.tcl > $(3)/abstract_$(4).log 2>&1
+
 $(TRUNK_VIEWS)/npu_tile_%.lib: $(TILE_ODB) constraints/tile.sdc flow/lib/block_abstract.tcl
-	mkdir -p $(TRUNK_VIEWS)
-	ABSTRACT_ODB=$(TILE_ODB) ABSTRACT_SDC=$(abspath constraints/tile.sdc) \
-	ABSTRACT_LIBS="$(call asap7_corner_libs,$(TILE_CORNER_$*))" \
-	ABSTRACT_CORNER=$* ABSTRACT_SPEF=$(TILE_SPEF) ABSTRACT_OUT=$(TRUNK_VIEWS) \
-	ABSTRACT_CLOCK_TREE=$(if $(filter 4_% 5_% 6_%,$(TILE_STAGE)),1,0) \
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SCAN_EN_FREE=1 \
-	openroad -exit -no_init -threads $(NUM_CORES) flow/lib/block_abstract.tcl > $(TRUNK_VIEWS)/abstract_$*.log 2>&1
+	$(call tile_view,$(TILE_ODB),$(TILE_SPEF),$(TRUNK_VIEWS),$*,$(if $(filter 4_% 5_% 6_%,$(TILE_STAGE)),1,0),)
 	echo "$(TILE_STAGE)" > $(TRUNK_VIEWS)/source_stage
 
 $(TRUNK_VIEWS)/npu_tile.lef: $(TRUNK_VIEWS)/npu_tile_slow.lib
