@@ -975,6 +975,13 @@ written in the tile's constraints and its sign-off configuration. Whether the
 two levels' budgets add up is checked on the flat design, which sign-off does
 not judge.
 
+The tile chains' inputs (``scan_in[7:0]``) reach ``u_tile_0``'s first scan
+flops through port and hold buffers alone. Flat timing reads the tile's own
+tree with its 5% derate and takes the mean clock arrival over the tiles'
+registers too, and it read hold on these paths 21.2 ps worse than the trunk
+on the tile's timing model. The trunk's flow therefore repairs them with a
+minimum input delay of -25 ps, while sign-off keeps the minimum of 0.
+
 Power and IR drop
 -----------------
 
@@ -991,7 +998,11 @@ share unused while the trunk missed its own.
 Tiles carry their supply on M1 and M2 followpin rails and M5 straps, and the
 M5 straps are the tile's supply pins. The macros' M4 supply pins join the M5
 straps. The trunk's M6 and M7 straps connect to the tiles' M5 pins, and its M7
-straps are the trunk's supply pins.
+straps are the trunk's supply pins. Where the trunk has rows (strips,
+channels and the margins above and below the tiles), its own M1 and M2 rails
+join M5 straps at a 2.7 um pitch. The rows stop 2 um short of a tile and the
+M5 straps 1 um short, so that the rail next to each tile still gets its via
+stack.
 
 Vt
 --

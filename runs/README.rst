@@ -552,6 +552,56 @@ detailed router's count at the end of routing.
      - 0
      - 5,041
      - 37,293
+   * - trunk-grid-rail, after the tree
+     - trunk
+     - clock tree
+     - +0.8
+     - 0
+     - +10.0
+     - 
+     - 
+     - 4,875
+     - 35,174
+   * - trunk-grid-rail, global route
+     - trunk
+     - global route
+     - -8.0
+     - -258.9
+     - -15.0
+      - 
+     - 
+     - 4,877
+     - 35,203
+   * - trunk-grid-rail, routed
+     - trunk
+     - GDS
+     - -14.4
+     - -325.7
+     - -17.8
+     - 
+     - 0
+     - 4,877
+     - 35,203
+   * - trunk-grid-rail, repair round
+     - trunk
+     - repair round, GDS
+     - +8.9
+     - 0
+     - +7.8
+     - 
+     - 0
+     - 5,016
+     - 37,063
+   * - trunk-grid-rail, settle round
+     - trunk
+     - repair round, GDS
+     - +16.3
+     - 0
+     - +12.8
+     - 
+     - 0
+     - 5,036
+     - 37,219
    * - eco-rounds, tile setup round (888.9 ps)
      - tile
      - ECO round, GDS
@@ -586,7 +636,7 @@ detailed router's count at the end of routing.
 The trunk-clock-balance rows use the routed tile's views; the trunk-outline
 rows use views of the new tile from its global route; the signoff-clean and
 trunk-axi-inputs and trunk-repair rows use the views of the clean build's routed tile, and
-the trunk-axi-handshake rows those of the signed-off tile. Rows at 888.9 ps
+the trunk-axi-handshake and trunk-grid-rail rows those of the signed-off tile. Rows at 888.9 ps
 time ``core_clk`` at the ECO period. Records without a
 row: signoff-trunk-first (the trunk's first whole sign-off run, flat timing,
 port clocks and the spread IR check; its figures are those of the last

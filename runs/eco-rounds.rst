@@ -298,4 +298,30 @@ base's cells added and 0.36% moved, and 66.9 mW with the workload at that
 period. Its first run, on the second round's layout, had failed ``power``
 and ``ir`` only because the workload ran at the base period; the ECO
 configuration now passes the bench the ECO period (``[power] workload``).
-No trunk ECO round has run.
+
+The trunk's round, a trial on the previous base
+-----------------------------------------------
+
+``make trunk-eco`` ran once on a copy of the previous trunk build after its
+second repair round (runs/trunk-axi-handshake.rst), which the grid change
+below the tiles has since replaced (runs/trunk-grid-rail.rst), 6 threads,
+with the flow of commit 4006109 and the views rule below. Its first attempt
+never reached the round: the ECO tile's views were written by a make of
+``trunk-tile-views`` into their own folder, where that target's file met the
+ECO rule again, and make recursed until it failed. The ECO views now have a
+pattern rule of their own (``flow/lib/eco.mk``), one corner a session, and the
+trunk's rounds wait for all three corners and the LEF.
+
+The ``setup`` round then read the flow's extraction of its start and gave::
+
+   before slow: setup WNS -5.8 ps, TNS -14.1 ps, hold WNS 6.7 ps, TNS 0.0 ps
+   edited slow: setup WNS 5.4 ps, TNS 0.0 ps, hold WNS 15.1 ps, TNS 0.0 ps
+   cells: 65050 at the start, 2 added, 0 removed, 0 resized, 37 swapped in Vt, 0 moved; flops added 0
+   nets changed 4, detailed route violations 0, antenna violations 0
+   after slow: setup WNS 5.5 ps, TNS 0.0 ps, hold WNS 14.0 ps, TNS 0.0 ps
+   after fast: setup WNS 164.8 ps, TNS 0.0 ps, hold WNS 10.2 ps, TNS 0.0 ps
+
+Only four endpoints missed at 888.9 ps, the worst the parser's input skid
+buffer, so Vt swaps and two buffers met the period. The detailed route still
+took 73 minutes for four changed nets (14.4 GB), since the router's passes
+run over the whole trunk. No sign-off run read this layout.

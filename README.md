@@ -45,25 +45,22 @@ about 50 ps below their estimate on one skip-add path, where a gate drove 97
 um of wire alone; the third buffers such nets beside their drivers.
 
 Trunk, base revision: rebuilt from synthesis on the views of the signed-off
-tile (flow of commit d3a7d0e, runs/trunk-axi-handshake.rst). The W handshake
-registers now stand at the centre, where `axn_wvalid` comes down, and every
-north AXI input has four repeaters down its channel, which took setup at SS
-after the tree from -130.6 to +0.8 ps and, routed, to -0.3 ps on one path,
-against -46.0 ps before. After its repair round it reads setup -6.2 ps at
-SS on one AXI input path and hold +5.3 ps at FF, and 43 scan-enable pins of
-one hop slice miss the slew limit (flow's extraction). Its `signoff run
---record` gives `SIGNOFF FAIL` (26 checks passed, `macros`, `levels`, DRC,
-LVS, clocks and routing among them): setup misses by 0.7 ps at SS on that
-one path, the 43 slew misses stand, and the IR check fails at 5.38% and
-5.74%, because its solver puts each tile's current into one node in the
-middle of each supply pin. Its stand-in, `make ir-tiles`, passes VDD (0.40%)
-and fails VSS (2.59% against 2.0%) in the top row of the strip below
-`u_tile_4`, whose VSS rail has no via stack to the strip's M5 straps. A
-second repair round (`settle`, now part of `make trunk-repair`) then took
-the trunk to setup +9.2 ps at SS, hold +10.9 ps at FF and no slew miss by
-the flow's extraction, and sign-off's `slack` and `electrical` checks alone
-pass on it (+13.9 ps at SS, +10.9 ps at FF); no whole sign-off run has read
-that layout.
+tile with the flow of commit bd3aae9 (runs/trunk-grid-rail.rst), after the
+W handshake registers had moved to the centre and every north AXI input had
+gained four repeaters (runs/trunk-axi-handshake.rst). The trunk's M5 straps
+now reach within 1 um of each tile, so the rail next to each tile has its
+via stack, and the flow repairs hold on the tile chains' inputs with 25 ps
+more margin. After its two repair rounds (`make trunk-repair`), its
+`signoff run --record` (from the checkout at commit d2c733a) gives
+`SIGNOFF FAIL` (27 checks passed, DRC, LVS, routing, clocks, `macros` and
+`levels` among them): setup +18.0 ps at SS and hold +12.8 ps at FF, but 23
+scan-enable pins of `u_hop_3`'s slice miss the slew limit (0.3395 ns at FF
+against 0.32), behind one buffer whose net the repair's slew repair had
+estimated from placement, and the IR check stays open as a tool row (5.38%
+and 5.74%, because its solver puts each tile's current into one node in the
+middle of each supply pin). Its stand-in, `make ir-tiles`, passes on both
+rails (0.393% VDD, 0.394% VSS), and flat timing, port-register clocks, the
+SLVT share and the floorplan targets pass on that layout.
 
 Every open item stands in `signoff/pending` with its figure.
 
@@ -99,21 +96,18 @@ Closed:
 
 Open:
 
-- Trunk, base revision: the IR check's tool row and its stand-in's VSS
-  miss in the strip below `u_tile_4`, whose fix needs the trunk rebuilt from
-  its floorplan, and a whole sign-off run of the layout after the second
-  repair round (runs/trunk-axi-handshake.rst).
-- Flat timing of the signed-off tile in the trunk after its second repair
-  round: setup +13.1 ps at SS, but hold -6.8 ps at FF on the scan inputs
-  into `u_tile_0`'s first scan flops (`scan_in[2]`), which the trunk alone
-  reads as met on the tile's view (runs/trunk-axi-handshake.rst). Port-register clocks, the scan
-  shift simulation, the SLVT share and the floorplan targets pass there.
+- Trunk, base revision: slew on 23 scan-enable pins of `u_hop_3`'s slice
+  (0.3395 ns at FF against 0.32), which needs that net's loads split between
+  drivers on routed parasitics, a routed round and a new sign-off run; and
+  the IR check's tool row (runs/trunk-grid-rail.rst).
 - Tile clocks: the register tree takes about 382 ps at SS and 242 ps at FF,
   not the 300 ps aimed at, and the SRAM branch leads the registers by 26.1
   to 70.8 ps at FF (runs/tile-repair.rst).
-- The trunk's ECO revision: its round, the ECO tile's views for it and its
-  sign-off run have not been run, and neither have the trunk's hand-off
-  views or the release.
+- The trunk's ECO revision: its round has run once, on a copy of the previous
+  trunk build (setup +5.5 ps at SS at 888.9 ps, 2 cells added,
+  runs/eco-rounds.rst), and the ECO tile's views for it now build; no round
+  on the current base has finished, and the trunk's ECO sign-off run, its
+  hand-off views and the release have not been run.
 - `make signoff` has not been run again since the repair rounds.
 - Mutant survivors at both levels (five each): each was traced to the ports
   and found equivalent there, so no bench check can catch it; no formal
@@ -127,25 +121,25 @@ Tile figures come from the signed-off tile of each revision: the base
 3d79364, and its `signoff run --record` from a clone of commit 7f6b6dd) and
 the ECO revision (its three rounds with the flow of commit 6f5a698, and its
 `signoff run --record` from the checkout at commit 3535f2a). Trunk figures come
-from the repaired trunk of commit d3a7d0e's flow on the signed-off tile's
-views, and its `signoff run --record` from the checkout at commit 3535f2a,
+from the repaired trunk of commit bd3aae9's flow on the signed-off tile's
+views, and its `signoff run --record` from the checkout at commit d2c733a,
 unless the row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, base | 1.08 GHz (925.9 ps) at SS | tile: setup +13.0 ps, hold +21.6 ps at SS and +9.1 ps at FF; trunk: setup -0.7 ps at SS on one `fabric_clk` path, hold +5.3 ps at FF, and after the second repair round +13.9 ps and +10.9 ps (`signoff run --only slack,electrical`) | runs/tile-repair.rst, runs/trunk-axi-handshake.rst |
-| Core clock, ECO | 1.125 GHz (888.9 ps) | tile: setup +1.2 ps at SS, hold +11.5 ps at FF, `SIGNOFF PASS`; trunk: no ECO round run | runs/eco-rounds.rst |
+| Core clock, base | 1.08 GHz (925.9 ps) at SS | tile: setup +13.0 ps, hold +21.6 ps at SS and +9.1 ps at FF; trunk: setup +18.0 ps at SS, hold +12.8 ps at FF | runs/tile-repair.rst, runs/trunk-grid-rail.rst |
+| Core clock, ECO | 1.125 GHz (888.9 ps) | tile: setup +1.2 ps at SS, hold +11.5 ps at FF, `SIGNOFF PASS`; trunk: +5.5 ps at SS and +10.2 ps at FF by the flow, from a trial round on the previous trunk build, no sign-off run | runs/eco-rounds.rst |
 | ECO changes | at most 2% of cells added and 5% moved, no flop added | tile: 0.57% added, 0.36% moved, no flop added | runs/eco-rounds.rst |
-| Fabric clock | 800 MHz | trunk: one north AXI input -0.7 ps at SS, every other `fabric_clk` endpoint met; met after the second repair round | runs/trunk-axi-handshake.rst |
+| Fabric clock | 800 MHz | trunk: met (part of the setup and hold figures above) | runs/trunk-grid-rail.rst |
 | Throughput | at most 288 cycles per pixel at 8 lanes (2,304 / `MAC_LANES`) | 288 cycles per pixel, tile and trunk benches | `make bench-tile`, `make bench-trunk` |
 | Tile cells | 28,000 estimated, at most 84,000 synthesized | 47,937 synthesized, 61,056 placed (61,403 in the ECO revision) | runs/tile-repair.rst, runs/eco-rounds.rst |
-| Trunk cells, own | 12,000 estimated, at most 36,000 synthesized | 26,968 synthesized, 37,152 placed | runs/trunk-axi-handshake.rst |
-| SLVT share | at most 32% per level | tile 3.5% (ECO revision 5.4%); trunk 0.4% | runs/tile-repair.rst, runs/eco-rounds.rst, runs/trunk-axi-handshake.rst |
+| Trunk cells, own | 12,000 estimated, at most 36,000 synthesized | 26,968 synthesized, 37,219 placed | runs/trunk-grid-rail.rst |
+| SLVT share | at most 32% per level | tile 3.5% (ECO revision 5.4%); trunk 0.51% | runs/tile-repair.rst, runs/eco-rounds.rst, runs/trunk-grid-rail.rst |
 | Tile utilization at start | 53% | 52.8% at the start, 57.4% after the first repair round | runs/tile-control-trees.rst, runs/tile-repair.rst |
 | Channels between tiles | at most 12 um | 12.00 um | `make signoff-floorplan` on the final layouts |
 | Routing layers | tile M1 to M5, trunk M1 to M7 | tile routed in M2 to M5, trunk in M2 to M7 | runs/signoff-first.rst, runs/trunk-route.rst |
-| Static IR drop | 1.0% tile, 2.0% trunk | tile 0.73% (ECO revision passes too); trunk: sign-off's solver 5.38% VDD and 5.74% VSS (tool row), `make ir-tiles` 0.40% VDD and 2.59% VSS | runs/tile-repair.rst, runs/trunk-axi-handshake.rst |
-| DRC, LVS | no class beyond a stock block's | tile (both revisions) and trunk: DRC passes, LVS passes, 0 router violations | runs/tile-repair.rst, runs/eco-rounds.rst, runs/trunk-axi-handshake.rst |
+| Static IR drop | 1.0% tile, 2.0% trunk | tile 0.73% (ECO revision passes too); trunk: sign-off's solver 5.38% VDD and 5.74% VSS (tool row), `make ir-tiles` 0.393% VDD and 0.394% VSS | runs/tile-repair.rst, runs/trunk-grid-rail.rst |
+| DRC, LVS | no class beyond a stock block's | tile (both revisions) and trunk: DRC passes, LVS passes, 0 router violations | runs/tile-repair.rst, runs/eco-rounds.rst, runs/trunk-grid-rail.rst |
 | Outline | trunk 1.8 to 2.2 times as wide as tall and at most 352,000 um2, tile at most 36,000 um2 | trunk 832.48 x 417.22 um, 1.995 to 1, 347,327 um2; tile 88.56 x 401.22 um, 35,532 um2, both routed | runs/tile-outline.rst, runs/trunk-outline.rst |
 | Power | (no limit) | tile 65.0 mW (66.9 mW at 888.9 ps); trunk 537.6 mW, each tile with its own run | sign-off runs above |
 | Mutants | 26 of 30, 14 of 20 in control logic | tile 93% and 85%; trunk meets both bars | `make bench-tile`, `make bench-trunk` |
@@ -162,7 +156,7 @@ from the flows of commits e4996c6, 97eccb8 and 08b1b49. The recorded tile
 restarts that build at the clock tree with the flow of commit b98b9d4, and
 its two repair rounds run on it with the flow of commit 3d79364. The ECO
 tile's rounds start from that signed-off tile. The trunk was rebuilt from
-synthesis on the signed-off tile's views with the flow of commit d3a7d0e.
+synthesis on the signed-off tile's views with the flow of commit bd3aae9.
 All runs are on the frozen RTL.
 
 ## Tools
