@@ -169,6 +169,9 @@ On that sign-off run's layout and parasitics:
    * - ``make vt-share-trunk``
      - 0.39%
      - 0.51% (PASS)
+   * - ``make scan-sim-trunk``
+     - PASS, 16 chains
+     - PASS, 16 chains (3,102.5 s), each scan output following its input after exactly the chain's length
    * - ``make signoff-floorplan`` (trunk)
      - PASS
      - 7 met, channels 12.00 um (PASS)

@@ -60,7 +60,8 @@ estimated from placement, and the IR check stays open as a tool row (5.38%
 and 5.74%, because its solver puts each tile's current into one node in the
 middle of each supply pin). Its stand-in, `make ir-tiles`, passes on both
 rails (0.393% VDD, 0.394% VSS), and flat timing, port-register clocks, the
-SLVT share and the floorplan targets pass on that layout.
+scan shift simulation of all 16 chains, the SLVT share and the floorplan
+targets pass on that layout.
 
 Every open item stands in `signoff/pending` with its figure.
 
@@ -82,7 +83,7 @@ Closed:
   base, routing in M1 to M5 and GDS, DRC, LVS and IR drop; its views for the
   trunk (`make tile-views`) and the hand-off views of both revisions.
 - Trunk: scan chains through the eight tiles and its own chains by clock
-  (scan shift simulation passes on every chain of the repaired trunk),
+  (scan shift simulation passes on every chain of the rebuilt trunk),
   `core_clk` and `fabric_clk` spines with a tap and a head in each position,
   balanced against the tile's register insertion, the W handshake state at
   the centre, AXI repeaters and port buffers at the pins, routing in M1 to
