@@ -37,6 +37,71 @@ proc hold_buffers_to_loads {distance_um} {
   utl::info FLW 980 "$count new buffers moved to their loads"
 }
 
+# A buffer that drives a column of scan enable pins from one end reached
+# 0.34 ns of slew at FF on its routed wire (0.32 ns limit), where the
+# placement estimate of the slew repair had passed it: the wire's
+# resistance, not the driver, sets that slew. A net whose routed slew at a
+# load is above the threshold, with more loads than a group, has its loads
+# split by bisection of their spread into groups, each behind a buffer at
+# its centre.
+proc split_slow_loads {slew_ps group_size buffer_cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets 0
+  set buffers 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} continue
+    set drivers 0
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        incr drivers
+      } elseif {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+          lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y]
+        }
+      }
+    }
+    if {$drivers != 1 || [llength $loads] <= $group_size || [llength [$net getBTerms]]} continue
+    set worst 0.0
+    foreach load $loads {
+      set slew [get_property [get_pins [lindex $load 0]] slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst <= $slew_ps} continue
+    incr nets
+    set groups [list $loads]
+    set split {}
+    while {[llength $groups]} {
+      set groups [lassign $groups group]
+      if {[llength $group] <= $group_size} {
+        lappend split $group
+        continue
+      }
+      set xs [lmap load $group { lindex $load 1 }]
+      set ys [lmap load $group { lindex $load 2 }]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+      set group [lsort -real -index $axis $group]
+      set half [expr {[llength $group] / 2}]
+      lappend groups [lrange $group 0 [expr {$half - 1}]] [lrange $group $half end]
+    }
+    foreach group $split {
+      set x [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / double([llength $group] * $dbu)}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / double([llength $group] * $dbu)}]
+      incr buffers
+      insert_buffer -buffer_cell $buffer_cell -load_pins [lmap load $group { lindex $load 0 }] \
+        -location [list $x $y] -buffer_name split_load_$buffers -net_name split_load_net_$buffers
+    }
+    utl::info FLW 981 [format "%s: %d loads, routed slew %.1f ps, split into %d groups" \
+      [$net getName] [llength $loads] $worst [llength $split]]
+  }
+  utl::info FLW 982 "$nets nets split behind $buffers buffers"
+}
+
 # Base revision, last stage. Timing repair stops after the second clock
 # balance (EST-0104 on the incrementally routed chains), so the routed
 # trunk still misses hold between neighbouring hops and carries slew
@@ -60,8 +125,10 @@ dict set eco_rounds repair {
 # flow's extraction of it. Routed afresh, the first round left 43 to 61
 # scan enable pins of u_hop_3's slice at up to 0.395 ns of slew, behind a
 # BUFx24 whose input net the slew repair had estimated from placement, and
-# setup 6.2 ps short on one north AXI input.
+# setup 6.2 ps short on one north AXI input. Nets over 70% of the slew
+# limit on the first round's wires are split first.
 dict set eco_rounds settle {
+  split_slow_loads 224 24 BUFx12f_ASAP7_75t_R
   repair_slew -slew_margin 30 -cap_margin 20 -verbose
   repair_timing -setup -setup_margin 30 -sequence vt_swap,sizeup -verbose
   repair_timing -hold -hold_margin 15 -setup_margin 20 -verbose
@@ -75,6 +142,7 @@ dict set eco_rounds settle {
 # repaired last.
 dict set eco_rounds setup {
   repair_timing -setup -setup_margin 5 -sequence vt_swap,sizeup -verbose
+  split_slow_loads 224 24 BUFx12f_ASAP7_75t_R
   repair_slew -slew_margin 10 -cap_margin 10 -verbose
   repair_timing -hold -hold_margin 10 -setup_margin 20 -verbose
   repair_hold_loads 10
