@@ -81,7 +81,11 @@ $(TRUNK_REPAIR_RESULTS)/eco_repair.odb: $(TRUNK_RESULTS)/6_final.odb flow/lib/ec
 $(TRUNK_REPAIR_RESULTS)/eco_settle.odb: $(TRUNK_REPAIR_RESULTS)/eco_repair.odb
 	$(call eco_round,$(TRUNK_FLOW_RUN) FLOW_VARIANT=repair,trunk,$<,settle,$@,$(SIGNOFF_TRUNK_OUT))
 
-$(TRUNK_REPAIR_RESULTS)/6_final.odb: $(TRUNK_REPAIR_RESULTS)/eco_settle.odb
+# a third round splits the high-fanout nets that routing left slow
+$(TRUNK_REPAIR_RESULTS)/eco_split.odb: $(TRUNK_REPAIR_RESULTS)/eco_settle.odb
+	$(call eco_round,$(TRUNK_FLOW_RUN) FLOW_VARIANT=repair,trunk,$<,split,$@,$(SIGNOFF_TRUNK_OUT))
+
+$(TRUNK_REPAIR_RESULTS)/6_final.odb: $(TRUNK_REPAIR_RESULTS)/eco_split.odb
 	$(call eco_finish,$(TRUNK_FLOW_RUN) FLOW_VARIANT=repair,$<)
 	$(TRUNK_FLOW_RUN) FLOW_VARIANT=repair run RUN_SCRIPT=$(abspath flow/trunk/report.tcl) RUN_LOG_NAME_STEM=trunk_report_6_final \
 	  REPORT_ODB=$@ REPORT_PARASITICS=spef REPORT_SPEF=$(TRUNK_REPAIR_RESULTS)/6_final.spef \

@@ -94,7 +94,7 @@ proc split_slow_loads {slew_ps group_size buffer_cell} {
       set y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / double([llength $group] * $dbu)}]
       incr buffers
       insert_buffer -buffer_cell $buffer_cell -load_pins [lmap load $group { lindex $load 0 }] \
-        -location [list $x $y] -buffer_name split_load_$buffers -net_name split_load_net_$buffers
+        -location [list $x $y] -buffer_name split_${::round}_$buffers -net_name split_${::round}_net_$buffers
     }
     utl::info FLW 981 [format "%s: %d loads, routed slew %.1f ps, split into %d groups" \
       [$net getName] [llength $loads] $worst [llength $split]]
@@ -137,12 +137,26 @@ dict set eco_rounds settle {
   repair_timing -setup -setup_margin 20 -sequence vt_swap,sizeup -verbose
 }
 
+# Base revision, third round, on the second round's routed trunk. The
+# second round split 21 nets, but routed afresh the 94 scan enable pins of
+# the output stage behind one BUFx24 (net1646) went from 231 to 354 ps, a
+# net that had stayed below the split's threshold: on these columns the
+# route sets the slew. Every net over half the limit is split here.
+dict set eco_rounds split {
+  split_slow_loads 160 24 BUFx12f_ASAP7_75t_R
+  repair_timing -setup -setup_margin 30 -sequence vt_swap,sizeup -verbose
+  repair_timing -hold -hold_margin 15 -setup_margin 20 -verbose
+  repair_hold_loads 15
+  hold_buffers_to_loads 40
+  repair_timing -setup -setup_margin 20 -sequence vt_swap,sizeup -verbose
+}
+
 # ECO revision at 888.9 ps on the ECO tile's views. Setup takes Vt swaps,
 # which keep every pin, and sizing. Slew repair then buffers, and hold is
 # repaired last.
 dict set eco_rounds setup {
   repair_timing -setup -setup_margin 5 -sequence vt_swap,sizeup -verbose
-  split_slow_loads 224 24 BUFx12f_ASAP7_75t_R
+  split_slow_loads 160 24 BUFx12f_ASAP7_75t_R
   repair_slew -slew_margin 10 -cap_margin 10 -verbose
   repair_timing -hold -hold_margin 10 -setup_margin 20 -verbose
   repair_hold_loads 10
