@@ -2,7 +2,7 @@ Integration Notes
 =================
 
 ``npu_trunk`` is delivered as a hard macro with its eight tiles inside, at
-832.48 x 417.22 um, an outline that has not been routed yet. It has two
+832.48 x 417.22 um, routed in M1 to M7 with its supply pins on M7. It has two
 clocks, ``core_clk`` for the feature streams and ``fabric_clk`` for the AXI4
 write pass-through, two asynchronous resets, and 16 scan chains. The port
 list, the packet format, the registers and the status word are specified in
@@ -63,11 +63,12 @@ delay out of the arcs. The ECO scripts that lead from the base to the ECO
 revision are ``flow/lib/eco_round.tcl`` with ``flow/tile/eco.tcl`` and
 ``flow/trunk/eco.tcl`` (``make tile-eco``, ``make trunk-eco``).
 
-The tile's views of both revisions have been built from their signed-off
-databases with the view rules of commit 6f5a698: the base from the tile of
-runs/tile-repair.rst, the ECO revision from the tile after its third ECO
-round (runs/eco-rounds.rst). The trunk's views of either revision have not
-been built, since neither trunk is signed off.
+The tile's views of both revisions were built again from their signed-off
+databases in the checkout at commit ddd34ea, whose view rules are those of
+commit 6f5a698: the base from the tile of runs/tile-repair.rst, the ECO
+revision from the tile after its third ECO round (runs/eco-rounds.rst).
+The trunk's views of either revision have not been built from a final
+trunk database.
 
 Pins
 ----

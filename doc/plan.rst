@@ -1051,8 +1051,13 @@ and ``flow/trunk/eco.tcl``. The base revision's last stage is a repair
 round at 925.9 ps on each level: slew, setup by Vt swaps and sizing, hold
 with setup slack kept, and a last sizing pass for setup. The tile's round
 also corrects its port registers' clock arrivals (section Tile tree), and a
-second round on the tile settles the hold and slew that routing left. The
-trunk's round reads the repaired tile's views. The ECO revision's round
+second round on each level settles the hold and slew that routing left. The
+trunk's rounds read the repaired tile's views, and its third round splits
+every net with more than 24 loads whose routed slew is above half the limit
+into groups of at most 24 loads, each behind a BUFx12f at its centre. On
+the trunk's scan enable columns (59 to 94 SE pins a net) the route rather
+than the driver sets the slew, and the same column read 0.23 ns on one
+route and 0.35 ns on the next. The ECO revision's round
 starts from the repaired base at 888.9 ps with the tree frozen, and the
 trunk's ECO round reads the ECO tile's views. A round keeps port nets out of
 its edits and legalizes only added and resized cells. It then routes the

@@ -602,6 +602,26 @@ detailed router's count at the end of routing.
      - 0
      - 5,036
      - 37,219
+   * - trunk-slew-split, settle round with the split at 224 ps
+     - trunk
+     - repair round, GDS
+     - +5.0
+     - 0
+     - +12.7
+     - 
+     - 0
+     - 5,049
+     - 37,280
+   * - trunk-slew-split, split round
+     - trunk
+     - repair round, GDS
+     - +17.5
+     - 0
+     - +9.9
+     - 
+     - 0
+     - 5,087
+     - 37,460
    * - eco-rounds, tile setup round (888.9 ps)
      - tile
      - ECO round, GDS
@@ -636,7 +656,7 @@ detailed router's count at the end of routing.
 The trunk-clock-balance rows use the routed tile's views; the trunk-outline
 rows use views of the new tile from its global route; the signoff-clean and
 trunk-axi-inputs and trunk-repair rows use the views of the clean build's routed tile, and
-the trunk-axi-handshake and trunk-grid-rail rows those of the signed-off tile. Rows at 888.9 ps
+the trunk-axi-handshake, trunk-grid-rail and trunk-slew-split rows those of the signed-off tile. Rows at 888.9 ps
 time ``core_clk`` at the ECO period. Records without a
 row: signoff-trunk-first (the trunk's first whole sign-off run, flat timing,
 port clocks and the spread IR check; its figures are those of the last

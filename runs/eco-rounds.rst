@@ -325,3 +325,42 @@ Only four endpoints missed at 888.9 ps, the worst the parser's input skid
 buffer, so Vt swaps and two buffers met the period. The detailed route still
 took 73 minutes for four changed nets (14.4 GB), since the router's passes
 run over the whole trunk. No sign-off run read this layout.
+
+The trunk's round on the final base
+-----------------------------------
+
+``make trunk-eco`` ran on the base after its third repair round
+(runs/trunk-slew-split.rst), with the flow of commit 8918f8a, 8 threads, on
+the ECO tile's views. It read sign-off's parasitics of that base from a run
+of ``signoff run signoff/trunk.toml --only parasitics`` (the round takes
+them where the run's report names the start database by its digest), and
+split four nets over 160 ps (14 buffers) before its slew and hold repair::
+
+   parasitics read from /work/main/build/signoff/trunk_spef/parasitics
+   before slow: setup WNS -7.0 ps, TNS -11.2 ps, hold WNS 15.4 ps, TNS 0.0 ps
+   edited slow: setup WNS 5.6 ps, TNS 0.0 ps, hold WNS 15.4 ps, TNS 0.0 ps
+   cells: 65217 at the start, 15 added, 0 removed, 0 resized, 3 swapped in Vt, 0 moved; flops added 0
+   nets changed 20, detailed route violations 0, antenna violations 0
+   after slow: setup WNS 4.8 ps, TNS 0.0 ps, hold WNS 14.1 ps, TNS 0.0 ps
+   after fast: setup WNS 173.1 ps, TNS 0.0 ps, hold WNS 12.6 ps, TNS 0.0 ps
+   after: failing endpoints setup 0, hold 0; slew violations 1, capacitance 0
+   run time 75.2 min, peak memory 18.2 GB
+
+The one slew miss, read on the round's database with its extraction, is at
+the far end of a long net::
+
+   Pin                                    Limit    Slew   Slack
+   wire4759/A                            320.00  320.84   -0.84 (VIOLATED)
+   NET net1713 loads 13 driver BUFx16f_ASAP7_75t_R hpwl 149.0 worst_slew 320.8
+
+It has 13 loads, fewer than the split's group of 24, so the split passes it
+by, and the slew repair's placement estimate passed it too. A second round
+on it was not run. ``make eco-count-trunk`` on the two final DEFs::
+
+   eco_count trunk: 37460 cells at the start, 15 added, 0 removed, 3 resized, 0 moved, 0 flops added
+   PASS eco_count trunk: 0.04% added, 0.00% moved, no flop added
+
+``signoff run signoff/trunk_eco.toml --record -j 6`` on that layout was cut
+off part way through DRC (264 of 706 windows) when the machine was
+replaced, and its database was lost with the build folder, so this round
+has no sign-off figures.

@@ -36,18 +36,18 @@ tile_eco,wire_length_um,527314
 trunk,bench_cycles,157447
 trunk,bench_mac_lanes,8
 trunk,bench_pixel_cycles,288
-trunk,cell_area_um2,5035.92
+trunk,cell_area_um2,5086.73
 trunk,core_area_um2,344568
 trunk,die_area_um2,347327
 trunk,excepted_endpoints,12
 trunk,exceptions,5
-trunk,hold_slack_ns,0.012759
+trunk,hold_slack_ns,0.009909
 trunk,max_delays_ns,0.9
 trunk,outline_aspect,1.9953
 trunk,period_ns,0.9259
 trunk,pixel_lane_cycles,2304
-trunk,power_mw,537.56
-trunk,setup_slack_ns,0.018007
+trunk,power_mw,537.576
+trunk,setup_slack_ns,0.022126
 trunk,synth_cells,26968
 trunk,timed_endpoints,24334
-trunk,wire_length_um,667779
+trunk,wire_length_um,670021

@@ -42,8 +42,9 @@ scan-sim-tile-fault:
 	  --out $(SCAN_BUILD)/tile-fault
 
 # The tile's netlist stands in for every npu_tile instance. Chains through
-# all eight tiles are eight times as long, with eight times the cells.
-SCAN_TRUNK_TIMEOUT ?= 3600
+# all eight tiles are eight times as long, with eight times the cells. The
+# run took 3,102 s of the earlier 3,600 s with other runs beside it.
+SCAN_TRUNK_TIMEOUT ?= 5400
 
 scan-sim-trunk:
 	$(SCAN_RUN) --name trunk --top npu_trunk --design $(SCAN_TRUNK_DESIGN) --block $(SCAN_TILE_DESIGN) \

@@ -29,12 +29,19 @@ The design is **not signed off**: the tile gives `SIGNOFF PASS` in both
 revisions, the trunk in neither. `make signoff` has run once end to end
 from an empty build folder, on a fresh clone of commit 7a0b7c2 (4 hours 56
 minutes, 19 steps passed and 3 failed, runs/signoff-clean.rst), and has not
-been run again since each level gained its repair and ECO rounds.
+been run again since each level gained its repair and ECO rounds. Its
+longest chain is now the tile's flow and two repair rounds, the trunk's
+flow, its three repair rounds, its ECO round and the ECO sign-off run: the
+stage times measured in the runs below add up to about 10 hours at 8
+threads. The results below come from those stages run by their own make
+targets, each from the saved database of the stage before.
 
 Tile, base revision at 925.9 ps: **`SIGNOFF PASS`** (27 checks passed;
 setup +13.0 ps at SS, hold +9.1 ps at FF, port-register skew 33.4 ps, no
 slew misses, IR drop 0.73%), after two repair rounds on its routed database
 (`make tile-repair`, runs/tile-repair.rst), from a clone of commit 7f6b6dd.
+`signoff run signoff/tile.toml --release` on the same layout (checkout at
+commit 54923be) gives `SIGNOFF PASS` too (29 checks passed).
 
 Tile, ECO revision at 888.9 ps: **`SIGNOFF PASS`** (29 checks passed,
 `frozen` and `equiv` against the base among them; setup +1.2 ps at SS, hold
@@ -43,25 +50,37 @@ after three ECO rounds on the signed-off base (`make tile-eco`, flow of
 commit 6f5a698, runs/eco-rounds.rst). The first two rounds each came out
 about 50 ps below their estimate on one skip-add path, where a gate drove 97
 um of wire alone; the third buffers such nets beside their drivers.
+`signoff run signoff/tile_eco.toml --release` (checkout at commit 54923be)
+gives `SIGNOFF PASS` (30 checks passed).
 
 Trunk, base revision: rebuilt from synthesis on the views of the signed-off
-tile with the flow of commit bd3aae9 (runs/trunk-grid-rail.rst), after the
-W handshake registers had moved to the centre and every north AXI input had
-gained four repeaters (runs/trunk-axi-handshake.rst). The trunk's M5 straps
-now reach within 1 um of each tile, so the rail next to each tile has its
-via stack, and the flow repairs hold on the tile chains' inputs with 25 ps
-more margin. After its two repair rounds (`make trunk-repair`), its
-`signoff run --record` (from the checkout at commit d2c733a) gives
-`SIGNOFF FAIL` (27 checks passed, DRC, LVS, routing, clocks, `macros` and
-`levels` among them): setup +18.0 ps at SS and hold +12.8 ps at FF, but 23
-scan-enable pins of `u_hop_3`'s slice miss the slew limit (0.3395 ns at FF
-against 0.32), behind one buffer whose net the repair's slew repair had
-estimated from placement, and the IR check stays open as a tool row (5.38%
-and 5.74%, because its solver puts each tile's current into one node in the
-middle of each supply pin). Its stand-in, `make ir-tiles`, passes on both
-rails (0.393% VDD, 0.394% VSS), and flat timing, port-register clocks, the
-scan shift simulation of all 16 chains, the SLVT share and the floorplan
-targets pass on that layout.
+tile with the flow of commit bd3aae9 (runs/trunk-grid-rail.rst), then three
+repair rounds on its routed database (`make trunk-repair`, flow of commit
+8918f8a). The third round splits every net with more than 24 loads whose
+routed slew is above half the limit, since the scan enable columns' slew is
+set by their route (runs/trunk-slew-split.rst). Its `signoff run --record`
+(checkout at commit 8918f8a) gives `SIGNOFF FAIL` with 27 checks passed, DRC,
+LVS, routing, clocks, `macros` and `levels` among them: setup +22.1 ps at
+SS, hold +9.9 ps at FF and no slew miss at any corner, but the electrical
+check failed on the pending row of the previous layout's slew misses,
+which was still listed and is now removed. With the row removed, `signoff run --only electrical` on the same layout
+passes all 13 items. The IR check stays
+open as a tool row (5.38% and 5.74%, the same as before to the digit).
+Its stand-in, `make ir-tiles`, passes on both rails (0.398% VDD, 0.394%
+VSS), and port-register clocks, the scan shift simulation of all 16
+chains, the SLVT share (0.94%) and the floorplan targets pass on that
+layout. Flat timing was started on it and did not finish: the machine
+that held the build folder was replaced during the run.
+
+Trunk, ECO revision at 888.9 ps: one `setup` round on that base, on the ECO
+tile's views (`make trunk-eco`, flow of commit 8918f8a), with the base's
+sign-off parasitics: setup from -7.0 to +4.8 ps at SS and hold +12.6 ps at
+FF by the flow, 15 cells added (0.04%), none moved, no flop added, and one
+slew miss by 0.8 ps at the far end of one 149 um net (`net1713`, 13 loads).
+`make eco-count-trunk` passes. Its `signoff run --record` was cut off in
+DRC when the machine was replaced, so the trunk's ECO revision has no
+sign-off verdict. The databases of every run above were lost with that
+machine's build folder, and make rebuilds them from the committed flow.
 
 Every open item stands in `signoff/pending` with its figure.
 
@@ -97,19 +116,19 @@ Closed:
 
 Open:
 
-- Trunk, base revision: slew on 23 scan-enable pins of `u_hop_3`'s slice
-  (0.3395 ns at FF against 0.32), which needs that net's loads split between
-  drivers on routed parasitics, a routed round and a new sign-off run; and
-  the IR check's tool row (runs/trunk-grid-rail.rst).
+- Trunk, both revisions: the IR check's tool row (5.38% VDD and 5.74% VSS
+  on the base, because the command's solver puts each tile's current into
+  one node in the middle of each supply pin); its stand-in passes.
+- Trunk, ECO revision: no sign-off verdict (the run was cut off), the
+  slew miss on `net1713` by the flow's extraction (a second round that
+  splits or buffers it has not run), its hand-off views and release.
+- `signoff run --release` at the trunk, base and ECO revision: not run,
+  since an open item fails the release bars and the IR row is open.
 - Tile clocks: the register tree takes about 382 ps at SS and 242 ps at FF,
   not the 300 ps aimed at, and the SRAM branch leads the registers by 26.1
   to 70.8 ps at FF (runs/tile-repair.rst).
-- The trunk's ECO revision: its round has run once, on a copy of the previous
-  trunk build (setup +5.5 ps at SS at 888.9 ps, 2 cells added,
-  runs/eco-rounds.rst), and the ECO tile's views for it now build; no round
-  on the current base has finished, and the trunk's ECO sign-off run, its
-  hand-off views and the release have not been run.
-- `make signoff` has not been run again since the repair rounds.
+- `make signoff` has not been run end to end since the repair and ECO
+  rounds were added.
 - Mutant survivors at both levels (five each): each was traced to the ports
   and found equivalent there, so no bench check can catch it; no formal
   proof of the project backs the verdicts, and they stay counted as
@@ -122,27 +141,27 @@ Tile figures come from the signed-off tile of each revision: the base
 3d79364, and its `signoff run --record` from a clone of commit 7f6b6dd) and
 the ECO revision (its three rounds with the flow of commit 6f5a698, and its
 `signoff run --record` from the checkout at commit 3535f2a). Trunk figures come
-from the repaired trunk of commit bd3aae9's flow on the signed-off tile's
-views, and its `signoff run --record` from the checkout at commit d2c733a,
-unless the row says otherwise.
+from the trunk of commit bd3aae9's flow on the signed-off tile's views with
+its three repair rounds of commit 8918f8a, and its `signoff run --record`
+from the checkout at commit 8918f8a, unless the row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, base | 1.08 GHz (925.9 ps) at SS | tile: setup +13.0 ps, hold +21.6 ps at SS and +9.1 ps at FF; trunk: setup +18.0 ps at SS, hold +12.8 ps at FF | runs/tile-repair.rst, runs/trunk-grid-rail.rst |
-| Core clock, ECO | 1.125 GHz (888.9 ps) | tile: setup +1.2 ps at SS, hold +11.5 ps at FF, `SIGNOFF PASS`; trunk: +5.5 ps at SS and +10.2 ps at FF by the flow, from a trial round on the previous trunk build, no sign-off run | runs/eco-rounds.rst |
-| ECO changes | at most 2% of cells added and 5% moved, no flop added | tile: 0.57% added, 0.36% moved, no flop added | runs/eco-rounds.rst |
-| Fabric clock | 800 MHz | trunk: met (part of the setup and hold figures above) | runs/trunk-grid-rail.rst |
+| Core clock, base | 1.08 GHz (925.9 ps) at SS | tile: setup +13.0 ps, hold +21.6 ps at SS and +9.1 ps at FF; trunk: setup +22.1 ps at SS, hold +9.9 ps at FF | runs/tile-repair.rst, runs/trunk-slew-split.rst |
+| Core clock, ECO | 1.125 GHz (888.9 ps) | tile: setup +1.2 ps at SS, hold +11.5 ps at FF, `SIGNOFF PASS`; trunk: setup +4.8 ps at SS, hold +12.6 ps at FF by the flow's extraction, no sign-off verdict | runs/eco-rounds.rst |
+| ECO changes | at most 2% of cells added and 5% moved, no flop added | tile: 0.57% added, 0.36% moved, no flop added; trunk: 0.04% added (15 cells), none moved, no flop added | runs/eco-rounds.rst |
+| Fabric clock | 800 MHz | trunk: met (part of the setup and hold figures above) | runs/trunk-slew-split.rst |
 | Throughput | at most 288 cycles per pixel at 8 lanes (2,304 / `MAC_LANES`) | 288 cycles per pixel, tile and trunk benches | `make bench-tile`, `make bench-trunk` |
 | Tile cells | 28,000 estimated, at most 84,000 synthesized | 47,937 synthesized, 61,056 placed (61,403 in the ECO revision) | runs/tile-repair.rst, runs/eco-rounds.rst |
-| Trunk cells, own | 12,000 estimated, at most 36,000 synthesized | 26,968 synthesized, 37,219 placed | runs/trunk-grid-rail.rst |
-| SLVT share | at most 32% per level | tile 3.5% (ECO revision 5.4%); trunk 0.51% | runs/tile-repair.rst, runs/eco-rounds.rst, runs/trunk-grid-rail.rst |
+| Trunk cells, own | 12,000 estimated, at most 36,000 synthesized | 26,968 synthesized, 37,460 placed | runs/trunk-slew-split.rst |
+| SLVT share | at most 32% per level | tile 3.5% (ECO revision 5.4%); trunk 0.94% (ECO revision 0.95%) | runs/tile-repair.rst, runs/eco-rounds.rst, runs/trunk-slew-split.rst |
 | Tile utilization at start | 53% | 52.8% at the start, 57.4% after the first repair round | runs/tile-control-trees.rst, runs/tile-repair.rst |
 | Channels between tiles | at most 12 um | 12.00 um | `make signoff-floorplan` on the final layouts |
 | Routing layers | tile M1 to M5, trunk M1 to M7 | tile routed in M2 to M5, trunk in M2 to M7 | runs/signoff-first.rst, runs/trunk-route.rst |
-| Static IR drop | 1.0% tile, 2.0% trunk | tile 0.73% (ECO revision passes too); trunk: sign-off's solver 5.38% VDD and 5.74% VSS (tool row), `make ir-tiles` 0.393% VDD and 0.394% VSS | runs/tile-repair.rst, runs/trunk-grid-rail.rst |
-| DRC, LVS | no class beyond a stock block's | tile (both revisions) and trunk: DRC passes, LVS passes, 0 router violations | runs/tile-repair.rst, runs/eco-rounds.rst, runs/trunk-grid-rail.rst |
+| Static IR drop | 1.0% tile, 2.0% trunk | tile 0.73% (ECO revision passes too); trunk: sign-off's solver 5.38% VDD and 5.74% VSS (tool row), `make ir-tiles` 0.398% VDD and 0.394% VSS | runs/tile-repair.rst, runs/trunk-slew-split.rst |
+| DRC, LVS | no class beyond a stock block's | tile (both revisions) and trunk: DRC passes, LVS passes, 0 router violations | runs/tile-repair.rst, runs/eco-rounds.rst, runs/trunk-slew-split.rst |
 | Outline | trunk 1.8 to 2.2 times as wide as tall and at most 352,000 um2, tile at most 36,000 um2 | trunk 832.48 x 417.22 um, 1.995 to 1, 347,327 um2; tile 88.56 x 401.22 um, 35,532 um2, both routed | runs/tile-outline.rst, runs/trunk-outline.rst |
-| Power | (no limit) | tile 65.0 mW (66.9 mW at 888.9 ps); trunk 537.6 mW, each tile with its own run | sign-off runs above |
+| Power | (no limit) | tile 65.0 mW (66.9 mW at 888.9 ps); trunk 537.6 mW, each tile with its own run; the trunk's ECO revision has no sign-off power figure | sign-off runs above |
 | Mutants | 26 of 30, 14 of 20 in control logic | tile 93% and 85%; trunk meets both bars | `make bench-tile`, `make bench-trunk` |
 | Coverage | 90% of lines and branches | tile 100% of lines, 99.6% of branches; trunk 99.1% and 98.7% | runs/signoff-first.rst, `signoff run --only coverage` |
 
