@@ -37,18 +37,30 @@ proc hold_buffers_to_loads {distance_um} {
   utl::info FLW 980 "$count new buffers moved to their loads"
 }
 
+proc load_span {loads dbu} {
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+}
+
 # A buffer that drives a column of scan enable pins from one end reached
 # 0.34 ns of slew at FF on its routed wire (0.32 ns limit), where the
 # placement estimate of the slew repair had passed it: the wire's
 # resistance, not the driver, sets that slew. A net whose routed slew at a
 # load is above the threshold, with more loads than a group, has its loads
 # split by bisection of their spread into groups, each behind a buffer at
-# its centre.
-proc split_slow_loads {slew_ps group_size buffer_cell} {
+# its centre. With a span, a group wider than the span is bisected too, and
+# a net with fewer loads is split when its loads spread wider.
+proc split_slow_loads {slew_ps group_size buffer_cell {span_um 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set nets 0
   set buffers 0
+  set prefix split_${::round}
+  if {$span_um > 0} {
+    append prefix _span
+  }
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} continue
     set drivers 0
@@ -63,7 +75,8 @@ proc split_slow_loads {slew_ps group_size buffer_cell} {
         }
       }
     }
-    if {$drivers != 1 || [llength $loads] <= $group_size || [llength [$net getBTerms]]} continue
+    if {$drivers != 1 || [llength $loads] < 2 || [llength [$net getBTerms]]} continue
+    if {[llength $loads] <= $group_size && ($span_um <= 0 || [load_span $loads $dbu] <= $span_um)} continue
     set worst 0.0
     foreach load $loads {
       set slew [get_property [get_pins [lindex $load 0]] slew_max]
@@ -77,7 +90,8 @@ proc split_slow_loads {slew_ps group_size buffer_cell} {
     set split {}
     while {[llength $groups]} {
       set groups [lassign $groups group]
-      if {[llength $group] <= $group_size} {
+      if {[llength $group] <= $group_size && ($span_um <= 0 || [llength $group] < 2 ||
+          [load_span $group $dbu] <= $span_um)} {
         lappend split $group
         continue
       }
@@ -94,7 +108,7 @@ proc split_slow_loads {slew_ps group_size buffer_cell} {
       set y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / double([llength $group] * $dbu)}]
       incr buffers
       insert_buffer -buffer_cell $buffer_cell -load_pins [lmap load $group { lindex $load 0 }] \
-        -location [list $x $y] -buffer_name split_${::round}_$buffers -net_name split_${::round}_net_$buffers
+        -location [list $x $y] -buffer_name ${prefix}_$buffers -net_name ${prefix}_net_$buffers
     }
     utl::info FLW 981 [format "%s: %d loads, routed slew %.1f ps, split into %d groups" \
       [$net getName] [llength $loads] $worst [llength $split]]
@@ -153,10 +167,14 @@ dict set eco_rounds split {
 
 # ECO revision at 888.9 ps on the ECO tile's views. Setup takes Vt swaps,
 # which keep every pin, and sizing. Slew repair then buffers, and hold is
-# repaired last.
+# repaired last. A first run of this round routed one BUFx16f net with 13
+# loads over 149 um (net1713) to 0.3208 ns at FF, below the split's load
+# count: nets over 75% of the limit whose loads spread over 60 um are split
+# by span too.
 dict set eco_rounds setup {
   repair_timing -setup -setup_margin 5 -sequence vt_swap,sizeup -verbose
   split_slow_loads 160 24 BUFx12f_ASAP7_75t_R
+  split_slow_loads 240 24 BUFx12f_ASAP7_75t_R 60
   repair_slew -slew_margin 10 -cap_margin 10 -verbose
   repair_timing -hold -hold_margin 10 -setup_margin 20 -verbose
   repair_hold_loads 10
