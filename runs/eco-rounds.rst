@@ -364,3 +364,15 @@ on it was not run. ``make eco-count-trunk`` on the two final DEFs::
 off part way through DRC (264 of 706 windows) when the machine was
 replaced, and its database was lost with the build folder, so this round
 has no sign-off figures.
+
+Span split for the next trunk round
+-----------------------------------
+
+The round's split passed ``net1713`` by because its 13 loads fit in one
+group, and the wire's length (149 um), not the load count, set its slew.
+``split_slow_loads`` now takes an optional span: a group of loads wider than
+the span is bisected as well, and a net whose loads spread wider than it is
+split even with few loads. The ``setup`` round calls it a second time, after
+the split by count, for nets over 240 ps (75% of the limit) at a span of 60
+um; the base rounds call it without a span and are unchanged. No round has
+run with it yet.
