@@ -176,3 +176,113 @@ as before: the tile 100% of lines and 99.6% of branches, the trunk 99.1% and
 98.7%. Bench and mutant times did not grow, since the benches are
 unchanged.
 
+Checks of internal state
+------------------------
+
+Every survivor changes state that the ports never show, so checks of that
+state were tried in a working copy of the benches. The mutants check simulates
+each mutant on a flattened netlist in which only the SRAM model
+``fakeram_256x128`` and the clock-gate cell ``ICGx1_ASAP7_75t_L`` keep their
+module names and instance paths. The checks were therefore bound with ``bind``
+to those two cell types. They paused from a reset until two cycles after
+``rst_n`` of ``npu_tile`` rose, or 24 cycles after ``core_rst_n`` of
+``npu_trunk`` rose (the ports' bound in the Interface chapter, section
+Resets). Three more checks were bound to ``npu_tile_seq``, ``npu_conv`` and
+``npu_skip_add``, which exist only in the RTL benches.
+
+Sign-off's design check refuses a bench that reaches inside the design, and a
+``bind`` counts as such, so none of these checks is in the repository and the
+benches stay unchanged:
+
+::
+
+   signoff run signoff/tile.toml -j 3 --only lock,design,bench --out OUT
+   PASS  lock         2 of 2 items passed, 0 s
+   FAIL  design       13 of 14 items passed, 8 s
+           fail bench/inside: 6 places where the bench reaches inside the design:
+           tb/npu_tile_checks.sv:297 bind npu_tile, tb/npu_tile_checks.sv:298 bind
+           fakeram_256x128, tb/npu_tile_checks.sv:299 bind ICGx1_ASAP7_75t_L, ...
+   PASS  bench        11 of 11 items passed, 51 s
+
+With the checks the mutants check caught 30 of 30 and 19 of 20 at the tile,
+and 28 of 30 and 19 of 20 at the trunk with the same mutant proved equivalent
+(``--only mutants -j 3``, 134 s and 940 s). Run one after another without a
+mutant, the trunk's ten bench runs took 46 s with the checks against 20 s
+without them, over the 40 s that the bench may take, so the gate checks would
+also have to be made cheaper. The tile's eight took 8.2 s against 6.2 s. Each
+check that caught a mutant failed in that mutant's own run, and the three RTL
+checks failed in the tile bench on a copy of the RTL with the change made by
+hand (``test=workload``, and ``test=resets`` for the slot counter).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mutant
+     - Check tried
+     - Caught with it
+     - Reason if not
+   * - tile 25
+     - a row-buffer or skip macro is never enabled in two consecutive cycles
+     - yes
+     -
+   * - tile 29
+     - a read register's clock gate opens only at the edge after a read of
+       its macro
+     - yes
+     -
+   * - tile 93
+     - none
+     - no
+     - ``xfer_bank_q`` differs only after a tile reset that falls between a
+       skip read and its capture two cycles later, which no run applies, and
+       no cell pin shows it
+   * - tile 99
+     - each group of the output register loads at most once a slot
+     - yes
+     -
+   * - tile 109
+     - the transfer across the gap lasts at most four cycles, and each part
+       register beside bank 1 loads in no two consecutive cycles
+     - yes
+     -
+   * - trunk 3
+     - the clock pin of a read register's gate rises with ``core_clk``,
+       judged at each falling edge
+     - yes
+     -
+   * - trunk 21
+     - the skip add's step counter is 0 while idle (RTL only)
+     - no
+     - the counter has no name in the flattened netlist, and no macro or
+       gate pin shows it
+   * - trunk 26
+     - conv1 and conv2 read every tap as zero in a slot in which they close
+       no output (RTL only)
+     - no
+     - as trunk 21, the masks reach only data registers
+   * - trunk 109
+     - the slot counter is cleared in the first cycle after a reset (RTL only)
+     - no
+     - as trunk 21
+   * - trunk 110
+     - as tile 29
+     - yes
+     -
+
+The figures of record stay those of the unchanged benches. The mutants check
+was run on them once more, with the same draw and verdicts as in the table
+above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``signoff run signoff/tile.toml -j 3 --only lock,design,bench --out OUT``
+     - PASS, bench 11 of 11 in 53 s, ``bench_cycles`` 94,289
+   * - ``signoff run signoff/trunk.toml -j 3 --only lock,design,bench --out OUT``
+     - PASS, bench 14 of 14 in 47 s, ``bench_cycles`` 157,447
+   * - ``signoff run signoff/tile.toml -j 3 --only mutants --out OUT``
+     - PASS in 175 s, 28 of 30 and 17 of 20
+   * - ``signoff run signoff/trunk.toml -j 2 --only mutants --out OUT``
+     - PASS in 1,108 s, 27 of 30 and 18 of 20, one proved equivalent
