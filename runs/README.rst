@@ -652,6 +652,36 @@ detailed router's count at the end of routing.
      - 0
      - 8,156
      - 61,403
+   * - tile-rebuild, routed base
+     - tile
+     - GDS
+     - -73.3
+     - -724
+     - -9.0
+     - 
+     - 0
+     - 7,903
+     - 58,713
+   * - tile-rebuild, repair round
+     - tile
+     - repair round, GDS
+     - +12.7
+     - 0
+     - -6.5
+     - 
+     - 0
+     - 8,072
+     - 60,620
+   * - tile-rebuild, settle round (signed off)
+     - tile
+     - repair round, GDS
+     - +26.0
+     - 0
+     - +10.7
+     - 
+     - 0
+     - 8,119
+     - 61,101
 
 The trunk-clock-balance rows use the routed tile's views; the trunk-outline
 rows use views of the new tile from its global route; the signoff-clean and

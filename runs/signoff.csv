@@ -2,19 +2,19 @@ name,figure,value
 tile,bench_cycles,94289
 tile,bench_mac_lanes,8
 tile,bench_pixel_cycles,288
-tile,cell_area_um2,8115.72
+tile,cell_area_um2,8118.71
 tile,core_area_um2,33434.9
 tile,die_area_um2,35532
 tile,excepted_endpoints,0
 tile,exceptions,1
-tile,hold_slack_ns,0.009112
+tile,hold_slack_ns,0.010701
 tile,period_ns,0.9259
 tile,pixel_lane_cycles,2304
-tile,power_mw,64.9901
-tile,setup_slack_ns,0.012954
+tile,power_mw,65.0018
+tile,setup_slack_ns,0.026042
 tile,synth_cells,47937
 tile,timed_endpoints,29010
-tile,wire_length_um,527601
+tile,wire_length_um,527388
 tile_eco,bench_cycles,94289
 tile_eco,bench_mac_lanes,8
 tile_eco,bench_pixel_cycles,288

@@ -1,0 +1,101 @@
+Tile rebuilt from an empty build folder
+=======================================
+
+The build folder that held every earlier database was lost with the machine
+that held it. The tile was rebuilt from an empty folder with
+``make NUM_CORES=8 trunk-tile-views`` (synthesis, the flow, both repair
+rounds and the trunk's views of the tile), on the flow of commit 8918f8a,
+whose tile flow files are those of every later commit up to this record. It
+took 2 hours 44 minutes: 70 minutes to the routed base, 46.1 minutes for the
+first round and 35.7 minutes for the second.
+
+Reproduction
+------------
+
+Up to the routed base the rebuilt tile equals the recorded one at every
+stage read: global route -15.6 ps at SS (11 endpoints), +2.6 ps hold at FF
+and -52.6 ps at 888.9 ps, and after routing -73.3 ps, -9.0 ps at FF, 136
+slew misses and 58,713 cells, as in runs/tile-control-trees.rst. The first
+repair round made the same edits (1,907 cells added, 241 resized, 697
+swapped in Vt, 154 moved), but its route read differently, and from there
+the tile is a new one::
+
+   after slow: setup WNS 12.7 ps, TNS 0.0 ps, hold WNS 8.2 ps, TNS 0.0 ps
+   after fast: setup WNS 222.9 ps, TNS 0.0 ps, hold WNS -6.5 ps, TNS -11.4 ps
+   after: failing endpoints setup 0, hold 2; slew violations 7, capacitance 0
+
+The record of that round (runs/tile-repair.rst) gives +9.0 ps, -6.7 ps at
+two endpoints and 11 slew misses. The second round then added 481 cells
+where it had added 436. The thread count was the same, and the cause was
+not traced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Recorded tile
+     - Rebuilt tile
+   * - Setup WNS at SS (ps)
+     - +13.0
+     - +26.0
+   * - Hold WNS at FF (ps)
+     - +9.1
+     - +10.7
+   * - Slew misses
+     - 0
+     - 0
+   * - Setup at SS at 888.9 ps (ps)
+     - -24.0, 5 endpoints
+     - -11.0, 2 endpoints
+   * - SRAM lead at FF (ps)
+     - 26.1 to 70.8
+     - 30.4 to 69.0
+   * - SRAM lead at SS (ps)
+     - 53.8 to 105.3
+     - 58.0 to 105.8
+   * - Cells, SLVT
+     - 61,056, 3.48%
+     - 61,101, 3.50%
+
+Setup and hold figures are the flow's own after the second round's route.
+The worst SRAM paths keep 194.6 ps of setup into the macros and 13.0 ps of
+hold at their inputs, and read data keeps 203.9 ps of setup and 79.8 ps of
+hold. The register tree's mean insertion is 382.9 ps at SS and 242.1 ps at
+FF, as before.
+
+Sign-off
+--------
+
+``signoff run signoff/tile.toml -j 4 --record`` on the rebuilt tile (checkout
+at commit 71d713c, 25 minutes)::
+
+   SIGNOFF PASS tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sign-off
+   * - Setup slack at SS, func
+     - +26.0 ps
+   * - Hold slack at FF
+     - +10.7 ps
+   * - Port-register skew
+     - 35.2 ps
+   * - Clock slew
+     - 48.2 ps
+   * - Static IR drop
+     - 0.73% (5.08 mV)
+   * - DRC, router violations
+     - 0, 0
+   * - Power
+     - 65.0 mW
+   * - Mutants
+     - 93.3% of all, 85% in control logic
+   * - Coverage
+     - 100% of lines, 99.6% of branches
+   * - Cells placed
+     - 61,101
+
+The run wrote its figures to runs/signoff.csv, so the tile's row there is
+this tile's. The trunk's views in ``build/trunk/tile`` come from this tile.

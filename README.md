@@ -36,12 +36,16 @@ stage times measured in the runs below add up to about 10 hours at 8
 threads. The results below come from those stages run by their own make
 targets, each from the saved database of the stage before.
 
-Tile, base revision at 925.9 ps: **`SIGNOFF PASS`** (27 checks passed;
-setup +13.0 ps at SS, hold +9.1 ps at FF, port-register skew 33.4 ps, no
-slew misses, IR drop 0.73%), after two repair rounds on its routed database
-(`make tile-repair`, runs/tile-repair.rst), from a clone of commit 7f6b6dd.
-`signoff run signoff/tile.toml --release` on the same layout (checkout at
-commit 54923be) gives `SIGNOFF PASS` too (29 checks passed).
+Tile, base revision at 925.9 ps: **`SIGNOFF PASS`** (28 checks passed;
+setup +26.0 ps at SS, hold +10.7 ps at FF, port-register skew 35.2 ps, no
+slew misses, IR drop 0.73%), on the tile rebuilt from an empty build folder
+with the flow of commit 8918f8a and its two repair rounds (`make
+tile-repair`), recorded by `signoff run --record` from the checkout at
+commit 71d713c (runs/tile-rebuild.rst). The rebuild equals the earlier
+signed-off tile up to its first repair round's route and differs from
+there (61,101 cells against 61,056). The earlier tile's `--release` run
+(checkout at commit 54923be) gave `SIGNOFF PASS` with 29 checks passed; no
+release run has read the rebuilt tile.
 
 Tile, ECO revision at 888.9 ps: **`SIGNOFF PASS`** (29 checks passed,
 `frozen` and `equiv` against the base among them; setup +1.2 ps at SS, hold
