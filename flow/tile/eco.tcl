@@ -247,6 +247,15 @@ dict set eco_rounds wire {
   repair_timing -setup -setup_margin 30 -sequence vt_swap,sizeup -verbose
 }
 
+# Fourth round, on the third round's routed tile and the flow's extraction
+# of it. On the rebuilt base each routed round lost 23 to 40 ps against its
+# estimate, and the third ended at -13.3 ps on three conv1 accumulators.
+# Vt swaps keep every wire, so this round routes nothing and its estimate
+# is its result.
+dict set eco_rounds swap {
+  repair_timing -setup -setup_margin 15 -sequence vt_swap -verbose
+}
+
 # a second round on the first round's extracted parasitics
 dict set eco_rounds hold {
   repair_timing -setup -setup_margin 30 -sequence vt_swap,sizeup -verbose
