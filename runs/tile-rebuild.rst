@@ -99,3 +99,49 @@ at commit 71d713c, 25 minutes)::
 
 The run wrote its figures to runs/signoff.csv, so the tile's row there is
 this tile's. The trunk's views in ``build/trunk/tile`` come from this tile.
+
+ECO rounds on the rebuilt tile
+------------------------------
+
+``make NUM_CORES=8 tile-eco`` ran the ECO revision's three rounds on the
+rebuilt base at 888.9 ps, the first with the parasitics of a ``signoff run
+signoff/tile.toml --only parasitics`` on that base. Each round routes the tile
+afresh, and each lost 23 to 40 ps against its estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Before (ps)
+     - Edits, estimate (ps)
+     - Routed (ps)
+     - Hold at FF (ps)
+     - Cells added, resized, swapped in Vt
+     - Run time (min)
+   * - ``setup``
+     - -11.0
+     - 
+     - -37.5, 7 endpoints
+     - +12.1
+     - 119, 235, 848
+     - 43.4
+   * - ``resize``
+     - -37.5
+     - +30.8
+     - -9.2, 5 endpoints
+     - +11.8
+     - 55, 110, 369
+     - 37.8
+   * - ``wire``
+     - -9.2
+     - +13.7
+     - -13.3, 3 endpoints
+     - +14.0
+     - 125, 6, 24
+     - 38.0
+
+Setup is at SS at 888.9 ps, by the flow's extraction after each round's
+route. The earlier tile's rounds ended at +1.2 ps at sign-off
+(runs/eco-rounds.rst). Here the last misses are conv1's broadcast
+``pass4`` into the lane accumulators (``u_conv1/g_lane[6].u_lane/acc[22]``,
+23 cells), which the third round's estimate had at +13.7 ps.
