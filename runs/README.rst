@@ -652,7 +652,7 @@ detailed router's count at the end of routing.
      - 0
      - 8,156
      - 61,403
-   * - tile-rebuild, routed base
+   * - rebuild, tile routed base
      - tile
      - GDS
      - -73.3
@@ -662,7 +662,7 @@ detailed router's count at the end of routing.
      - 0
      - 7,903
      - 58,713
-   * - tile-rebuild, repair round
+   * - rebuild, tile repair round
      - tile
      - repair round, GDS
      - +12.7
@@ -672,7 +672,7 @@ detailed router's count at the end of routing.
      - 0
      - 8,072
      - 60,620
-   * - tile-rebuild, settle round (signed off)
+   * - rebuild, tile settle round (signed off)
      - tile
      - repair round, GDS
      - +26.0

@@ -1,8 +1,14 @@
-Tile rebuilt from an empty build folder
-=======================================
+Levels rebuilt from an empty build folder
+=========================================
 
 The build folder that held every earlier database was lost with the machine
-that held it. The tile was rebuilt from an empty folder with
+that held it, so each level is built again from an empty folder with the
+committed flow, stage by stage with its own make targets.
+
+Tile
+----
+
+The tile was rebuilt from an empty folder with
 ``make NUM_CORES=8 trunk-tile-views`` (synthesis, the flow, both repair
 rounds and the trunk's views of the tile), on the flow of commit 8918f8a,
 whose tile flow files are those of every later commit up to this record. It
@@ -10,7 +16,7 @@ took 2 hours 44 minutes: 70 minutes to the routed base, 46.1 minutes for the
 first round and 35.7 minutes for the second.
 
 Reproduction
-------------
+~~~~~~~~~~~~
 
 Up to the routed base the rebuilt tile equals the recorded one at every
 stage read: global route -15.6 ps at SS (11 endpoints), +2.6 ps hold at FF
@@ -64,7 +70,7 @@ hold. The register tree's mean insertion is 382.9 ps at SS and 242.1 ps at
 FF, as before.
 
 Sign-off
---------
+~~~~~~~~
 
 ``signoff run signoff/tile.toml -j 4 --record`` on the rebuilt tile (checkout
 at commit 71d713c, 25 minutes)::
@@ -101,7 +107,7 @@ The run wrote its figures to runs/signoff.csv, so the tile's row there is
 this tile's. The trunk's views in ``build/trunk/tile`` come from this tile.
 
 ECO rounds on the rebuilt tile
-------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make NUM_CORES=8 tile-eco`` ran the ECO revision's three rounds on the
 rebuilt base at 888.9 ps, the first with the parasitics of a ``signoff run
@@ -145,3 +151,31 @@ route. The earlier tile's rounds ended at +1.2 ps at sign-off
 (runs/eco-rounds.rst). Here the last misses are conv1's broadcast
 ``pass4`` into the lane accumulators (``u_conv1/g_lane[6].u_lane/acc[22]``,
 23 cells), which the third round's estimate had at +13.7 ps.
+
+Trunk
+-----
+
+``make NUM_CORES=8 trunk-repair`` started on the rebuilt tile's views
+(checkout at commit 71d713c, whose trunk flow is that of commit 8918f8a for
+the base). The trunk reached its routed base in 72 minutes. With new tile
+views it is a new trunk, and it differs from the earlier one from the
+routed base on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Earlier trunk, setup SS / hold FF (ps)
+     - Rebuilt trunk, setup SS / hold FF (ps)
+   * - Routed
+     - -14.4 / -17.8, 23 slew misses
+     - +1.1 / -30.9 (164 endpoints)
+   * - First repair round
+     - +8.9 / +7.8, 28 slew misses
+     - +3.6 / +7.5, 75 slew misses
+
+The first round added 2,281 cells (37,504 in all, SLVT 0.38%) in 61.6
+minutes at 17.2 GB. The figures are the flow's own, both corners in one
+session. The second and third rounds, which split the slow high-fanout nets
+and settle slew and hold, had not finished when this record was written,
+and no sign-off run has read the rebuilt trunk.

@@ -41,7 +41,7 @@ setup +26.0 ps at SS, hold +10.7 ps at FF, port-register skew 35.2 ps, no
 slew misses, IR drop 0.73%), on the tile rebuilt from an empty build folder
 with the flow of commit 8918f8a and its two repair rounds (`make
 tile-repair`), recorded by `signoff run --record` from the checkout at
-commit 71d713c (runs/tile-rebuild.rst). The rebuild equals the earlier
+commit 71d713c (runs/rebuild.rst). The rebuild equals the earlier
 signed-off tile up to its first repair round's route and differs from
 there (61,101 cells against 61,056). The earlier tile's `--release` run
 (checkout at commit 54923be) gave `SIGNOFF PASS` with 29 checks passed; no
@@ -151,18 +151,18 @@ from the checkout at commit 8918f8a, unless the row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, base | 1.08 GHz (925.9 ps) at SS | tile: setup +26.0 ps, hold +26.0 ps at SS and +10.7 ps at FF; trunk: setup +22.1 ps at SS, hold +9.9 ps at FF | runs/tile-rebuild.rst, runs/trunk-slew-split.rst |
+| Core clock, base | 1.08 GHz (925.9 ps) at SS | tile: setup +26.0 ps, hold +26.0 ps at SS and +10.7 ps at FF; trunk: setup +22.1 ps at SS, hold +9.9 ps at FF | runs/rebuild.rst, runs/trunk-slew-split.rst |
 | Core clock, ECO | 1.125 GHz (888.9 ps) | tile: setup +1.2 ps at SS, hold +11.5 ps at FF, `SIGNOFF PASS`; trunk: setup +4.8 ps at SS, hold +12.6 ps at FF by the flow's extraction, no sign-off verdict | runs/eco-rounds.rst |
 | ECO changes | at most 2% of cells added and 5% moved, no flop added | tile: 0.57% added, 0.36% moved, no flop added; trunk: 0.04% added (15 cells), none moved, no flop added | runs/eco-rounds.rst |
 | Fabric clock | 800 MHz | trunk: met (part of the setup and hold figures above) | runs/trunk-slew-split.rst |
 | Throughput | at most 288 cycles per pixel at 8 lanes (2,304 / `MAC_LANES`) | 288 cycles per pixel, tile and trunk benches | `make bench-tile`, `make bench-trunk` |
-| Tile cells | 28,000 estimated, at most 84,000 synthesized | 47,937 synthesized, 61,101 placed (61,403 in the earlier tile's ECO revision) | runs/tile-rebuild.rst, runs/eco-rounds.rst |
+| Tile cells | 28,000 estimated, at most 84,000 synthesized | 47,937 synthesized, 61,101 placed (61,403 in the earlier tile's ECO revision) | runs/rebuild.rst, runs/eco-rounds.rst |
 | Trunk cells, own | 12,000 estimated, at most 36,000 synthesized | 26,968 synthesized, 37,460 placed | runs/trunk-slew-split.rst |
-| SLVT share | at most 32% per level | tile 3.5% (ECO revision 5.4%); trunk 0.94% (ECO revision 0.95%) | runs/tile-rebuild.rst, runs/eco-rounds.rst, runs/trunk-slew-split.rst |
+| SLVT share | at most 32% per level | tile 3.5% (ECO revision 5.4%); trunk 0.94% (ECO revision 0.95%) | runs/rebuild.rst, runs/eco-rounds.rst, runs/trunk-slew-split.rst |
 | Tile utilization at start | 53% | 52.8% at the start, 57.4% after the first repair round | runs/tile-control-trees.rst, runs/tile-repair.rst |
 | Channels between tiles | at most 12 um | 12.00 um | `make signoff-floorplan` on the final layouts |
 | Routing layers | tile M1 to M5, trunk M1 to M7 | tile routed in M2 to M5, trunk in M2 to M7 | runs/signoff-first.rst, runs/trunk-route.rst |
-| Static IR drop | 1.0% tile, 2.0% trunk | tile 0.73% (ECO revision passes too); trunk: sign-off's solver 5.38% VDD and 5.74% VSS (tool row), `make ir-tiles` 0.398% VDD and 0.394% VSS | runs/tile-rebuild.rst, runs/trunk-slew-split.rst |
+| Static IR drop | 1.0% tile, 2.0% trunk | tile 0.73% (ECO revision passes too); trunk: sign-off's solver 5.38% VDD and 5.74% VSS (tool row), `make ir-tiles` 0.398% VDD and 0.394% VSS | runs/rebuild.rst, runs/trunk-slew-split.rst |
 | DRC, LVS | no class beyond a stock block's | tile (both revisions) and trunk: DRC passes, LVS passes, 0 router violations | runs/tile-repair.rst, runs/eco-rounds.rst, runs/trunk-slew-split.rst |
 | Outline | trunk 1.8 to 2.2 times as wide as tall and at most 352,000 um2, tile at most 36,000 um2 | trunk 832.48 x 417.22 um, 1.995 to 1, 347,327 um2; tile 88.56 x 401.22 um, 35,532 um2, both routed | runs/tile-outline.rst, runs/trunk-outline.rst |
 | Power | (no limit) | tile 65.0 mW (66.9 mW at 888.9 ps); trunk 537.6 mW, each tile with its own run; the trunk's ECO revision has no sign-off power figure | sign-off runs above |
