@@ -25,16 +25,21 @@ The RTL is frozen from commit 8833aa5, the RTL of the benches, mutants,
 coverage and both flows' runs below. From that commit on, an RTL change
 needs a reason from a report, a review or a failing test.
 
-The design is **not signed off**: the tile gives `SIGNOFF PASS` in both
-revisions, the trunk in neither. `make signoff` has run once end to end
-from an empty build folder, on a fresh clone of commit 7a0b7c2 (4 hours 56
-minutes, 19 steps passed and 3 failed, runs/signoff-clean.rst), and has not
-been run again since each level gained its repair and ECO rounds. Its
+The design is **not signed off**. The build folder that held every
+database of the runs below was lost with the machine that held it, and the
+levels are being built again from an empty folder with the committed flow
+(runs/rebuild.rst). The tile is rebuilt and signed off again in the base
+revision; its ECO revision, the trunk and the trunk's ECO revision are not
+yet rebuilt to sign-off, so their figures below are those of the earlier
+layouts, each with its run and commit. `make signoff` has run once end to
+end from an empty build folder, on a fresh clone of commit 7a0b7c2 (4 hours
+56 minutes, 19 steps passed and 3 failed, runs/signoff-clean.rst), and has
+not been run again since each level gained its repair and ECO rounds. Its
 longest chain is now the tile's flow and two repair rounds, the trunk's
 flow, its three repair rounds, its ECO round and the ECO sign-off run: the
-stage times measured in the runs below add up to about 10 hours at 8
-threads. The results below come from those stages run by their own make
-targets, each from the saved database of the stage before.
+stage times measured in the rebuild add up to about 10 hours at 8
+threads, so the stages are run by their own make targets, each from the
+saved database of the stage before.
 
 Tile, base revision at 925.9 ps: **`SIGNOFF PASS`** (28 checks passed;
 setup +26.0 ps at SS, hold +10.7 ps at FF, port-register skew 35.2 ps, no
