@@ -152,6 +152,25 @@ route. The earlier tile's rounds ended at +1.2 ps at sign-off
 ``pass4`` into the lane accumulators (``u_conv1/g_lane[6].u_lane/acc[22]``,
 23 cells), which the third round's estimate had at +13.7 ps.
 
+Two fourth rounds were tried on the third round's routed tile and its
+extraction, with ``repair_timing -setup -setup_margin 15 -sequence vt_swap``
+alone. It swapped no cell in Vt, since none on those paths had a faster
+flavor left that helped, but swapped the inputs of six cells, which took
+the estimate to +7.6 ps. Swapped pins change nets, so the round routed:
+
+- Routed afresh, as every round does, it read -22.0 ps at four endpoints
+  (hold +14.2 ps at FF), 39.7 minutes.
+- With the wires of unchanged nets kept and only the six changed nets
+  unrouted, the detailed router's first iteration routed every net again
+  over the kept wires and stood at 769,347 violations at 30% of it. It was
+  stopped.
+
+Neither is kept, so the ECO tile on the rebuilt base stands at -13.3 ps by
+the flow's extraction after the ``wire`` round, and no sign-off run has
+read it. The rounds lose more to routing afresh than the margins that they
+aim at; a round that reroutes only the changed nets would need the router
+to keep the other wires, which this attempt did not achieve.
+
 Trunk
 -----
 

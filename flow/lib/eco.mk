@@ -25,7 +25,7 @@ TRUNK_ECO_ORFS = $(TRUNK_FLOW_RUN) TILE_VIEWS=$(TRUNK_ECO_VIEWS) TILE_GDS=$(TILE
 # One round a level: a round costs a whole detailed route, and the setup
 # round repairs hold and slew too. A second round on the first round's
 # extraction (hold) is defined in the level's settings.
-TILE_ECO_ROUNDS ?= setup resize wire swap
+TILE_ECO_ROUNDS ?= setup resize wire
 TRUNK_ECO_ROUNDS ?= setup
 
 .PHONY: tile-repair trunk-repair tile-eco trunk-eco trunk-eco-views eco-count-tile eco-count-trunk eco-count-fault

@@ -294,9 +294,23 @@ if {[info exists ::env(ECO_EDITS_ONLY)] && $::env(ECO_EDITS_ONLY)} {
 # the whole level whatever a round had changed, while the wires kept beside
 # the changed cells left the scan inputs of unchanged flops without an
 # access point (DRT-1231) in three tile rounds and a port net broken in a
-# trunk round. A round that the level's settings list in eco_keep_wires
-# loses only the wires of changed nets and of the cells that it added,
-# resized or moved, so that its estimate holds for every other net.
+# trunk round.
+set changed_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $start_nets $name] || [dict get $start_nets $name] ne [net_pins $net]} {
+    incr changed_nets
+  }
+}
+set route_level [expr {$changed_nets || [llength $added] || [llength $resized] || [llength $moved]}]
+if {$route_level} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 proc destroy_wires {insts} {
   foreach inst $insts {
     foreach iterm [$inst getITerms] {
@@ -304,32 +318,6 @@ proc destroy_wires {insts} {
       if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
-    }
-  }
-}
-set changed_nets 0
-set changed {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {![dict exists $start_nets $name] || [dict get $start_nets $name] ne [net_pins $net]} {
-    incr changed_nets
-    lappend changed $net
-  }
-}
-set route_level [expr {$changed_nets || [llength $added] || [llength $resized] || [llength $moved]}]
-set keep_wires [expr {[info exists eco_keep_wires] && $round in $eco_keep_wires}]
-if {$route_level && $keep_wires} {
-  foreach net $changed {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  destroy_wires [concat $added $resized $moved]
-} elseif {$route_level} {
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
     }
   }
 }

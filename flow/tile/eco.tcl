@@ -247,17 +247,6 @@ dict set eco_rounds wire {
   repair_timing -setup -setup_margin 30 -sequence vt_swap,sizeup -verbose
 }
 
-# Fourth round, on the third round's routed tile and the flow's extraction
-# of it. On the rebuilt base each round routed afresh lost 23 to 40 ps
-# against its estimate, and the third ended at -13.3 ps on three conv1
-# accumulators. This round keeps every wire that it does not change, so
-# that its estimate holds: routed afresh, the same edits (pin swaps on six
-# cells, +7.6 ps by estimate) read -22.0 ps.
-dict set eco_rounds swap {
-  repair_timing -setup -setup_margin 15 -sequence vt_swap -verbose
-}
-lappend eco_keep_wires swap
-
 # a second round on the first round's extracted parasitics
 dict set eco_rounds hold {
   repair_timing -setup -setup_margin 30 -sequence vt_swap,sizeup -verbose
