@@ -52,7 +52,7 @@ there (61,101 cells against 61,056). The earlier tile's `--release` run
 (checkout at commit 54923be) gave `SIGNOFF PASS` with 29 checks passed; no
 release run has read the rebuilt tile.
 
-Tile, ECO revision at 888.9 ps: **`SIGNOFF PASS`** (29 checks passed,
+Tile, ECO revision at 888.9 ps, on the earlier base: **`SIGNOFF PASS`** (29 checks passed,
 `frozen` and `equiv` against the base among them; setup +1.2 ps at SS, hold
 +11.5 ps at FF, 0.57% of cells added and 0.36% moved, SLVT 5.4%, 66.9 mW),
 after three ECO rounds on the signed-off base (`make tile-eco`, flow of
@@ -60,7 +60,12 @@ commit 6f5a698, runs/eco-rounds.rst). The first two rounds each came out
 about 50 ps below their estimate on one skip-add path, where a gate drove 97
 um of wire alone; the third buffers such nets beside their drivers.
 `signoff run signoff/tile_eco.toml --release` (checkout at commit 54923be)
-gives `SIGNOFF PASS` (30 checks passed).
+gives `SIGNOFF PASS` (30 checks passed). On the rebuilt base the same
+three rounds end at -13.3 ps at SS by the flow's extraction, on conv1's
+`pass4` into the lane accumulators, since each round routes the tile afresh
+and lost 23 to 40 ps against its estimate; a fourth round of pin swaps read
+-22.0 ps routed afresh and was not kept, and the ECO tile on the rebuilt
+base has no sign-off run (runs/rebuild.rst).
 
 Trunk, base revision: rebuilt from synthesis on the views of the signed-off
 tile with the flow of commit bd3aae9 (runs/trunk-grid-rail.rst), then three
@@ -104,7 +109,8 @@ Closed:
 - Constraints by level and mode (`constraints/`), `signoff run --early`.
 - The outline: trunk 832.48 x 417.22 um (1.995 to 1), tile 88.56 x 401.22
   um with three gaps in each macro column.
-- Tile, both revisions: `SIGNOFF PASS` at 925.9 ps and at 888.9 ps. Scan,
+- Tile, base revision: `SIGNOFF PASS` at 925.9 ps on the rebuilt tile, and
+  the ECO revision's `SIGNOFF PASS` at 888.9 ps on the earlier base. Scan,
   clock tree with the SRAM early branch, fanout trees for the broadcast
   control nets, repair rounds that also correct the port registers' clock
   arrivals, ECO rounds of Vt swaps, sizing and buffering within the frozen
@@ -125,6 +131,10 @@ Closed:
 
 Open:
 
+- The rebuild from an empty build folder: the tile's ECO revision (-13.3
+  ps at 888.9 ps by the flow on the rebuilt base), the trunk's second and
+  third repair rounds, the trunk's ECO round and every trunk sign-off run on
+  the rebuilt layouts, their views and own checks.
 - Trunk, both revisions: the IR check's tool row (5.38% VDD and 5.74% VSS
   on the base, because the command's solver puts each tile's current into
   one node in the middle of each supply pin); its stand-in passes.
