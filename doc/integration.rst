@@ -67,8 +67,11 @@ The tile's views of both revisions were built again from their signed-off
 databases in the checkout at commit ddd34ea, whose view rules are those of
 commit 6f5a698: the base from the tile of runs/tile-repair.rst, the ECO
 revision from the tile after its third ECO round (runs/eco-rounds.rst).
-The trunk's views of either revision have not been built from a final
-trunk database.
+Those files were lost with the build folder that held them. The rebuilt
+base tile's views for the trunk (``build/trunk/tile``) were written from it
+in the checkout at commit 71d713c (runs/rebuild.rst); its hand-off views,
+the ECO tile's views and the trunk's views of either revision have not been
+built from the rebuilt databases.
 
 Pins
 ----
