@@ -69,7 +69,7 @@ commit 6f5a698: the base from the tile of runs/tile-repair.rst, the ECO
 revision from the tile after its third ECO round (runs/eco-rounds.rst).
 Those files were lost with the build folder that held them. The rebuilt
 base tile's views for the trunk (``build/trunk/tile``) were written from it
-in the checkout at commit 71d713c (runs/rebuild.rst); its hand-off views,
+with the view rules of commit 8918f8a (runs/rebuild.rst); its hand-off views,
 the ECO tile's views and the trunk's views of either revision have not been
 built from the rebuilt databases.
 
