@@ -192,9 +192,13 @@ routed base on:
    * - First repair round
      - +8.9 / +7.8, 28 slew misses
      - +3.6 / +7.5, 75 slew misses
+   * - Second repair round
+     - +5.0 / +12.7, 39 slew misses
+     - +10.2 / +9.3, no slew miss
 
 The first round added 2,281 cells (37,504 in all, SLVT 0.38%) in 61.6
-minutes at 17.2 GB. The figures are the flow's own, both corners in one
-session. The second and third rounds, which split the slow high-fanout nets
-and settle slew and hold, had not finished when this record was written,
-and no sign-off run has read the rebuilt trunk.
+minutes at 17.2 GB. The second split 21 nets behind 84 buffers and added
+297 cells in all (37,801, SLVT 0.43%) in 57.8 minutes at 20.0 GB. The
+figures are the flow's own, both corners in one session. The third round
+(``split``) had started and not finished when this record was written, and
+no sign-off run has read the rebuilt trunk.

@@ -132,8 +132,9 @@ Closed:
 Open:
 
 - The rebuild from an empty build folder: the tile's ECO revision (-13.3
-  ps at 888.9 ps by the flow on the rebuilt base), the trunk's second and
-  third repair rounds, the trunk's ECO round and every trunk sign-off run on
+  ps at 888.9 ps by the flow on the rebuilt base), the trunk's third repair
+  round (its second reads +10.2 ps setup, +9.3 ps hold and no slew miss by
+  the flow), the trunk's ECO round and every trunk sign-off run on
   the rebuilt layouts, their views and own checks.
 - Trunk, both revisions: the IR check's tool row (5.38% VDD and 5.74% VSS
   on the base, because the command's solver puts each tile's current into
