@@ -25,7 +25,7 @@ TRUNK_ECO_ORFS = $(TRUNK_FLOW_RUN) TILE_VIEWS=$(TRUNK_ECO_VIEWS) TILE_GDS=$(TILE
 # One round a level: a round costs a whole detailed route, and the setup
 # round repairs hold and slew too. A second round on the first round's
 # extraction (hold) is defined in the level's settings.
-TILE_ECO_ROUNDS ?= setup resize wire
+TILE_ECO_ROUNDS ?= setup resize wire patch
 TRUNK_ECO_ROUNDS ?= setup
 
 .PHONY: tile-repair trunk-repair tile-eco trunk-eco trunk-eco-views eco-count-tile eco-count-trunk eco-count-fault
@@ -58,7 +58,7 @@ $(TRUNK_RESULTS)/6_final.odb:
 # trunk's on the repaired tile's views
 tile-repair: $(TILE_REPAIR_RESULTS)/6_final.odb
 
-$(TILE_REPAIR_RESULTS)/eco_repair.odb: $(TILE_RESULTS)/6_final.odb flow/lib/eco_round.tcl flow/tile/eco.tcl
+$(TILE_REPAIR_RESULTS)/eco_repair.odb: $(TILE_RESULTS)/6_final.odb flow/lib/eco_round.tcl flow/lib/held_wires.tcl flow/tile/eco.tcl
 	$(call eco_round,$(TILE_FLOW_RUN) FLOW_VARIANT=repair,tile,$<,repair,$@,$(SIGNOFF_TILE_OUT))
 
 # a second round settles what routing the tile afresh left
@@ -73,7 +73,7 @@ $(TILE_REPAIR_RESULTS)/6_final.odb: $(TILE_REPAIR_RESULTS)/eco_settle.odb
 
 trunk-repair: $(TRUNK_REPAIR_RESULTS)/6_final.odb
 
-$(TRUNK_REPAIR_RESULTS)/eco_repair.odb: $(TRUNK_RESULTS)/6_final.odb flow/lib/eco_round.tcl flow/trunk/eco.tcl \
+$(TRUNK_REPAIR_RESULTS)/eco_repair.odb: $(TRUNK_RESULTS)/6_final.odb flow/lib/eco_round.tcl flow/lib/held_wires.tcl flow/trunk/eco.tcl \
     $(TRUNK_VIEWS)/npu_tile_slow.lib
 	$(call eco_round,$(TRUNK_FLOW_RUN) FLOW_VARIANT=repair,trunk,$<,repair,$@,$(SIGNOFF_TRUNK_OUT))
 
@@ -98,12 +98,12 @@ TRUNK_ECO_STARTS = $(TRUNK_REPAIR_RESULTS)/6_final.odb $(TRUNK_ECO_ROUNDS:%=$(TR
 
 # $(1) round number, counted from 1
 define tile_eco_rule
-$(TILE_ECO_RESULTS)/eco_$(word $(1),$(TILE_ECO_ROUNDS)).odb: $(word $(1),$(TILE_ECO_STARTS)) flow/lib/eco_round.tcl flow/tile/eco.tcl
+$(TILE_ECO_RESULTS)/eco_$(word $(1),$(TILE_ECO_ROUNDS)).odb: $(word $(1),$(TILE_ECO_STARTS)) flow/lib/eco_round.tcl flow/lib/held_wires.tcl flow/tile/eco.tcl
 	$$(call eco_round,$(ECO_ENV) $$(TILE_FLOW_RUN) FLOW_VARIANT=eco,tile,$$<,$(word $(1),$(TILE_ECO_ROUNDS)),$$@,$$(SIGNOFF_TILE_OUT))
 endef
 
 define trunk_eco_rule
-$(TRUNK_ECO_RESULTS)/eco_$(word $(1),$(TRUNK_ECO_ROUNDS)).odb: $(word $(1),$(TRUNK_ECO_STARTS)) flow/lib/eco_round.tcl flow/trunk/eco.tcl \
+$(TRUNK_ECO_RESULTS)/eco_$(word $(1),$(TRUNK_ECO_ROUNDS)).odb: $(word $(1),$(TRUNK_ECO_STARTS)) flow/lib/eco_round.tcl flow/lib/held_wires.tcl flow/trunk/eco.tcl \
     $(TRUNK_ECO_VIEW_FILES)
 	$$(call eco_round,$(ECO_ENV) $$(TRUNK_ECO_ORFS) FLOW_VARIANT=eco,trunk,$$<,$(word $(1),$(TRUNK_ECO_ROUNDS)),$$@,$$(SIGNOFF_TRUNK_OUT))
 endef

@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/util.tcl
-foreach library {reports checks} {
+foreach library {reports checks held_wires} {
   source [file join [file dirname [info script]] $library.tcl]
 }
 
@@ -294,23 +294,9 @@ if {[info exists ::env(ECO_EDITS_ONLY)] && $::env(ECO_EDITS_ONLY)} {
 # the whole level whatever a round had changed, while the wires kept beside
 # the changed cells left the scan inputs of unchanged flops without an
 # access point (DRT-1231) in three tile rounds and a port net broken in a
-# trunk round.
-set changed_nets 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {![dict exists $start_nets $name] || [dict get $start_nets $name] ne [net_pins $net]} {
-    incr changed_nets
-  }
-}
-set route_level [expr {$changed_nets || [llength $added] || [llength $resized] || [llength $moved]}]
-if {$route_level} {
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
+# trunk round. A round that the level's settings list in eco_hold_wires
+# loses only the wires of changed nets and of the cells that it added,
+# resized or moved, and holds every other wire through the route.
 proc destroy_wires {insts} {
   foreach inst $insts {
     foreach iterm [$inst getITerms] {
@@ -321,9 +307,60 @@ proc destroy_wires {insts} {
     }
   }
 }
+set changed_nets 0
+set changed {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $start_nets $name] || [dict get $start_nets $name] ne [net_pins $net]} {
+    incr changed_nets
+    lappend changed $net
+  }
+}
+set route_level [expr {$changed_nets || [llength $added] || [llength $resized] || [llength $moved]}]
+set hold_wires [expr {$route_level && [info exists eco_hold_wires] && $round in $eco_hold_wires}]
+if {$hold_wires} {
+  foreach net $changed {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  destroy_wires [concat $added $resized $moved]
+} elseif {$route_level} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 log_cmd global_route -end_incremental -congestion_iterations 5 -allow_congestion \
   -congestion_report_file $out_root.congestion.rpt
 set route_violations 0
+
+# held nets: special for the route, with their wires detached
+set held [dict create]
+if {$hold_wires} {
+  set layer_ids [held_layer_ids]
+  set odd_shapes 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set digest [wire_digest [$net getWire]]
+    lassign [hold_net $net $layer_ids] wire odd
+    incr odd_shapes $odd
+    dict set held [$net getName] [list $net $wire $digest]
+  }
+  if {$odd_shapes} {
+    utl::error FLW 982 "$odd_shapes wire shapes with an odd width could not be held"
+  }
+  clear_pin_access
+  set to_route 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      incr to_route
+    }
+  }
+  utl::info FLW 983 "[dict size $held] nets hold their wires, $to_route nets to route"
+}
 
 # Detailed routing with the router's usual options from the flow. A round
 # that changes no net keeps its wires and skips it.
@@ -342,7 +379,7 @@ if {$route_level} {
     set routing_log [utl::teeStringEnd]
     if {!$failed} break
     set pins [regexp -all -inline {DRT-1231\] Pin \S+ does not have access point} $routing_log]
-    if {$attempt >= 3 || ![llength $pins]} {
+    if {$attempt >= 3 || ![llength $pins] || $hold_wires} {
       error $message
     }
     set insts {}
@@ -364,6 +401,19 @@ if {$route_level} {
     close $drc
   }
 }
+
+# Held nets get their wires back, and each wire must be as it was.
+set held_changed 0
+dict for {name entry} $held {
+  lassign $entry net wire digest
+  release_net $net $wire
+  if {[$net getWire] eq "NULL" || [wire_digest [$net getWire]] ne $digest} {
+    incr held_changed
+  }
+}
+if {$held_changed} {
+  utl::error FLW 984 "$held_changed of [dict size $held] held nets lost or changed their wires"
+}
 if {![design_is_routed]} {
   utl::error FLW 971 "round $round left nets unrouted"
 }
@@ -383,6 +433,9 @@ lappend report [format "cells: %d at the start, %d added, %d removed, %d resized
   [dict size $start_cells] [llength $added] $removed [llength $resized] [llength $swapped] [llength $moved] $flops_added]
 lappend report [format "nets changed %d, detailed route violations %d, antenna violations %d" \
   $changed_nets $route_violations $antenna_violations]
+if {$hold_wires} {
+  lappend report [format "wires held through the route on %d nets, %d of them changed" [dict size $held] $held_changed]
+}
 lappend report {*}[timing_lines after]
 lappend report [format "run time %.1f min, peak memory %.1f GB" [expr {([clock seconds] - $start_time) / 60.0}] \
   [expr {[lindex [exec grep VmHWM /proc/[pid]/status] 1] / 1048576.0}]]

@@ -247,6 +247,38 @@ dict set eco_rounds wire {
   repair_timing -setup -setup_margin 30 -sequence vt_swap,sizeup -verbose
 }
 
+# A Vt swap keeps a cell's pins and wires, so that its estimate holds
+# exactly: the capture flops of paths below the margin go to SLVT, which
+# sets up about 4 ps sooner at SS.
+proc swap_endpoint_flops {margin} {
+  set count 0
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 10000 \
+      -endpoint_path_count 1 -slack_max $margin] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} continue
+    set cell [get_cells -of_objects $pin]
+    if {![regexp {^(SDF\S+_ASAP7_75t_)[LR]$} [get_property $cell ref_name] -> stem]} continue
+    replace_cell $cell ${stem}SL
+    incr count
+  }
+  utl::info FLW 987 "$count capture flops swapped to SLVT"
+}
+
+# Fourth round, on the third round's routed tile and the flow's extraction
+# of it. On the rebuilt base each round routed afresh lost 23 to 40 ps
+# against its estimate, and the third ended at -13.3 ps on three of conv1's
+# accumulators. This round routes only the nets that it changes and holds
+# every other wire. With sizing as well, it went from +18.3 ps by estimate
+# to -19.7 ps: the upsized driver of a 17 fF net took 8 ps more to its far
+# load once routed. So it swaps Vt and pins only, whose nets stay short.
+dict set eco_rounds patch {
+  swap_endpoint_flops 10
+  repair_timing -setup -setup_margin 15 -sequence vt_swap -verbose
+  repair_timing -hold -hold_margin 15 -setup_margin 10 -verbose
+  repair_hold_loads 15
+}
+lappend eco_hold_wires patch
+
 # a second round on the first round's extracted parasitics
 dict set eco_rounds hold {
   repair_timing -setup -setup_margin 30 -sequence vt_swap,sizeup -verbose

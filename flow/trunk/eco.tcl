@@ -170,17 +170,19 @@ dict set eco_rounds split {
 # repaired last. A first run of this round routed one BUFx16f net with 13
 # loads over 149 um (net1713) to 0.3208 ns at FF, below the split's load
 # count: nets over 75% of the limit whose loads spread over 60 um are split
-# by span too.
+# by span too. The round holds every wire that it does not change, so its
+# estimate holds but for the changed nets, and setup aims 15 ps above.
 dict set eco_rounds setup {
-  repair_timing -setup -setup_margin 5 -sequence vt_swap,sizeup -verbose
+  repair_timing -setup -setup_margin 15 -sequence vt_swap,sizeup -verbose
   split_slow_loads 160 24 BUFx12f_ASAP7_75t_R
   split_slow_loads 240 24 BUFx12f_ASAP7_75t_R 60
   repair_slew -slew_margin 10 -cap_margin 10 -verbose
   repair_timing -hold -hold_margin 10 -setup_margin 20 -verbose
   repair_hold_loads 10
   hold_buffers_to_loads 40
-  repair_timing -setup -setup_margin 0 -sequence vt_swap,sizeup -verbose
+  repair_timing -setup -setup_margin 10 -sequence vt_swap,sizeup -verbose
 }
+lappend eco_hold_wires setup
 
 # the second round on the first round's extracted parasitics
 dict set eco_rounds hold {

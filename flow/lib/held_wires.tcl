@@ -1,0 +1,137 @@
+# Wires of unchanged nets held while the detailed router routes only the
+# nets that a round changed. The router keeps special wiring as it stands
+# and reroutes every net that has ordinary wires, so each held net becomes
+# special for the route, with its shapes copied as special wiring. Its own
+# wire waits detached, because the router's write-back destroys the wire of
+# a special net, and goes back on the net afterwards.
+
+proc held_layer_ids {} {
+  set ids [dict create]
+  foreach layer [[ord::get_db_tech] getLayers] {
+    dict set ids [$layer getId] $layer
+  }
+  return $ids
+}
+
+# A special box gives its width across its direction, which must be even.
+proc held_box {swire layer x1 y1 x2 y2} {
+  set dx [expr {$x2 - $x1}]
+  set dy [expr {$y2 - $y1}]
+  if {($dx >= $dy && $dy % 2 == 0) || $dx % 2} {
+    set direction 1
+    set width $dy
+  } else {
+    set direction 2
+    set width $dx
+  }
+  if {$width % 2} {
+    return 0
+  }
+  odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 STRIPE $direction
+  return 1
+}
+
+# Returns the detached wire and the count of shapes that could not be held.
+proc hold_net {net layer_ids} {
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set odd 0
+  set rect_paths {}
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    set shapes 0
+    while {[$iterator getNextShape $path_shape]} {
+      incr shapes
+      set shape [$path_shape cget -shape]
+      set point [$path_shape cget -point]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via [$point getX] [$point getY] STRIPE
+      } elseif {![held_box $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+        incr odd
+      }
+    }
+    if {!$shapes} {
+      set point [$path cget -point]
+      lappend rect_paths [list [$path cget -layer] [$point getX] [$point getY]]
+    }
+  }
+
+  # The path iterator leaves out patches (RECT): it gives each as a path
+  # without shapes, and the wire's own codes give its offsets.
+  set rects {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    if {([$wire getOpcode $index] & 0x1F) == 14} {
+      lassign [$wire getCoord $index] x y
+      lappend rects [list $x $y [$wire getData $index] [$wire getData [expr {$index + 1}]] \
+        [$wire getData [expr {$index + 2}]] [$wire getData [expr {$index + 3}]]]
+    }
+  }
+  if {[llength $rects] != [llength $rect_paths]} {
+    utl::error FLW 980 "net [$net getName]: [llength $rects] patches against [llength $rect_paths] paths without shapes"
+  }
+  foreach rect $rects rect_path $rect_paths {
+    lassign $rect x y x1 y1 x2 y2
+    lassign $rect_path layer path_x path_y
+    if {$x != $path_x || $y != $path_y} {
+      utl::error FLW 981 "net [$net getName]: patch at $x $y against a path at $path_x $path_y"
+    }
+    if {![held_box $swire $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]} {
+      incr odd
+    }
+  }
+
+  # the router refuses guides on a special net
+  $net clearGuides
+  $wire detach
+  $net setSpecial
+  return [list $wire $odd]
+}
+
+proc release_net {net wire} {
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  $wire attach $net
+}
+
+proc wire_digest {wire} {
+  set sum 0
+  set length [$wire length]
+  for {set index 0} {$index < $length} {incr index} {
+    set sum [expr {($sum * 31 + [$wire getData $index] + [$wire getOpcode $index]) % 2147483647}]
+  }
+  return "$length:$sum"
+}
+
+# New and resized cells have no pin access while the others keep theirs, and
+# with held wires the router's write-back of access points then crashed
+# (SIGSEGV in dbITerm::setAccessPoint). Every cell's pin access is cleared,
+# so that the router computes all of it again.
+proc clear_pin_access {} {
+  set block [ord::get_db_block]
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [[$inst getMaster] getName] [$inst getMaster]
+    $inst setPinAccessIdx -1
+  }
+  dict for {name master} $masters {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        for {set index 0} {$index < 16} {incr index} {
+          $mpin clearPinAccess $index
+        }
+      }
+    }
+  }
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+  }
+}
