@@ -341,11 +341,22 @@ set route_violations 0
 set held [dict create]
 if {$hold_wires} {
   set layer_ids [held_layer_ids]
+  set grid [changed_cell_grid [concat $added $resized $moved] 0.5]
   set odd_shapes 0
+  set released 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
     set digest [wire_digest [$net getWire]]
-    lassign [hold_net $net $layer_ids] wire odd
+    lassign [hold_net $net $layer_ids $grid] wire odd
+    if {$wire eq ""} {
+      # a net held in an earlier round lost its guides
+      if {![llength [$net getGuides]]} {
+        utl::error FLW 985 "net [$net getName] beside a changed cell has no route guides"
+      }
+      odb::dbWire_destroy [$net getWire]
+      incr released
+      continue
+    }
     incr odd_shapes $odd
     dict set held [$net getName] [list $net $wire $digest]
   }
@@ -359,7 +370,7 @@ if {$hold_wires} {
       incr to_route
     }
   }
-  utl::info FLW 983 "[dict size $held] nets hold their wires, $to_route nets to route"
+  utl::info FLW 983 "[dict size $held] nets hold their wires, $to_route nets to route, $released of them beside changed cells"
 }
 
 # Detailed routing with the router's usual options from the flow. A round
@@ -434,7 +445,8 @@ lappend report [format "cells: %d at the start, %d added, %d removed, %d resized
 lappend report [format "nets changed %d, detailed route violations %d, antenna violations %d" \
   $changed_nets $route_violations $antenna_violations]
 if {$hold_wires} {
-  lappend report [format "wires held through the route on %d nets, %d of them changed" [dict size $held] $held_changed]
+  lappend report [format "wires held through the route on %d nets, %d of them changed; %d nets beside changed cells routed again" \
+    [dict size $held] $held_changed $released]
 }
 lappend report {*}[timing_lines after]
 lappend report [format "run time %.1f min, peak memory %.1f GB" [expr {([clock seconds] - $start_time) / 60.0}] \

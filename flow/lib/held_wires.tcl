@@ -31,11 +31,51 @@ proc held_box {swire layer x1 y1 x2 y2} {
   return 1
 }
 
-# Returns the detached wire and the count of shapes that could not be held.
-proc hold_net {net layer_ids} {
+# The cells that a round added, resized or moved, each widened by the
+# margin, in buckets of a grid. A held wire on M1 to M3 there can short to
+# their new pins or block the access to them, and the router cannot move
+# it, so such a net is routed again instead.
+proc changed_cell_grid {insts margin_um} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set margin [expr {round($margin_um * $dbu)}]
+  set bucket [expr {5 * $dbu}]
+  set grid [dict create bucket $bucket]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set rect [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    lassign $rect x1 y1 x2 y2
+    for {set gx [expr {$x1 / $bucket}]} {$gx <= $x2 / $bucket} {incr gx} {
+      for {set gy [expr {$y1 / $bucket}]} {$gy <= $y2 / $bucket} {incr gy} {
+        dict lappend grid $gx,$gy $rect
+      }
+    }
+  }
+  return $grid
+}
+
+proc near_changed_cell {grid x1 y1 x2 y2} {
+  set bucket [dict get $grid bucket]
+  for {set gx [expr {$x1 / $bucket}]} {$gx <= $x2 / $bucket} {incr gx} {
+    for {set gy [expr {$y1 / $bucket}]} {$gy <= $y2 / $bucket} {incr gy} {
+      if {![dict exists $grid $gx,$gy]} continue
+      foreach rect [dict get $grid $gx,$gy] {
+        lassign $rect cx1 cy1 cx2 cy2
+        if {$x1 < $cx2 && $cx1 < $x2 && $y1 < $cy2 && $cy1 < $y2} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# Returns the detached wire and the count of shapes that could not be held,
+# or no wire where the net runs on M1 to M3 beside a changed cell.
+proc hold_net {net layer_ids grid} {
   set wire [$net getWire]
-  set swire [odb::dbSWire_create $net ROUTED]
-  set odd 0
+  set vias {}
+  set boxes {}
   set rect_paths {}
   set iterator [odb::dbWirePathItr]
   set path [odb::dbWirePath]
@@ -52,9 +92,14 @@ proc hold_net {net layer_ids} {
         if {$via eq "NULL"} {
           set via [$shape getVia]
         }
-        odb::dbSBox_create $swire $via [$point getX] [$point getY] STRIPE
-      } elseif {![held_box $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
-        incr odd
+        set level [[$via getBottomLayer] getRoutingLevel]
+        lappend vias [list $via [$point getX] [$point getY]]
+      } else {
+        set level [[$shape getTechLayer] getRoutingLevel]
+        lappend boxes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+      if {$level <= 3 && [near_changed_cell $grid [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+        return [list "" 0]
       }
     }
     if {!$shapes} {
@@ -82,7 +127,21 @@ proc hold_net {net layer_ids} {
     if {$x != $path_x || $y != $path_y} {
       utl::error FLW 981 "net [$net getName]: patch at $x $y against a path at $path_x $path_y"
     }
-    if {![held_box $swire $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]} {
+    set box [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+    if {[$layer getRoutingLevel] <= 3 && [near_changed_cell $grid {*}[lrange $box 1 end]]} {
+      return [list "" 0]
+    }
+    lappend boxes $box
+  }
+
+  set swire [odb::dbSWire_create $net ROUTED]
+  set odd 0
+  foreach via $vias {
+    lassign $via via x y
+    odb::dbSBox_create $swire $via $x $y STRIPE
+  }
+  foreach box $boxes {
+    if {![held_box $swire {*}$box]} {
       incr odd
     }
   }

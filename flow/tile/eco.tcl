@@ -267,15 +267,13 @@ proc swap_endpoint_flops {margin} {
 # Fourth round, on the third round's routed tile and the flow's extraction
 # of it. On the rebuilt base each round routed afresh lost 23 to 40 ps
 # against its estimate, and the third ended at -13.3 ps on three of conv1's
-# accumulators. This round routes only the nets that it changes and holds
-# every other wire. With sizing as well, it went from +18.3 ps by estimate
-# to -19.7 ps: the upsized driver of a 17 fF net took 8 ps more to its far
-# load once routed. So it swaps Vt and pins only, whose nets stay short.
+# accumulators. Held wires did not mend that: with every other wire held,
+# sizing went from +18.3 ps by estimate to -19.7 ps, and pin swaps from
+# +11.8 to -11.3 ps, because the nets that a round changes are estimated
+# from their global routes. The round therefore makes only the edits whose
+# estimate is exact, which change no net.
 dict set eco_rounds patch {
   swap_endpoint_flops 10
-  repair_timing -setup -setup_margin 15 -sequence vt_swap -verbose
-  repair_timing -hold -hold_margin 15 -setup_margin 10 -verbose
-  repair_hold_loads 15
 }
 lappend eco_hold_wires patch
 
