@@ -101,6 +101,20 @@ foreach net [$block getNets] {
   dict set start_nets [$net getName] [net_pins $net]
 }
 
+# The incremental global route drops the wires of every net on a cell that
+# an edit touches, a Vt swap too, and a clock net at a swapped flop with
+# them. A round that holds wires keeps a copy of each wire to put back on
+# a net whose pins stayed where they were.
+set wire_copies [dict create]
+if {[info exists eco_hold_wires] && $round in $eco_hold_wires} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set copy [odb::dbWire_create $block]
+    $copy append [$net getWire]
+    dict set wire_copies [$net getName] $copy
+  }
+}
+
 # The clock tree is frozen: its nets and the cells that drive them are
 # left to no repair.
 set clock_nets [lmap net [$block getNets] {
@@ -335,6 +349,33 @@ if {$hold_wires} {
 }
 log_cmd global_route -end_incremental -congestion_iterations 5 -allow_congestion \
   -congestion_report_file $out_root.congestion.rpt
+
+# copies back on nets that lost their wires but not their pins' places
+set restored 0
+if {[dict size $wire_copies]} {
+  set touched [dict create]
+  foreach net $changed {
+    dict set touched [$net getName] 1
+  }
+  foreach inst [concat $added $resized $moved] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set touched [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  dict for {name copy} $wire_copies {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] eq "NULL" && ![dict exists $touched $name]} {
+      $copy attach $net
+      incr restored
+    } else {
+      odb::dbWire_destroy $copy
+    }
+  }
+  set wire_copies [dict create]
+  utl::info FLW 988 "$restored wires that the global route dropped put back"
+}
 set route_violations 0
 
 # held nets: special for the route, with their wires detached
@@ -361,7 +402,7 @@ if {$hold_wires} {
     dict set held [$net getName] [list $net $wire $digest]
   }
   if {$odd_shapes} {
-    utl::error FLW 982 "$odd_shapes wire shapes with an odd width could not be held"
+    utl::error FLW 991 "$odd_shapes wire shapes with an odd width could not be held"
   }
   clear_pin_access
   set to_route 0

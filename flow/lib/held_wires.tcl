@@ -119,13 +119,13 @@ proc hold_net {net layer_ids grid} {
     }
   }
   if {[llength $rects] != [llength $rect_paths]} {
-    utl::error FLW 980 "net [$net getName]: [llength $rects] patches against [llength $rect_paths] paths without shapes"
+    utl::error FLW 989 "net [$net getName]: [llength $rects] patches against [llength $rect_paths] paths without shapes"
   }
   foreach rect $rects rect_path $rect_paths {
     lassign $rect x y x1 y1 x2 y2
     lassign $rect_path layer path_x path_y
     if {$x != $path_x || $y != $path_y} {
-      utl::error FLW 981 "net [$net getName]: patch at $x $y against a path at $path_x $path_y"
+      utl::error FLW 990 "net [$net getName]: patch at $x $y against a path at $path_x $path_y"
     }
     set box [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
     if {[$layer getRoutingLevel] <= 3 && [near_changed_cell $grid {*}[lrange $box 1 end]]} {
