@@ -71,6 +71,19 @@ if {$signoff_run ne "" && [file exists $signoff_run/report.json] && [file exists
   }
   close $json
 }
+# Extraction rewrites the wires that it reads, and the start database's
+# DEF then lost wire ends and patches against its database (sign-off's
+# gds/wires check, 14 items on M2). A round that holds wires writes them
+# back as they stand, so it reads the extraction that the flow wrote with
+# its start database instead.
+set start_spef [file rootname $::env(ECO_START)].spef
+if {![string match read* $parasitics] && [info exists eco_hold_wires] && $round in $eco_hold_wires
+    && [file exists $start_spef]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $start_spef
+  }
+  set parasitics "read from $start_spef"
+}
 if {![string match read* $parasitics]} {
   extract_routed $out_root.start.spef
 }

@@ -1,0 +1,90 @@
+ECO rounds with held wires
+==========================
+
+Every earlier ECO round routed its level afresh, and on the rebuilt tile
+each one read 23 to 40 ps below its own estimate at SS (runs/rebuild.rst).
+These runs test whether a round that routes only the nets that it changes
+keeps its estimate. They start from the third ECO round's routed tile
+(``eco_wire``, -13.3 ps at 888.9 ps by the flow's extraction), on this
+machine at 6 threads, with the scripts of commits 7ebcfd2 and 7e814ec.
+
+Held wires
+----------
+
+The detailed router reroutes every net with ordinary wires and keeps
+special wiring as it stands. A round listed in ``eco_hold_wires``
+(``flow/lib/held_wires.tcl``) therefore turns each unchanged routed net
+into a special net for the route, with every segment, via and patch of
+its wire copied as a special box. The net's own wire is detached from the
+net, and after the route the special boxes go and the wire goes back. Each
+held wire's opcodes and data are hashed before and compared after; the
+round stops (FLW-0984) if any differs.
+
+Two faults showed in a probe on ``eco_wire`` with three buffers resized
+(62,223 nets held, 6 routed, 35 s of detailed routing):
+
+- The router's write-back destroys the wire of a special net. The
+  comparison reported ``held wires lost: 62217``, so the check is seen to
+  fail on this input. Detaching the wire for the route mended it.
+- The write-back of access points crashed (SIGSEGV in
+  ``odb::dbITerm::setAccessPoint``) because the resized cells had no pin
+  access and the others kept theirs. The round now clears every cell's pin
+  access before the route, and the router computes it again.
+
+Rounds
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Edits
+     - Estimate (ps)
+     - Routed (ps)
+     - Nets routed
+     - Route markers
+     - Run time
+   * - sizing, held wires
+     - ``vt_swap,sizeup`` 25 ps above, hold 15 ps: 19 added, 10 resized,
+       6 moved
+     - +18.3
+     - -19.7
+     - 71
+     - 6
+     - 19.0 min, 15.0 GB
+   * - flop and pin swaps, held wires
+     - 4 capture flops to SLVT, ``vt_swap`` (pin swaps), hold: 22 added
+     - +11.8
+     - -11.3
+     - 70
+     - 6
+     - 16.6 min, 12.8 GB
+
+The held wires came back unchanged in both (``0 of them changed``), and
+the route took about a minute. The slack did not follow the estimate.
+On the worst path (``u_conv1/pass4`` into ``g_lane[6].u_lane/acc[22]``,
+23 cells, launched at 457.2 ps of clock against a capture at 373.9 ps),
+the sizing round upsized the buffer ahead of a 17 fF net from BUFx6f to
+BUFx12f, and the far load, an OR3x1, then took 91.8 ps against 83.9 ps
+before. Estimated from placement, the same path reads +26.7 ps, and the
+routed extraction -19.7 ps. The estimate of a changed net comes from its
+global route, and it lies 20 to 40 ps short on this path whether the rest
+of the tile is held or not.
+
+The route left markers where new cells met held wires::
+
+   violation type: Short
+     srcs: net:clknet_4_15__leaf_u_conv1\/u_bias0\/write_clk net:net28130
+     bbox = (16.3030, 191.1060) - (16.4030, 191.1240) on Layer M2
+   violation type: Metal Spacing
+     srcs: net:u_conv2/_2408_ net:u_conv2/net28142
+
+A held wire cannot move out of the way of a new pin, so a round now also
+routes again every held net with a shape on M1 to M3 within 0.5 um of a
+cell that it added, resized or moved (commit 7e814ec).
+
+A Vt swap of a capture flop keeps every pin and wire, so its estimate is
+exact: in a timing session on ``eco_wire``, the four capture flops below
++10 ps went from LVT to SLVT and the worst slack from -13.3 to -9.2 ps
+(hold at FF 14.0 to 11.2 ps). The tile's fourth round (``patch``) now
+makes only that edit.
