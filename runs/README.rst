@@ -682,11 +682,121 @@ detailed router's count at the end of routing.
      - 0
      - 8,119
      - 61,101
+   * - rebuild, tile ECO setup round (888.9 ps)
+     - tile
+     - ECO round, GDS
+     - -37.5
+     - -78
+     - +12.1
+     - 
+     - 0
+     - 8,135
+     - 61,220
+   * - rebuild, tile ECO resize round (888.9 ps)
+     - tile
+     - ECO round, GDS
+     - -9.2
+     - -21
+     - +11.8
+     - 
+     - 0
+     - 8,143
+     - 61,275
+   * - rebuild, tile ECO wire round (888.9 ps)
+     - tile
+     - ECO round, GDS
+     - -13.3
+     - -25
+     - +14.0
+     - 
+     - 0
+     - 8,156
+     - 61,400
+   * - eco-held-wires, sizing round (888.9 ps, not kept)
+     - tile
+     - ECO round, held wires
+     - -19.7
+     - -45
+     - +14.7
+     - 
+     - 6
+     - 8,158
+     - 61,419
+   * - eco-held-wires, flop and pin swaps (888.9 ps, not kept)
+     - tile
+     - ECO round, held wires
+     - -11.3
+     - -22
+     - +14.7
+     - 
+     - 6
+     - 8,157
+     - 61,422
+   * - eco-held-wires, same edits, nets beside new cells rerouted (not kept)
+     - tile
+     - ECO round, held wires
+     - -13.2
+     - -38
+     - +14.8
+     - 
+     - 0
+     - 8,157
+     - 61,422
+   * - eco-held-wires, patch round (888.9 ps, capture flops to SLVT)
+     - tile
+     - ECO round, no route
+     - -9.2
+     - -16
+     - +11.2
+     - 
+     - 0
+     - 8,156
+     - 61,400
+   * - rebuild, trunk routed base
+     - trunk
+     - GDS
+     - +1.1
+     - 0
+     - -30.9
+     - 
+     - 0
+     - 4,879
+     - 35,223
+   * - rebuild, trunk repair round
+     - trunk
+     - repair round, GDS
+     - +3.6
+     - 0
+     - +7.5
+     - 
+     - 0
+     - 5,046
+     - 37,504
+   * - rebuild, trunk settle round
+     - trunk
+     - repair round, GDS
+     - +10.2
+     - 0
+     - +9.3
+     - 
+     - 0
+     - 5,086
+     - 37,801
+   * - rebuild, trunk split round
+     - trunk
+     - repair round, GDS
+     - +20.4
+     - 0
+     - +11.3
+     - 
+     - 0
+     - 5,135
+     - 38,119
 
 The trunk-clock-balance rows use the routed tile's views; the trunk-outline
 rows use views of the new tile from its global route; the signoff-clean and
 trunk-axi-inputs and trunk-repair rows use the views of the clean build's routed tile, and
-the trunk-axi-handshake, trunk-grid-rail and trunk-slew-split rows those of the signed-off tile. Rows at 888.9 ps
+the trunk-axi-handshake, trunk-grid-rail and trunk-slew-split rows those of the signed-off tile, and the rebuild trunk rows those of the rebuilt tile. Rows at 888.9 ps
 time ``core_clk`` at the ECO period. Records without a
 row: signoff-trunk-first (the trunk's first whole sign-off run, flat timing,
 port clocks and the spread IR check; its figures are those of the last

@@ -81,10 +81,54 @@ The route left markers where new cells met held wires::
 
 A held wire cannot move out of the way of a new pin, so a round now also
 routes again every held net with a shape on M1 to M3 within 0.5 um of a
-cell that it added, resized or moved (commit 7e814ec).
+cell that it added, resized or moved (commit 7e814ec). With the second
+round's edits that routed 726 nets (656 of them beside the new cells) in
+19.2 minutes at 4 threads and left no marker, at -13.2 ps.
+
+Three more faults showed on the way:
+
+- The incremental global route drops the wires of every net on a cell
+  that an edit touches, a Vt swap too. A swapped capture flop's clock net
+  lost its wire with the rest, so the round that only swapped flops
+  stopped at FLW-0971 (nets left unrouted). A round that holds wires now
+  keeps a copy of each wire and puts it back on a net whose pins stayed
+  where they were (17 nets in the ``patch`` round).
+- The first run of the ``patch`` round's database failed sign-off's
+  ``lvs`` on ``gds/wires``, 14 wires of the database missing from the GDS
+  on M2: the round had extracted its start database, extraction rewrites
+  the wires that it reads, and the DEF written from them lost wire ends
+  (``( 74670 * ) ( 74673 * 0 )`` where the database has the segment to
+  74.679 um). A round that holds wires now reads the extraction that the
+  flow wrote with its start database (``eco_wire.spef``) instead.
+- Both earlier rounds of held wires carried the same rewritten wires, and
+  neither had a sign-off run.
 
 A Vt swap of a capture flop keeps every pin and wire, so its estimate is
 exact: in a timing session on ``eco_wire``, the four capture flops below
 +10 ps went from LVT to SLVT and the worst slack from -13.3 to -9.2 ps
-(hold at FF 14.0 to 11.2 ps). The tile's fourth round (``patch``) now
-makes only that edit.
+(hold at FF 14.0 to 11.2 ps). The tile's fourth round (``patch``, commit
+381b796) makes only that edit, routes nothing and reads -9.2 ps at SS and
++11.2 ps at FF, as estimated. That is the ECO tile on the rebuilt base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint at 888.9 ps, SS
+     - After ``wire`` (ps)
+     - After ``patch`` (ps)
+   * - ``u_conv1/g_lane[6].u_lane/acc[22]``
+     - -13.3
+     - -9.2
+   * - ``u_conv1/g_lane[6].u_lane/acc[21]``
+     - -7.8
+     - -5.0
+   * - ``u_conv1/g_lane[6].u_lane/acc[23]``
+     - -4.2
+     - -1.4
+
+Every cell on these paths is SLVT already, the launching flop
+(``pass4``, SDFHx4) is clocked 83 ps after the capturing ones by a tree
+that the ECO freezes, and every edit that changes a net was estimated 20
+to 40 ps short of its routed result, whether the rest of the tile was
+routed afresh or held. The tile's ECO revision therefore stands in
+``signoff/pending`` at -9.2 ps (``tile_eco:slack``).

@@ -199,6 +199,109 @@ routed base on:
 The first round added 2,281 cells (37,504 in all, SLVT 0.38%) in 61.6
 minutes at 17.2 GB. The second split 21 nets behind 84 buffers and added
 297 cells in all (37,801, SLVT 0.43%) in 57.8 minutes at 20.0 GB. The
-figures are the flow's own, both corners in one session. The third round
-(``split``) had started and not finished when this record was written, and
-no sign-off run has read the rebuilt trunk.
+figures are the flow's own, both corners in one session.
+
+The machine was replaced while the third round (``split``) ran, but the
+build folder survived, so the round was run again from the second round's
+database (``make -o .../eco_settle.odb .../eco_split.odb``, 8 threads). It
+split 35 nets behind 134 buffers and added 318 cells (38,119 in all, SLVT
+0.52%) in 51.6 minutes at 14.5 GB: setup +20.4 ps at SS, hold +11.3 ps at
+FF and no slew miss by the flow, no router marker. Its make rule then
+failed after the round's report, because ``flow/lib/eco_round.tcl`` had
+been edited in the checkout while the round ran and the session read past
+the end of the old script into the new one (``Ambiguous command name
+"f"`` at line 391). The database, parasitics and report had been written
+in full before that line, so the finish ran on them.
+
+Sign-off of the rebuilt trunk
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/trunk.toml -j 6 --record`` from a checkout of commit
+7ebcfd2, about 70 minutes, 67 of them in DRC::
+
+   SIGNOFF OPEN trunk (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sign-off
+   * - Setup slack at SS
+     - +21.0 ps
+   * - Hold slack at FF
+     - +11.3 ps
+   * - Electrical (slew, capacitance)
+     - 13 of 13 items passed
+   * - DRC, LVS, routing, clocks, macros, levels
+     - passed
+   * - Power
+     - 537.6 mW, each tile with its own run
+   * - Static IR drop
+     - 5.3853% VDD, 5.7363% VSS at u_tile_1 (tool row, the same figures
+       as before to the digit)
+   * - Cells
+     - 38,119, SLVT 0.52%
+
+The IR check was tried again, as the command had changed since the row
+was written; it still puts each tile's current into one node at the middle
+of each of the tile's M5 supply pins (37.7 mV at u_tile_1, 166.112 by
+208.626 um), so ``trunk:ir`` stays a 'tool:' row.
+
+Own checks on the rebuilt trunk, each on that sign-off run's layout and
+parasitics (checkout at commit 381b796):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make flat-timing``
+     - PASS: trunk setup +15.5 ps at SS and hold +4.2 ps at FF in
+       ``func``, hold inside the tiles 10.7 ps alone and flat
+   * - ``make port-clocks``
+     - PASS: trunk ``core_clk`` port registers within 31.6 ps of the mean
+       at FF (window 44.4 ps), ``fabric_clk`` within 46.0 ps (62.5 ps),
+       latest port register at 901.7 ps of the 1,000 ps budget
+   * - ``make ir-tiles``
+     - PASS: 0.552% VDD, 0.549% VSS against 2.0%
+   * - ``make scan-sim-trunk``
+     - PASS on all 16 chains, 2,790 s
+   * - ``make vt-share-trunk``
+     - PASS: 200 of 38,119 cells SLVT (0.52%)
+   * - ``make signoff-floorplan``
+     - PASS at both levels, channels 12.00 um
+
+ECO round on the rebuilt trunk
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO tile's views were written from the tile after its fourth round
+(runs/eco-held-wires.rst) with ``make trunk-eco-views``, one corner a
+session, and the trunk's ``setup`` round ran on the rebuilt trunk with them
+(checkout at commit 381b796, 8 threads). The round holds every wire that it
+does not change, and it read its start parasitics from the flow's own
+extraction of the start database::
+
+   before slow: setup WNS -4.7 ps, TNS -20.6 ps, hold WNS -6.6 ps, TNS -6.6 ps
+   edited slow: setup WNS 10.2 ps, TNS 0.0 ps, hold WNS 15.4 ps, TNS 0.0 ps
+   cells: 65876 at the start, 19 added, 0 removed, 4 resized, 21 swapped in Vt, 3 moved; flops added 0
+   nets changed 32, detailed route violations 0, antenna violations 0
+   wires held through the route on 38811 nets, 0 of them changed; 576 nets beside changed cells routed again
+   after slow: setup WNS 10.3 ps, TNS 0.0 ps, hold WNS 15.4 ps, TNS 0.0 ps
+   after fast: setup WNS 168.2 ps, TNS 0.0 ps, hold WNS 9.5 ps, TNS 0.0 ps
+   run time 10.4 min, peak memory 11.5 GB
+
+The routed slack equals the estimate to 0.1 ps, and no slew miss is left:
+the round split ``net1623`` (8 loads over its span, 286.5 ps of routed
+slew) and ``net1701`` before the route. The earlier trunk's ECO round,
+routed afresh, spent 73 minutes in detailed routing alone.
+``make eco-count-trunk``: 0.05% added, 0.01% moved, no flop added (the
+tile: 0.49% added, 0.34% moved, no flop added).
+
+
+Pictures
+~~~~~~~~
+
+``doc/figures/tile_routed.png`` was scaled again from the rebuilt tile's
+flow report image, and ``doc/figures/trunk_routed.png`` drawn from the
+rebuilt trunk's final database by the recipe of ``make trunk-picture``
+(trunk cells, M6 and M7 wiring and the clock spines over the tiles).

@@ -18,36 +18,36 @@ tile,wire_length_um,527388
 tile_eco,bench_cycles,94289
 tile_eco,bench_mac_lanes,8
 tile_eco,bench_pixel_cycles,288
-tile_eco,cell_area_um2,8156.31
-tile_eco,cells_added_pct,0.568331
-tile_eco,cells_moved_pct,0.357049
+tile_eco,cell_area_um2,8155.8
+tile_eco,cells_added_pct,0.489354
+tile_eco,cells_moved_pct,0.343693
 tile_eco,core_area_um2,33434.9
 tile_eco,die_area_um2,35532
 tile_eco,excepted_endpoints,0
 tile_eco,exceptions,1
-tile_eco,hold_slack_ns,0.011481
+tile_eco,hold_slack_ns,0.011234
 tile_eco,period_ns,0.8889
 tile_eco,pixel_lane_cycles,2304
-tile_eco,power_mw,66.8562
-tile_eco,setup_slack_ns,0.001181
+tile_eco,power_mw,66.8638
+tile_eco,setup_slack_ns,-0.009188
 tile_eco,synth_cells,47937
 tile_eco,timed_endpoints,29010
-tile_eco,wire_length_um,527314
+tile_eco,wire_length_um,527231
 trunk,bench_cycles,157447
 trunk,bench_mac_lanes,8
 trunk,bench_pixel_cycles,288
-trunk,cell_area_um2,5086.73
+trunk,cell_area_um2,5135.03
 trunk,core_area_um2,344568
 trunk,die_area_um2,347327
 trunk,excepted_endpoints,12
 trunk,exceptions,5
-trunk,hold_slack_ns,0.009909
+trunk,hold_slack_ns,0.01132
 trunk,max_delays_ns,0.9
 trunk,outline_aspect,1.9953
 trunk,period_ns,0.9259
 trunk,pixel_lane_cycles,2304
-trunk,power_mw,537.576
-trunk,setup_slack_ns,0.022126
+trunk,power_mw,537.637
+trunk,setup_slack_ns,0.020954
 trunk,synth_cells,26968
 trunk,timed_endpoints,24334
-trunk,wire_length_um,670021
+trunk,wire_length_um,677827
