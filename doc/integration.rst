@@ -63,15 +63,16 @@ delay out of the arcs. The ECO scripts that lead from the base to the ECO
 revision are ``flow/lib/eco_round.tcl`` with ``flow/tile/eco.tcl`` and
 ``flow/trunk/eco.tcl`` (``make tile-eco``, ``make trunk-eco``).
 
-The tile's views of both revisions were built again from their signed-off
-databases in the checkout at commit ddd34ea, whose view rules are those of
-commit 6f5a698: the base from the tile of runs/tile-repair.rst, the ECO
-revision from the tile after its third ECO round (runs/eco-rounds.rst).
-Those files were lost with the build folder that held them. The rebuilt
-base tile's views for the trunk (``build/trunk/tile``) were written from it
-with the view rules of commit 8918f8a (runs/rebuild.rst); its hand-off views,
-the ECO tile's views and the trunk's views of either revision have not been
-built from the rebuilt databases.
+The trunk's tile views come from the rebuilt tile (``build/trunk/tile``,
+view rules of commit 8918f8a) and from the ECO tile after its fourth round
+(``build/trunk/tile_eco``, view rules of commit 381b796), one corner a
+session. The hand-off views of both levels of both revisions were built
+with the rules of ``make views`` (commit 381b796) on the rebuilt layouts and
+their sign-off runs: the base tile's from the checkout at commit 71d713c,
+the base trunk's from commit 7ebcfd2 and both ECO runs from commit
+381b796 (runs/rebuild.rst, runs/eco-held-wires.rst). The ECO tile misses
+888.9 ps by 9.2 ps at SS, so the ECO revision's views describe a layout
+that is not signed off.
 
 Pins
 ----

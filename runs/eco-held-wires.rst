@@ -132,3 +132,20 @@ that the ECO freezes, and every edit that changes a net was estimated 20
 to 40 ps short of its routed result, whether the rest of the tile was
 routed afresh or held. The tile's ECO revision therefore stands in
 ``signoff/pending`` at -9.2 ps (``tile_eco:slack``).
+
+Sign-off of the ECO tile
+------------------------
+
+``signoff run signoff/tile_eco.toml -j 4 --record`` on the tile after the
+``patch`` round (checkout at commit 381b796)::
+
+   SIGNOFF OPEN tile_eco (not signed off): 28 passed; open: slack; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup reads -9.188 ps at SS on ``u_conv1/pass4`` into
+``g_lane[6].u_lane/acc[22]`` (3 of 14,363 endpoints, 15.6 ps in all), as
+the flow estimated; hold +11.2 ps at FF, ``frozen`` and ``equiv`` against
+the base, DRC, LVS, IR, clocks and power (66.9 mW at 888.9 ps) pass.
+``make eco-rounds-tile`` ran ``equiv`` and ``frozen`` on each of the four
+rounds' own databases, each with its own ``--out``: all pass.
+``make eco-count-tile``: 0.49% of cells added, 0.34% moved, no flop added;
+``make vt-share-tile`` on the ECO netlist: 5.49% SLVT.

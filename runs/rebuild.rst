@@ -298,6 +298,46 @@ routed afresh, spent 73 minutes in detailed routing alone.
 tile: 0.49% added, 0.34% moved, no flop added).
 
 
+The ECO trunk's first sign-off run failed ``electrical`` on the stale
+pending row of the earlier layout's slew miss (``nothing fails under the
+pending row trunk_eco:electrical:slew/*: remove the row``); the row was
+removed and the run started again. ``signoff run signoff/trunk_eco.toml -j
+5 --record`` (checkout at commit 381b796, 81 minutes, 78 of them in DRC)::
+
+   SIGNOFF OPEN trunk_eco (not signed off): 28 passed; open: ir, levels; not applicable: antenna, rebuilt, faults, record
+
+Setup +10.7 ps at SS and hold +11.3 ps at FF at 888.9 ps, electrical,
+``frozen`` (0.05% of cells added, 0.01% moved), ``equiv``, DRC, LVS,
+routing, clocks and power (553.0 mW) pass. ``ir`` is the tool row
+(5.5396% VDD, 5.9007% VSS) and ``levels`` holds the ECO tile's open
+verdict. ``make eco-rounds-trunk`` ran ``equiv`` and ``frozen`` on the
+round's own database: both pass. On that run's layout, ``make port-clocks``
+with the ECO runs passes (trunk ``core_clk`` within 31.6 ps of the mean at
+FF, window 44.4 ps), ``make ir-tiles`` reads 0.576% and 0.573% and the
+SLVT share is 0.58%.
+
+``make flat-timing`` with the two ECO runs and ``CORE_CLK_PERIOD=888.9``
+(``FLAT_BUILD=build/checks/flat-eco``) fails in one session::
+
+   FAIL flat_timing trunk func SS: setup WNS -19.2 ps, TNS -1800.6 ps
+   flat_timing trunk func SS: worst setup    -19.2 ps  u_hop_3/bypass$_SDFFE_PN1P_/QN -> u_tile_3/u_out/skid_data[22]$_DFFE_PP_/D
+
+Hold passes everywhere (+0.1 ps at FF on ``fout_ready``, +11.2 ps inside
+the tiles). The same path family is the base's worst flat path too (+15.5
+ps at 925.9 ps), 34.7 ps better, about the period's difference. Timed on
+the tile's views, sign-off's own report reads the path at +19.5 ps
+(``slack max setup 0.019533 u_tile_3/tout_ready
+u_hop_3/bypass$_SDFFE_PN1P_/QN`` in ``timing/func/SS/sta.tsv``). The 38.7
+ps between the two was not traced arc by arc: the flat run derates the
+tile's own clock and logic on the path, which the view's one setup arc at
+``tout_ready`` cannot carry, and the trunk's ECO round is timed on the
+views and did not aim at it. It stands in
+``signoff/pending`` as ``flat-timing-eco``; a round that adds the flat
+difference to its margin on paths into a tile's pins has not been run.
+
+The rules of ``make views`` then wrote the hand-off views of both levels of both
+revisions from these layouts and runs.
+
 Pictures
 ~~~~~~~~
 

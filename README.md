@@ -13,11 +13,11 @@ own clock. The base revision targets 1.08 GHz and the ECO revision 1.125 GHz.
 ![routed tile](doc/figures/tile_routed.png)
 
 The signed-off tile at full size after its repair rounds, 88.56 x 401.22
-um (flow of commit 3d79364, picture scaled from its flow report's layout
-image with `flow/lib/scale_image.py`): two macro columns back to back with pins facing
-outward, three gaps between the macros of each column, the west logic strip
-(input stage, conv1, skip FIFO write side) and the east strip (conv2, skip
-add, output stage).
+um, as rebuilt with the flow of commit 8918f8a (picture scaled from its
+flow report's layout image with `flow/lib/scale_image.py`): two macro
+columns back to back with pins facing outward, three gaps between the
+macros of each column, the west logic strip (input stage, conv1, skip FIFO
+write side) and the east strip (conv2, skip add, output stage).
 
 ## Status
 
@@ -26,75 +26,76 @@ coverage and both flows' runs below. From that commit on, an RTL change
 needs a reason from a report, a review or a failing test.
 
 The design is **not signed off**. The build folder that held every
-database of the runs below was lost with the machine that held it, and the
-levels are being built again from an empty folder with the committed flow
-(runs/rebuild.rst). The tile is rebuilt and signed off again in the base
-revision; its ECO revision, the trunk and the trunk's ECO revision are not
-yet rebuilt to sign-off, so their figures below are those of the earlier
-layouts, each with its run and commit. `make signoff` has run once end to
-end from an empty build folder, on a fresh clone of commit 7a0b7c2 (4 hours
-56 minutes, 19 steps passed and 3 failed, runs/signoff-clean.rst), and has
-not been run again since each level gained its repair and ECO rounds. Its
-longest chain is now the tile's flow and two repair rounds, the trunk's
-flow, its three repair rounds, its ECO round and the ECO sign-off run: the
-stage times measured in the rebuild add up to about 10 hours at 8
-threads, so the stages are run by their own make targets, each from the
-saved database of the stage before.
+earlier database was lost with the machine that held it, and both levels
+were built again from an empty build folder with the committed flow
+(runs/rebuild.rst). The figures below are those of the rebuilt layouts,
+each with its run and commit. `make signoff` has run once end to end from
+an empty build folder, on a fresh clone of commit 7a0b7c2 (4 hours 56
+minutes, 19 steps passed and 3 failed, runs/signoff-clean.rst), and has
+not been run again since each level gained its repair and ECO rounds: the
+stage times measured in the rebuild add up to about 10 hours at 8 threads,
+so the stages are run by their own make targets, each from the saved
+database of the stage before.
 
 Tile, base revision at 925.9 ps: **`SIGNOFF PASS`** (28 checks passed;
 setup +26.0 ps at SS, hold +10.7 ps at FF, port-register skew 35.2 ps, no
-slew misses, IR drop 0.73%), on the tile rebuilt from an empty build folder
-with the flow of commit 8918f8a and its two repair rounds (`make
-tile-repair`), recorded by `signoff run --record` from the checkout at
-commit 71d713c (runs/rebuild.rst). The rebuild equals the earlier
-signed-off tile up to its first repair round's route and differs from
-there (61,101 cells against 61,056). The earlier tile's `--release` run
-(checkout at commit 54923be) gave `SIGNOFF PASS` with 29 checks passed; no
-release run has read the rebuilt tile.
+slew misses, IR drop 0.73%), on the tile rebuilt with the flow of commit
+8918f8a and its two repair rounds (`make tile-repair`), recorded by
+`signoff run --record` from the checkout at commit 71d713c
+(runs/rebuild.rst).
 
-Tile, ECO revision at 888.9 ps, on the earlier base: **`SIGNOFF PASS`** (29 checks passed,
-`frozen` and `equiv` against the base among them; setup +1.2 ps at SS, hold
-+11.5 ps at FF, 0.57% of cells added and 0.36% moved, SLVT 5.4%, 66.9 mW),
-after three ECO rounds on the signed-off base (`make tile-eco`, flow of
-commit 6f5a698, runs/eco-rounds.rst). The first two rounds each came out
-about 50 ps below their estimate on one skip-add path, where a gate drove 97
-um of wire alone; the third buffers such nets beside their drivers.
-`signoff run signoff/tile_eco.toml --release` (checkout at commit 54923be)
-gives `SIGNOFF PASS` (30 checks passed). On the rebuilt base the same
-three rounds end at -13.3 ps at SS by the flow's extraction, on conv1's
-`pass4` into the lane accumulators, since each round routes the tile afresh
-and lost 23 to 40 ps against its estimate; a fourth round of pin swaps read
--22.0 ps routed afresh and was not kept, and the ECO tile on the rebuilt
-base has no sign-off run (runs/rebuild.rst).
+Tile, ECO revision at 888.9 ps: **`SIGNOFF OPEN`** on slack alone (28
+checks passed, `frozen`, `equiv`, DRC, LVS, IR and power among them):
+setup -9.2 ps at SS on three of conv1's accumulators (`pass4` into lane
+6), hold +11.2 ps at FF, 0.49% of cells added and 0.34% moved, no flop
+added, SLVT 5.5%, 66.9 mW, recorded by `signoff run --record` from a
+checkout of commit 381b796. Four ECO rounds (`make tile-eco`) lead there:
+three that route the tile afresh end at -13.3 ps, each 23 to 40 ps below
+its estimate, and a fourth swaps the four capture flops to SLVT, which
+changes no wire and holds its estimate. Rounds that route only the nets
+that they change, with every other wire held, met their estimates on the
+held nets but not on the changed ones, which are estimated from their
+global routes: sizing read -19.7 ps (+18.3 by estimate) and pin swaps
+-11.3 ps (+11.8). Every cell on those paths is SLVT and the launching flop
+is clocked 83 ps late by the frozen tree, so the miss stands in
+`signoff/pending` (runs/eco-held-wires.rst).
 
-Trunk, base revision: rebuilt from synthesis on the views of the signed-off
-tile with the flow of commit bd3aae9 (runs/trunk-grid-rail.rst), then three
-repair rounds on its routed database (`make trunk-repair`, flow of commit
-8918f8a). The third round splits every net with more than 24 loads whose
-routed slew is above half the limit, since the scan enable columns' slew is
-set by their route (runs/trunk-slew-split.rst). Its `signoff run --record`
-(checkout at commit 8918f8a) gives `SIGNOFF FAIL` with 27 checks passed, DRC,
-LVS, routing, clocks, `macros` and `levels` among them: setup +22.1 ps at
-SS, hold +9.9 ps at FF and no slew miss at any corner, but the electrical
-check failed on the pending row of the previous layout's slew misses,
-which was still listed and is now removed. With the row removed, `signoff run --only electrical` on the same layout
-passes all 13 items. The IR check stays
-open as a tool row (5.38% and 5.74%, the same as before to the digit).
-Its stand-in, `make ir-tiles`, passes on both rails (0.398% VDD, 0.394%
-VSS), and port-register clocks, the scan shift simulation of all 16
-chains, the SLVT share (0.94%) and the floorplan targets pass on that
-layout. Flat timing was started on it and did not finish: the machine
-that held the build folder was replaced during the run.
+Trunk, base revision: rebuilt on the rebuilt tile's views with the flow
+of commit 8918f8a and its three repair rounds (`make trunk-repair`): setup
++20.4 ps at SS and hold +11.3 ps at FF by the flow, no slew miss, 38,119
+cells, SLVT 0.52%. Its `signoff run --record` (checkout at commit 7ebcfd2)
+gives **`SIGNOFF OPEN`** on the IR check's tool row alone: 28 checks
+passed, `levels`, DRC, LVS, routing, clocks and electrical among them,
+setup +21.0 ps at SS, hold +11.3 ps at FF, 537.6 mW. The command's IR
+solver still reads 5.3853% VDD and 5.7363% VSS at `u_tile_1`, the same
+figures as before to the digit, because it puts each tile's current into
+one node in the middle of each supply pin; its stand-in, `make ir-tiles`,
+reads 0.552% and 0.549% against 2.0%. Flat timing (setup +15.5 ps, hold
++4.2 ps), port-register clocks, the scan shift simulation of all 16
+chains, the SLVT share and the floorplan targets pass on that layout
+(runs/rebuild.rst).
 
-Trunk, ECO revision at 888.9 ps: one `setup` round on that base, on the ECO
-tile's views (`make trunk-eco`, flow of commit 8918f8a), with the base's
-sign-off parasitics: setup from -7.0 to +4.8 ps at SS and hold +12.6 ps at
-FF by the flow, 15 cells added (0.04%), none moved, no flop added, and one
-slew miss by 0.8 ps at the far end of one 149 um net (`net1713`, 13 loads).
-`make eco-count-trunk` passes. Its `signoff run --record` was cut off in
-DRC when the machine was replaced, so the trunk's ECO revision has no
-sign-off verdict. The databases of every run above were lost with that
-machine's build folder, and make rebuilds them from the committed flow.
+Trunk, ECO revision at 888.9 ps: one `setup` round on that base and the
+ECO tile's views (`make trunk-eco`, commit 381b796), with every wire that
+it does not change held through the route: setup from -4.7 to +10.3 ps at
+SS and hold +9.5 ps at FF by the flow (estimate +10.2 ps), 19 cells added
+(0.05%), 3 moved (0.01%), no flop added, the round done in 10.4 minutes,
+where a round routed afresh spent 73 minutes in detailed routing alone.
+Its `signoff run --record` (checkout at commit 381b796) gives **`SIGNOFF
+OPEN`**: 28 checks passed, `frozen`, `equiv`, DRC, LVS, electrical and
+clocks among them, setup +10.7 ps at SS, hold +11.3 ps at FF, 553.0 mW;
+open are the IR tool row (5.5396% VDD, 5.9007% VSS) and `levels`, which
+holds the ECO tile's open verdict. Each round's own database passes
+`equiv` and `frozen` (`make eco-rounds-trunk`), and port-register clocks
+in the ECO window, `make ir-tiles` (0.576% and 0.573%) and the SLVT share
+(0.58%) pass on that layout. Flat timing at 888.9 ps misses by 19.2 ps at
+SS on `u_hop_3/bypass` into `u_tile_3`'s output skid buffer (through its
+`tout_ready`), a path that the trunk's sign-off on the ECO tile's views
+reads at +19.5 ps and the base reads at +15.5 ps flat. The 38.7 ps between
+the two analyses was not traced arc by arc; the flat run derates the
+tile's own clock and logic on the path, which the view's one setup arc
+cannot carry, and the trunk's ECO round, timed on the views, did not aim
+at it. It stands in `signoff/pending` as `flat-timing-eco`.
 
 Every open item stands in `signoff/pending` with its figure.
 
@@ -109,20 +110,26 @@ Closed:
 - Constraints by level and mode (`constraints/`), `signoff run --early`.
 - The outline: trunk 832.48 x 417.22 um (1.995 to 1), tile 88.56 x 401.22
   um with three gaps in each macro column.
-- Tile, base revision: `SIGNOFF PASS` at 925.9 ps on the rebuilt tile, and
-  the ECO revision's `SIGNOFF PASS` at 888.9 ps on the earlier base. Scan,
-  clock tree with the SRAM early branch, fanout trees for the broadcast
-  control nets, repair rounds that also correct the port registers' clock
-  arrivals, ECO rounds of Vt swaps, sizing and buffering within the frozen
-  base, routing in M1 to M5 and GDS, DRC, LVS and IR drop; its views for the
-  trunk (`make tile-views`) and the hand-off views of both revisions.
+- Tile, base revision: `SIGNOFF PASS` at 925.9 ps on the rebuilt tile.
+  Scan, clock tree with the SRAM early branch, fanout trees for the
+  broadcast control nets, repair rounds that also correct the port
+  registers' clock arrivals, routing in M1 to M5 and GDS, DRC, LVS and IR
+  drop; its views for the trunk (`make tile-views`).
+- ECO rounds as scripted stages (`flow/lib/eco_round.tcl` with each level's
+  settings): Vt swaps, sizing, buffering and hold repair on the routed
+  database, the sign-off's or the flow's extraction at both corners,
+  unchanged cells locked, and a detailed route that holds every wire that a
+  round does not change (runs/eco-held-wires.rst); each round's database
+  passes `equiv` and `frozen` in a run of its own (`make eco-rounds-tile`).
 - Trunk: scan chains through the eight tiles and its own chains by clock
   (scan shift simulation passes on every chain of the rebuilt trunk),
   `core_clk` and `fabric_clk` spines with a tap and a head in each position,
   balanced against the tile's register insertion, the W handshake state at
   the centre, AXI repeaters and port buffers at the pins, routing in M1 to
   M7 and GDS with the signed-off tile merged in, and a block abstract whose
-  obstructions no round changes (sign-off's `macros` check passes).
+  obstructions no round changes (sign-off's `macros` check passes). The
+  rebuilt trunk passes every sign-off check but the IR tool row, with
+  `levels` among them.
 - Own checks: scan shift simulation, four-state reset run, SLVT share,
   floorplan and scan targets, flat timing, port-register clocks and a static
   IR drop with the tiles' current spread over their pins, each with a fault
@@ -131,24 +138,26 @@ Closed:
 
 Open:
 
-- The rebuild from an empty build folder: the tile's ECO revision (-13.3
-  ps at 888.9 ps by the flow on the rebuilt base), the trunk's third repair
-  round (its second reads +10.2 ps setup, +9.3 ps hold and no slew miss by
-  the flow), the trunk's ECO round and every trunk sign-off run on
-  the rebuilt layouts, their views and own checks.
-- Trunk, both revisions: the IR check's tool row (5.38% VDD and 5.74% VSS
-  on the base, because the command's solver puts each tile's current into
-  one node in the middle of each supply pin); its stand-in passes.
-- Trunk, ECO revision: no sign-off verdict (the run was cut off), the
-  slew miss on `net1713` by the flow's extraction (a second round that
-  splits or buffers it has not run), its hand-off views and release.
-- `signoff run --release` at the trunk, base and ECO revision: not run,
-  since an open item fails the release bars and the IR row is open.
+- Tile, ECO revision: setup -9.2 ps at SS at 888.9 ps on three of conv1's
+  accumulators (`tile_eco:slack`). Only the capture flops' swap to SLVT
+  held its estimate; every edit that changes a net read 20 to 40 ps below
+  its estimate once routed (runs/eco-held-wires.rst).
+- Trunk, both revisions: the IR check's tool row (5.3853% VDD and 5.7363%
+  VSS on the base, because the command's solver puts each tile's current
+  into one node in the middle of each supply pin); its stand-in, `make
+  ir-tiles`, passes.
+- Trunk, ECO revision: the IR tool row (5.5396% VDD, 5.9007% VSS),
+  `levels`, which is open while the ECO tile is, and flat timing at 888.9
+  ps (-19.2 ps at SS on `u_hop_3/bypass` into `u_tile_3`'s output skid
+  buffer, where the views read the path at +19.5 ps).
+- Hand-off views of both revisions are built from the rebuilt layouts
+  (`make views`), but the release (`signoff run --release`) is not run,
+  since an open item fails the release bars.
 - Tile clocks: the register tree takes about 382 ps at SS and 242 ps at FF,
   not the 300 ps aimed at, and the SRAM branch leads the registers by 26.1
   to 70.8 ps at FF (runs/tile-repair.rst).
 - `make signoff` has not been run end to end since the repair and ECO
-  rounds were added.
+  rounds were added: its chain measures about 10 hours at 8 threads.
 - Mutant survivors at both levels (five each): each was traced to the ports
   and found equivalent there, so no bench check can catch it; no formal
   proof of the project backs the verdicts, and they stay counted as
@@ -156,32 +165,32 @@ Open:
 
 ## Targets and results
 
-Tile figures come from the signed-off tile of each revision: the base
-(the recorded tile of commit b98b9d4's flow with the repair rounds of commit
-3d79364, and its `signoff run --record` from a clone of commit 7f6b6dd) and
-the ECO revision (its three rounds with the flow of commit 6f5a698, and its
-`signoff run --record` from the checkout at commit 3535f2a). Trunk figures come
-from the trunk of commit bd3aae9's flow on the signed-off tile's views with
-its three repair rounds of commit 8918f8a, and its `signoff run --record`
-from the checkout at commit 8918f8a, unless the row says otherwise.
+Figures come from the layouts rebuilt from an empty build folder
+(runs/rebuild.rst, runs/eco-held-wires.rst): the tile with the flow of
+commit 8918f8a and its two repair rounds, recorded by `signoff run
+--record` from the checkout at commit 71d713c; the ECO tile after its
+four rounds of commit 381b796, recorded from a checkout of that commit; the
+trunk on the rebuilt tile's views with its three repair rounds, recorded
+from a checkout of commit 7ebcfd2; and the trunk's ECO round of commit
+381b796 on the ECO tile's views, recorded from a checkout of that commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, base | 1.08 GHz (925.9 ps) at SS | tile: setup +26.0 ps, hold +26.0 ps at SS and +10.7 ps at FF; trunk: setup +22.1 ps at SS, hold +9.9 ps at FF | runs/rebuild.rst, runs/trunk-slew-split.rst |
-| Core clock, ECO | 1.125 GHz (888.9 ps) | tile: setup +1.2 ps at SS, hold +11.5 ps at FF, `SIGNOFF PASS`; trunk: setup +4.8 ps at SS, hold +12.6 ps at FF by the flow's extraction, no sign-off verdict | runs/eco-rounds.rst |
-| ECO changes | at most 2% of cells added and 5% moved, no flop added | tile: 0.57% added, 0.36% moved, no flop added; trunk: 0.04% added (15 cells), none moved, no flop added | runs/eco-rounds.rst |
-| Fabric clock | 800 MHz | trunk: met (part of the setup and hold figures above) | runs/trunk-slew-split.rst |
+| Core clock, base | 1.08 GHz (925.9 ps) at SS | tile: setup +26.0 ps at SS, hold +10.7 ps at FF; trunk: setup +21.0 ps at SS, hold +11.3 ps at FF | runs/rebuild.rst |
+| Core clock, ECO | 1.125 GHz (888.9 ps) | tile: setup -9.2 ps at SS (open), hold +11.2 ps at FF; trunk: setup +10.7 ps at SS, hold +11.3 ps at FF | runs/eco-held-wires.rst, runs/rebuild.rst |
+| ECO changes | at most 2% of cells added and 5% moved, no flop added | tile: 0.49% added, 0.34% moved, no flop added; trunk: 0.05% added, 0.01% moved, no flop added | `make eco-count-tile`, `make eco-count-trunk` |
+| Fabric clock | 800 MHz | trunk: met (part of the setup and hold figures above) | runs/rebuild.rst |
 | Throughput | at most 288 cycles per pixel at 8 lanes (2,304 / `MAC_LANES`) | 288 cycles per pixel, tile and trunk benches | `make bench-tile`, `make bench-trunk` |
-| Tile cells | 28,000 estimated, at most 84,000 synthesized | 47,937 synthesized, 61,101 placed (61,403 in the earlier tile's ECO revision) | runs/rebuild.rst, runs/eco-rounds.rst |
-| Trunk cells, own | 12,000 estimated, at most 36,000 synthesized | 26,968 synthesized, 37,460 placed | runs/trunk-slew-split.rst |
-| SLVT share | at most 32% per level | tile 3.5% (ECO revision 5.4%); trunk 0.94% (ECO revision 0.95%) | runs/rebuild.rst, runs/eco-rounds.rst, runs/trunk-slew-split.rst |
+| Tile cells | 28,000 estimated, at most 84,000 synthesized | 47,937 synthesized, 61,101 placed (61,400 in the ECO revision) | runs/rebuild.rst |
+| Trunk cells, own | 12,000 estimated, at most 36,000 synthesized | 26,968 synthesized, 38,119 placed (38,138 in the ECO revision) | runs/rebuild.rst |
+| SLVT share | at most 32% per level | tile 3.50% (ECO revision 5.49%); trunk 0.52% (ECO revision 0.58%) by `make vt-share-tile`, `make vt-share-trunk` | runs/rebuild.rst |
 | Tile utilization at start | 53% | 52.8% at the start, 57.4% after the first repair round | runs/tile-control-trees.rst, runs/tile-repair.rst |
 | Channels between tiles | at most 12 um | 12.00 um | `make signoff-floorplan` on the final layouts |
 | Routing layers | tile M1 to M5, trunk M1 to M7 | tile routed in M2 to M5, trunk in M2 to M7 | runs/signoff-first.rst, runs/trunk-route.rst |
-| Static IR drop | 1.0% tile, 2.0% trunk | tile 0.73% (ECO revision passes too); trunk: sign-off's solver 5.38% VDD and 5.74% VSS (tool row), `make ir-tiles` 0.398% VDD and 0.394% VSS | runs/rebuild.rst, runs/trunk-slew-split.rst |
-| DRC, LVS | no class beyond a stock block's | tile (both revisions) and trunk: DRC passes, LVS passes, 0 router violations | runs/tile-repair.rst, runs/eco-rounds.rst, runs/trunk-slew-split.rst |
+| Static IR drop | 1.0% tile, 2.0% trunk | tile 0.73% (ECO revision passes too); trunk: sign-off's solver 5.3853% VDD and 5.7363% VSS (tool row; ECO revision 5.5396% and 5.9007%), `make ir-tiles` 0.552% VDD and 0.549% VSS (ECO revision 0.576% and 0.573%) | runs/rebuild.rst |
+| DRC, LVS | no class beyond a stock block's | tile and trunk, both revisions: DRC passes, LVS passes, 0 router violations | runs/rebuild.rst, runs/eco-held-wires.rst |
 | Outline | trunk 1.8 to 2.2 times as wide as tall and at most 352,000 um2, tile at most 36,000 um2 | trunk 832.48 x 417.22 um, 1.995 to 1, 347,327 um2; tile 88.56 x 401.22 um, 35,532 um2, both routed | runs/tile-outline.rst, runs/trunk-outline.rst |
-| Power | (no limit) | tile 65.0 mW (66.9 mW at 888.9 ps); trunk 537.6 mW, each tile with its own run; the trunk's ECO revision has no sign-off power figure | sign-off runs above |
+| Power | (no limit) | tile 65.0 mW (66.9 mW at 888.9 ps); trunk 537.6 mW (553.0 mW at 888.9 ps), each tile with its own run | sign-off runs above |
 | Mutants | 26 of 30, 14 of 20 in control logic | tile 93% and 85%; trunk meets both bars | `make bench-tile`, `make bench-trunk` |
 | Coverage | 90% of lines and branches | tile 100% of lines, 99.6% of branches; trunk 99.1% and 98.7% | runs/signoff-first.rst, `signoff run --only coverage` |
 
