@@ -792,6 +792,16 @@ detailed router's count at the end of routing.
      - 0
      - 5,135
      - 38,119
+   * - rebuild, trunk ECO setup round (888.9 ps, held wires)
+     - trunk
+     - ECO round, GDS
+     - +10.3
+     - 0
+     - +9.5
+     - 
+     - 0
+     - 5,138
+     - 38,138
 
 The trunk-clock-balance rows use the routed tile's views; the trunk-outline
 rows use views of the new tile from its global route; the signoff-clean and
