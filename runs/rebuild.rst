@@ -328,10 +328,13 @@ ps at 925.9 ps), 34.7 ps better, about the period's difference. Timed on
 the tile's views, sign-off's own report reads the path at +19.5 ps
 (``slack max setup 0.019533 u_tile_3/tout_ready
 u_hop_3/bypass$_SDFFE_PN1P_/QN`` in ``timing/func/SS/sta.tsv``). The 38.7
-ps between the two was not traced arc by arc: the flat run derates the
-tile's own clock and logic on the path, which the view's one setup arc at
-``tout_ready`` cannot carry, and the trunk's ECO round is timed on the
-views and did not aim at it. It stands in
+ps between the two is close to 5% of the tile's own part of the path,
+which the flat run derates and the view's one setup arc at ``tout_ready``
+does not carry: 363 ps of logic from the pin (``u_tile_3/input220`` at
+1,215.7 ps to ``skid_data[22]/D`` at 1,578.5 ps, through a NOR2x2 at 138.5
+ps of slew and an AND3x1 at 146.0 ps) and about 383 ps of the tile's
+capture clock, 37 ps by that sum. It was not traced arc by arc. The
+trunk's ECO round is timed on the views and did not aim at it. It stands in
 ``signoff/pending`` as ``flat-timing-eco``; a round that adds the flat
 difference to its margin on paths into a tile's pins has not been run.
 

@@ -92,10 +92,11 @@ in the ECO window, `make ir-tiles` (0.576% and 0.573%) and the SLVT share
 SS on `u_hop_3/bypass` into `u_tile_3`'s output skid buffer (through its
 `tout_ready`), a path that the trunk's sign-off on the ECO tile's views
 reads at +19.5 ps and the base reads at +15.5 ps flat. The 38.7 ps between
-the two analyses was not traced arc by arc; the flat run derates the
-tile's own clock and logic on the path, which the view's one setup arc
-cannot carry, and the trunk's ECO round, timed on the views, did not aim
-at it. It stands in `signoff/pending` as `flat-timing-eco`.
+the two analyses is close to 5% of the tile's own part of the path, 363
+ps of logic from `tout_ready` and about 383 ps of capture clock, which the
+flat run derates and the view's one setup arc does not carry (37 ps by
+that sum, not traced arc by arc); the trunk's ECO round, timed on the
+views, did not aim at it. It stands in `signoff/pending` as `flat-timing-eco`.
 
 Every open item stands in `signoff/pending` with its figure.
 
