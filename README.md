@@ -200,14 +200,12 @@ lanes, 30,080 of them in the lanes), the value within 8 to 16 nearest the
 28,000-cell estimate. A tile then takes 288 cycles per pixel, 3.75 Mpixel/s
 at 1.08 GHz, which serves two of the four cameras at 30 fps.
 
-The clean build ran on a fresh clone of commit 7a0b7c2 from an empty build
-folder, and its tile equals the earlier recorded tile, whose stages had come
-from the flows of commits e4996c6, 97eccb8 and 08b1b49. The recorded tile
-restarts that build at the clock tree with the flow of commit b98b9d4, and
-its two repair rounds run on it with the flow of commit 3d79364. The ECO
-tile's rounds start from that signed-off tile. The trunk was rebuilt from
-synthesis on the signed-off tile's views with the flow of commit bd3aae9.
-All runs are on the frozen RTL.
+The rebuild ran the committed flow from an empty build folder, the bases
+with the flow of commit 8918f8a at 8 threads. Its tile equals the earlier
+recorded tile up to the first repair round's route and differs from there;
+the trunk is a new trunk on the new tile's views. The ECO rounds ran with
+the scripts of commit 381b796 on those bases (runs/rebuild.rst,
+runs/eco-held-wires.rst). All runs are on the frozen RTL.
 
 ## Tools
 
