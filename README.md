@@ -204,7 +204,7 @@ The rebuild ran the committed flow from an empty build folder, the bases
 with the flow of commit 8918f8a at 8 threads. Its tile equals the earlier
 recorded tile up to the first repair round's route and differs from there;
 the trunk is a new trunk on the new tile's views. The tile's first three
-ECO rounds ran in the checkout at commit 71d713c, and its fourth and the
+ECO rounds are those of runs/rebuild.rst, and its fourth and the
 trunk's ECO round with the scripts of commit 381b796 (runs/rebuild.rst,
 runs/eco-held-wires.rst). All runs are on the frozen RTL.
 
