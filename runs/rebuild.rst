@@ -338,6 +338,18 @@ trunk's ECO round is timed on the views and did not aim at it. It stands in
 ``signoff/pending`` as ``flat-timing-eco``; a round that adds the flat
 difference to its margin on paths into a tile's pins has not been run.
 
+A trial second round on the ECO trunk, in a scratch folder and not kept,
+repaired setup to a 45 ps margin on the views with held wires (139 cells
+added, SLVT 1.36%, +9.4 ps at SS by estimate, the worst path unchanged).
+It stopped before its route::
+
+   [ERROR FLW-0985] net net942 beside a changed cell has no route guides
+
+A held net loses its route guides, since the router refuses guides on a
+special net, so a second round of held wires cannot route such a net
+again. Rounds after a held round need the guides kept and put back with
+the wires; that is not written.
+
 The rules of ``make views`` then wrote the hand-off views of both levels of both
 revisions from these layouts and runs.
 
