@@ -182,7 +182,7 @@ signoff-tile:
 	$(SIGNOFF) run signoff/tile.toml -j $(TILE_SIGNOFF_JOBS) --out $(SIGNOFF_TILE_OUT) > $(SIGNOFF_TILE_OUT).log 2>&1; \
 	  status=$$?; cat $(SIGNOFF_TILE_OUT).log; [ $$status -eq 0 ] && grep -q '^SIGNOFF PASS' $(SIGNOFF_TILE_OUT).log
 
-signoff-trunk:
+signoff-trunk: trunk-signoff-views
 	mkdir -p $(dir $(SIGNOFF_TRUNK_OUT))
 	$(SIGNOFF) run signoff/trunk.toml -j $(TRUNK_SIGNOFF_JOBS) --out $(SIGNOFF_TRUNK_OUT) > $(SIGNOFF_TRUNK_OUT).log 2>&1; \
 	  status=$$?; cat $(SIGNOFF_TRUNK_OUT).log; [ $$status -eq 0 ] && grep -q '^SIGNOFF PASS' $(SIGNOFF_TRUNK_OUT).log
@@ -192,7 +192,7 @@ signoff-tile-eco:
 	$(SIGNOFF) run signoff/tile_eco.toml -j $(TILE_SIGNOFF_JOBS) --out $(SIGNOFF_TILE_ECO_OUT) > $(SIGNOFF_TILE_ECO_OUT).log 2>&1; \
 	  status=$$?; cat $(SIGNOFF_TILE_ECO_OUT).log; [ $$status -eq 0 ] && grep -q '^SIGNOFF PASS' $(SIGNOFF_TILE_ECO_OUT).log
 
-signoff-trunk-eco:
+signoff-trunk-eco: trunk-eco-views
 	mkdir -p $(dir $(SIGNOFF_TRUNK_ECO_OUT))
 	$(SIGNOFF) run signoff/trunk_eco.toml -j $(TRUNK_SIGNOFF_JOBS) --out $(SIGNOFF_TRUNK_ECO_OUT) > $(SIGNOFF_TRUNK_ECO_OUT).log 2>&1; \
 	  status=$$?; cat $(SIGNOFF_TRUNK_ECO_OUT).log; [ $$status -eq 0 ] && grep -q '^SIGNOFF PASS' $(SIGNOFF_TRUNK_ECO_OUT).log

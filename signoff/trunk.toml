@@ -3,7 +3,7 @@ design = "designs/trunk.json"
 patience = 8
 
 [vars]
-tile_views = "build/trunk/tile"
+tile_views = "build/trunk/tile_signoff"
 
 [files]
 synth = "build/trunk/results/asap7/trunk/base/1_2_yosys.v"

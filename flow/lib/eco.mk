@@ -21,6 +21,18 @@ TRUNK_ECO_REPORTS = $(TRUNK_WORK)/reports/asap7/trunk/eco
 TRUNK_ECO_VIEWS = $(TRUNK_WORK)/tile_eco
 TRUNK_ECO_VIEW_FILES = $(TRUNK_ECO_VIEWS)/npu_tile.lef $(foreach corner,slow fast typical,$(TRUNK_ECO_VIEWS)/npu_tile_$(corner).lib)
 TRUNK_ECO_ORFS = $(TRUNK_FLOW_RUN) TILE_VIEWS=$(TRUNK_ECO_VIEWS) TILE_GDS=$(TILE_ECO_RESULTS)/6_final.gds
+TRUNK_SIGNOFF_VIEWS = $(TRUNK_WORK)/tile_signoff
+TRUNK_SIGNOFF_VIEW_FILES = $(TRUNK_SIGNOFF_VIEWS)/npu_tile.lef $(foreach corner,slow fast typical,$(TRUNK_SIGNOFF_VIEWS)/npu_tile_$(corner).lib)
+
+# write_timing_model leaves the derates out of a view's input constraints,
+# so a second session of the same settings moves them (flow/lib/abstract_ocv.tcl):
+# $(1) database, $(2) its parasitics, $(3) folder of the view, $(4) corner,
+# $(5) variables of the revision
+tile_view_ocv = $(5) ABSTRACT_ODB=$(1) ABSTRACT_SDC=$(abspath constraints/tile.sdc) \
+  ABSTRACT_LIBS="$(call asap7_corner_libs,$(TILE_CORNER_$(4)))" \
+  ABSTRACT_CORNER=$(4) ABSTRACT_SPEF=$(2) ABSTRACT_OUT=$(3) ABSTRACT_CLOCK_TREE=1 \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SCAN_EN_FREE=1 \
+  openroad -exit -no_init -threads $(NUM_CORES) flow/lib/abstract_ocv.tcl > $(3)/ocv_$(4).log 2>&1
 
 # One round a level: a round costs a whole detailed route, and the setup
 # round repairs hold and slew too. A second round on the first round's
@@ -28,7 +40,7 @@ TRUNK_ECO_ORFS = $(TRUNK_FLOW_RUN) TILE_VIEWS=$(TRUNK_ECO_VIEWS) TILE_GDS=$(TILE
 TILE_ECO_ROUNDS ?= setup resize wire patch
 TRUNK_ECO_ROUNDS ?= setup
 
-.PHONY: tile-repair trunk-repair tile-eco trunk-eco trunk-eco-views eco-count-tile eco-count-trunk eco-count-fault
+.PHONY: tile-repair trunk-repair tile-eco trunk-eco trunk-eco-views trunk-signoff-views eco-count-tile eco-count-trunk eco-count-fault
 
 # one round: $(1) flow command, $(2) level, $(3) start, $(4) round,
 # $(5) database written, $(6) sign-off run whose parasitics may serve
@@ -123,11 +135,26 @@ $(TILE_ECO_RESULTS)/6_final.odb: $(lastword $(TILE_ECO_STARTS))
 # trunk-tile-views into this folder met this rule again and recursed.
 trunk-eco-views: $(TRUNK_ECO_VIEW_FILES)
 
-$(TRUNK_ECO_VIEWS)/npu_tile_%.lib: $(TILE_ECO_RESULTS)/6_final.odb constraints/tile.sdc flow/lib/block_abstract.tcl
+$(TRUNK_ECO_VIEWS)/npu_tile_%.lib: $(TILE_ECO_RESULTS)/6_final.odb constraints/tile.sdc flow/lib/block_abstract.tcl \
+    flow/lib/abstract_ocv.tcl
 	$(call tile_view,$<,$(TILE_ECO_RESULTS)/6_final.spef,$(TRUNK_ECO_VIEWS),$*,1,$(ECO_ENV))
+	$(call tile_view_ocv,$<,$(TILE_ECO_RESULTS)/6_final.spef,$(TRUNK_ECO_VIEWS),$*,$(ECO_ENV))
 	echo "6_final" > $(TRUNK_ECO_VIEWS)/source_stage
 
 $(TRUNK_ECO_VIEWS)/npu_tile.lef: $(TRUNK_ECO_VIEWS)/npu_tile_slow.lib
+
+# The base trunk's sign-off reads views of the repaired tile whose input
+# constraints carry the derates too. Its flow keeps the views that it was
+# built with.
+trunk-signoff-views: $(TRUNK_SIGNOFF_VIEW_FILES)
+
+$(TRUNK_SIGNOFF_VIEWS)/npu_tile_%.lib: $(TILE_REPAIR_RESULTS)/6_final.odb constraints/tile.sdc flow/lib/block_abstract.tcl \
+    flow/lib/abstract_ocv.tcl
+	$(call tile_view,$<,$(TILE_REPAIR_RESULTS)/6_final.spef,$(TRUNK_SIGNOFF_VIEWS),$*,1,)
+	$(call tile_view_ocv,$<,$(TILE_REPAIR_RESULTS)/6_final.spef,$(TRUNK_SIGNOFF_VIEWS),$*,)
+	echo "6_final" > $(TRUNK_SIGNOFF_VIEWS)/source_stage
+
+$(TRUNK_SIGNOFF_VIEWS)/npu_tile.lef: $(TRUNK_SIGNOFF_VIEWS)/npu_tile_slow.lib
 
 trunk-eco: $(TRUNK_ECO_RESULTS)/6_final.odb
 
