@@ -21,7 +21,7 @@ TRUNK_EARLY_INPUT ?= $(TRUNK_PLACED_ODB)
 CHECK_TILE_STAGE = 3_3_place_gp
 
 .PHONY: bench bench-tile bench-trunk early-tile early-trunk mutants-tile mutants-trunk
-.PHONY: signoff signoff-fresh signoff-tile signoff-trunk signoff-tile-eco signoff-trunk-eco signoff-floorplan check check-floorplan check-floorplan-tile
+.PHONY: signoff signoff-resume signoff-fresh signoff-tile signoff-trunk signoff-tile-eco signoff-trunk-eco signoff-floorplan check check-floorplan check-floorplan-tile
 .PHONY: check-floorplan-trunk check-floorplan-fault
 
 # benches on the rtl
@@ -102,7 +102,8 @@ SIGNOFF_STEPS = signoff-fresh tile-repair tile-views trunk-repair signoff-tile s
   flat-timing port-clocks ir-tiles scan-sim-tile scan-sim-trunk xprop vt-share-tile vt-share-trunk signoff-floorplan \
   flat-timing-fault port-clocks-fault ir-tiles-fault scan-sim-tile-fault xprop-fault vt-share-fault check-floorplan-fault \
   tile-eco trunk-eco-views trunk-eco signoff-tile-eco signoff-trunk-eco eco-rounds-tile eco-rounds-trunk \
-  eco-count-tile eco-count-trunk eco-count-fault views
+  eco-count-tile eco-count-trunk eco-count-fault flat-timing-eco port-clocks-eco ir-tiles-eco \
+  vt-share-tile-eco vt-share-trunk-eco scan-sim-tile-eco scan-sim-trunk-eco views
 
 # A step waits for the steps whose results it reads. After a flow step it
 # is not run when that failed; after a sign-off run it runs whatever the
@@ -129,14 +130,53 @@ $(SIGNOFF_DIR)/signoff-tile-eco.step $(SIGNOFF_DIR)/eco-count-tile.step: $(SIGNO
 $(SIGNOFF_DIR)/signoff-trunk-eco.step $(SIGNOFF_DIR)/eco-count-trunk.step: $(SIGNOFF_DIR)/trunk-eco.step
 $(SIGNOFF_DIR)/eco-rounds-tile.step: $(SIGNOFF_DIR)/tile-eco.step | $(SIGNOFF_DIR)/signoff-tile-eco.step
 $(SIGNOFF_DIR)/eco-rounds-trunk.step: $(SIGNOFF_DIR)/trunk-eco.step | $(SIGNOFF_DIR)/signoff-trunk-eco.step
+$(SIGNOFF_DIR)/scan-sim-tile-eco.step: $(SIGNOFF_DIR)/tile-eco.step
+$(SIGNOFF_DIR)/scan-sim-trunk-eco.step: $(SIGNOFF_DIR)/trunk-eco.step
+$(SIGNOFF_DIR)/vt-share-tile-eco.step: | $(SIGNOFF_DIR)/signoff-tile-eco.step
+$(SIGNOFF_DIR)/vt-share-trunk-eco.step $(SIGNOFF_DIR)/ir-tiles-eco.step: | $(SIGNOFF_DIR)/signoff-trunk-eco.step
+$(SIGNOFF_DIR)/flat-timing-eco.step $(SIGNOFF_DIR)/port-clocks-eco.step: | $(SIGNOFF_DIR)/signoff-tile-eco.step $(SIGNOFF_DIR)/signoff-trunk-eco.step
 $(SIGNOFF_DIR)/views.step: | $(SIGNOFF_DIR)/signoff-tile.step $(SIGNOFF_DIR)/signoff-trunk.step \
   $(SIGNOFF_DIR)/signoff-tile-eco.step $(SIGNOFF_DIR)/signoff-trunk-eco.step
 
 SIGNOFF_ARGS_vt-share-tile = VT_SHARE_TILE_NETLIST=$(SIGNOFF_TILE_OUT)/layout/final.v
 SIGNOFF_ARGS_vt-share-trunk = VT_SHARE_TRUNK_NETLIST=$(SIGNOFF_TRUNK_OUT)/layout/final.v
 
-signoff:
-	@rm -rf $(SIGNOFF_DIR) $(SIGNOFF_SUMMARY)
+# the own checks again on the ECO revision's layouts, at its period
+ECO_CHECK_PERIOD = CORE_CLK_PERIOD=$(ECO_PERIOD)
+SIGNOFF_ARGS_flat-timing-eco = FLAT_TILE_RUN=$(SIGNOFF_TILE_ECO_OUT) FLAT_TRUNK_RUN=$(SIGNOFF_TRUNK_ECO_OUT) \
+  FLAT_BUILD=$(CHECKS_BUILD)/flat-eco $(ECO_CHECK_PERIOD)
+SIGNOFF_ARGS_port-clocks-eco = PORT_TILE_RUN=$(SIGNOFF_TILE_ECO_OUT) PORT_TRUNK_RUN=$(SIGNOFF_TRUNK_ECO_OUT) \
+  PORT_TILE_VIEWS=$(TRUNK_ECO_VIEWS) PORT_BUILD=$(CHECKS_BUILD)/port-clocks-eco $(ECO_CHECK_PERIOD)
+SIGNOFF_ARGS_ir-tiles-eco = IR_TILES_RUN=$(SIGNOFF_TRUNK_ECO_OUT) IR_TILES_WORK=$(CHECKS_BUILD)/ir-tiles-eco
+SIGNOFF_ARGS_vt-share-tile-eco = VT_SHARE_TILE_NETLIST=$(SIGNOFF_TILE_ECO_OUT)/layout/final.v
+SIGNOFF_ARGS_vt-share-trunk-eco = VT_SHARE_TRUNK_NETLIST=$(SIGNOFF_TRUNK_ECO_OUT)/layout/final.v
+SIGNOFF_ARGS_scan-sim-tile-eco = SCAN_TILE_DESIGN=$(TILE_ECO_RESULTS)/6_final.odb SCAN_BUILD=$(BUILD)/scan-eco
+SIGNOFF_ARGS_scan-sim-trunk-eco = SCAN_TILE_DESIGN=$(TILE_ECO_RESULTS)/6_final.odb \
+  SCAN_TRUNK_DESIGN=$(TRUNK_ECO_RESULTS)/6_final.odb SCAN_BUILD=$(BUILD)/scan-eco
+
+.PHONY: flat-timing-eco port-clocks-eco ir-tiles-eco vt-share-tile-eco vt-share-trunk-eco scan-sim-tile-eco scan-sim-trunk-eco
+flat-timing-eco:
+	$(MAKE) --no-print-directory flat-timing $(SIGNOFF_ARGS_flat-timing-eco)
+
+port-clocks-eco:
+	$(MAKE) --no-print-directory port-clocks $(SIGNOFF_ARGS_port-clocks-eco)
+
+ir-tiles-eco:
+	$(MAKE) --no-print-directory ir-tiles $(SIGNOFF_ARGS_ir-tiles-eco)
+
+vt-share-tile-eco:
+	$(MAKE) --no-print-directory vt-share-tile $(SIGNOFF_ARGS_vt-share-tile-eco)
+
+vt-share-trunk-eco:
+	$(MAKE) --no-print-directory vt-share-trunk $(SIGNOFF_ARGS_vt-share-trunk-eco)
+
+scan-sim-tile-eco:
+	$(MAKE) --no-print-directory scan-sim-tile $(SIGNOFF_ARGS_scan-sim-tile-eco)
+
+scan-sim-trunk-eco:
+	$(MAKE) --no-print-directory scan-sim-trunk $(SIGNOFF_ARGS_scan-sim-trunk-eco)
+
+define signoff_steps
 	@mkdir -p $(SIGNOFF_DIR)
 	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) $(patsubst %,$(SIGNOFF_DIR)/%.step,$(SIGNOFF_STEPS)) || true
 	@passed=0; failed=0; \
@@ -146,6 +186,18 @@ signoff:
 	done; \
 	echo "$$passed passed, $$failed failed" | tee -a $(SIGNOFF_SUMMARY); \
 	[ $$failed -eq 0 ]
+endef
+
+signoff:
+	@rm -rf $(SIGNOFF_DIR) $(SIGNOFF_SUMMARY)
+	$(signoff_steps)
+
+# The whole chain takes longer than a machine stays up. After a stop, the
+# steps that ended keep their verdicts, and the others run again from the
+# flow stages that they had finished. In a new checkout of the same commit,
+# set every file's date to the commit's first, or make rebuilds it all.
+signoff-resume:
+	$(signoff_steps)
 
 # the step's verdict line: the command's, its first failure, or its last line
 $(SIGNOFF_DIR)/%.step:
