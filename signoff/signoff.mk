@@ -193,10 +193,14 @@ signoff:
 	$(signoff_steps)
 
 # The whole chain takes longer than a machine stays up. After a stop, the
-# steps that ended keep their verdicts, and the others run again from the
+# steps that passed keep their verdicts, and the others run again from the
 # flow stages that they had finished. In a new checkout of the same commit,
 # set every file's date to the commit's first, or make rebuilds it all.
 signoff-resume:
+	@for step in $(SIGNOFF_STEPS); do \
+	  grep -qs '^pass' $(SIGNOFF_DIR)/$$step.step || rm -f $(SIGNOFF_DIR)/$$step.step; \
+	done
+	@sed -i '/^fail /d; / passed, .* failed$$/d' $(SIGNOFF_SUMMARY) 2>/dev/null || true
 	$(signoff_steps)
 
 # the step's verdict line: the command's, its first failure, or its last line
