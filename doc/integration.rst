@@ -41,8 +41,10 @@ first.
        trunk
      - timing models at SS, TT and FF for timing at the level above, each
        written by a timer run with one corner loaded, from the level's
-       constraints without the port driving cell, with the tree propagated;
-       the trunk's are written on the tile's views of the same revision
+       constraints without the port driving cell, with the tree propagated,
+       and with the derates moved into each input's setup and hold
+       constraint by a second run; the trunk's are written on the tile's
+       views of the same revision
    * - Netlist
      - ``npu_tile.v``, ``npu_trunk.v``
      - the final Verilog netlist with scan, for gate-level simulation and
@@ -59,14 +61,23 @@ first.
 
 Writing each Liberty view in its own timer run keeps the fast view at the
 fast clock to output, and leaving out the driving cell keeps the driver's
-delay out of the arcs. The ECO scripts that lead from the base to the ECO
+delay out of the arcs. The timer writes a model without the constraints'
+5% derates. A level above derates a view's delay arcs as its own cells,
+but an input's setup or hold constraint is the difference between the
+block's data and clock paths, which it cannot derate apart, so
+``flow/lib/abstract_ocv.tcl`` moves each such constraint by the difference
+between the worst slack from that input with and without the derates (up
+to 35 ps on the tile at SS, runs/view-derates.rst). The ECO scripts that lead from the base to the ECO
 revision are ``flow/lib/eco_round.tcl`` with ``flow/tile/eco.tcl`` and
 ``flow/trunk/eco.tcl`` (``make tile-eco``, ``make trunk-eco``).
 
-The trunk's tile views come from the rebuilt tile (``build/trunk/tile``,
-view rules of commit 8918f8a) and from the ECO tile after its fourth round
-(``build/trunk/tile_eco``, view rules of commit 381b796), one corner a
-session. The hand-off views of both levels of both revisions were built
+The trunk's flow was built on views of the rebuilt tile without the
+derates (``build/trunk/tile``, view rules of commit 8918f8a), which the
+frozen base keeps. The base trunk's sign-off reads views of the same tile
+with the derates (``build/trunk/tile_signoff``), and the trunk's ECO round
+and the ECO trunk's sign-off those of the ECO tile after its fourth round
+(``build/trunk/tile_eco``), both written with the view rules of commit
+60cf80e, one corner a session. The hand-off views of both levels of both revisions were built
 with the rules of ``make views`` (commit 381b796) on the rebuilt layouts and
 their sign-off runs: the base tile's from the checkout at commit 71d713c,
 the base trunk's from commit 7ebcfd2 and both ECO runs from commit

@@ -149,3 +149,85 @@ the base, DRC, LVS, IR, clocks and power (66.9 mW at 888.9 ps) pass.
 rounds' own databases, each with its own ``--out``: all pass.
 ``make eco-count-tile``: 0.49% of cells added, 0.34% moved, no flop added;
 ``make vt-share-tile`` on the ECO netlist: 5.49% SLVT.
+
+Where the estimates went
+------------------------
+
+The held-wire sizing round was read again net by net, in timing sessions at
+SS on its start (``eco_wire``, -13.35 ps), its result (-19.72 ps) and the
+pin-swap round's result (-11.29 ps), each with its own extraction. Each
+reproduces its round's report. The round resized 10 cells (6 moved by up to
+0.8 um), added 19 hold buffers, swapped the inputs of 10 cells and routed 51
+nets again; no held net was released. All five worst paths of the result
+share one changed net, ``g_lane[6].u_lane/_0665_``, behind the buffer that
+went from BUFx6f to BUFx12f:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``_0665_``
+     - Start
+     - Sizing round
+   * - Wire
+     - 89.0 um, 80.2 um of it on M5
+     - 98.0 um, 71.5 um of it on M3
+   * - Vias
+     - 20
+     - 111
+   * - R, C from the extraction
+     - 2,017 ohm, 21.1 fF
+     - 4,671 ohm, 14.3 fF
+   * - Wire delay to the OR3x1 (slew there)
+     - 28.8 ps (91.4 ps)
+     - 36.1 ps (108.9 ps)
+
+The round's incremental global route had put the net on M3, and the
+detailed router followed it. With the start's M5 wire put back, the same
+path reads -6.85 ps, so the layer cost 12.9 ps; the BUFx12f's input cost
+the stage ahead of it another 3.4 ps.
+
+That explains the routed result, not the estimate of +18.3 ps. The round's
+repair log shows where that came from: sizing took the worst slack from
+-13.3 to -9.0 ps, and the last pass of ``repair_timing`` then swapped the
+inputs of 10 cells (``RSZ-0043``), after which it read +8.2 and +18.3 ps::
+
+      27* |  0 | 13 | 0 | 0 |  0 | +0.0% |  -8.972 | ...
+      30+ |  0 | 13 | 0 | 0 |  2 | +0.0% |   8.218 | ...
+      37+ |  0 | 15 | 0 | 0 |  7 | +0.0% |  18.262 | ...
+
+In the result's session, the start's wire on ``_0665_`` with its load node
+left on the OR3x1's old input reads +11.9 ps, in the range of the estimate;
+no estimate with a wire on the swapped input (placement -3.9 ps, the old
+M5 wire -6.9 ps) comes near it. A swapped input therefore most likely kept
+no wire in the round's parasitics, so its stage was estimated without wire
+delay. This was not read inside the round's own session. The rounds that
+route afresh made pin swaps too, which fits their losing 23 to 40 ps each
+against their estimates; passing ``-skip_pin_swap`` to ``repair_timing``
+in the ECO rounds would remove that part of the error, and the ECO chain
+has not been run again with it.
+
+Two rounds of held wires from the repaired base at 888.9 ps, with honest
+estimates, were started in a scratch folder on this machine at 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edits
+     - Before (ps)
+     - Estimate (ps)
+     - Worst endpoint after the edits
+   * - Vt swaps only (245 cells), 6 capture flops to SLVT, 69 hold buffers
+     - -11.0
+     - -7.7
+     - ``u_skip_add/g_unit[3].u_requant/value_q[2x]``
+   * - Vt swaps and sizing without pin swaps (320 and 84 cells), the same
+       flops, 86 hold buffers
+     - -11.0
+     - -7.9
+     - ``u_skip_add/g_unit[3].u_requant/value_q[23]``
+
+Neither reaches zero by estimate, so both were stopped during their routes
+(the first at 18.8 GB beside two sign-off runs). Edits that change no net, or
+sizing estimated honestly, leave the repaired base 8 ps short at 888.9 ps;
+the earlier chain reached -9.2 ps with buffering on long nets. The tile's
+ECO revision stays in ``signoff/pending`` with that figure.

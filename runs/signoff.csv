@@ -47,16 +47,16 @@ trunk,outline_aspect,1.9953
 trunk,period_ns,0.9259
 trunk,pixel_lane_cycles,2304
 trunk,power_mw,537.637
-trunk,setup_slack_ns,0.020954
+trunk,setup_slack_ns,0.006233
 trunk,synth_cells,26968
 trunk,timed_endpoints,24334
 trunk,wire_length_um,677827
 trunk_eco,bench_cycles,157447
 trunk_eco,bench_mac_lanes,8
 trunk_eco,bench_pixel_cycles,288
-trunk_eco,cell_area_um2,5137.66
-trunk_eco,cells_added_pct,0.0498439
-trunk_eco,cells_moved_pct,0.00787009
+trunk_eco,cell_area_um2,5137.88
+trunk_eco,cells_added_pct,0.0550906
+trunk_eco,cells_moved_pct,0.0183635
 trunk_eco,core_area_um2,344568
 trunk_eco,die_area_um2,347327
 trunk_eco,excepted_endpoints,12
@@ -66,8 +66,8 @@ trunk_eco,max_delays_ns,0.9
 trunk_eco,outline_aspect,1.9953
 trunk_eco,period_ns,0.8889
 trunk_eco,pixel_lane_cycles,2304
-trunk_eco,power_mw,552.954
-trunk_eco,setup_slack_ns,0.010697
+trunk_eco,power_mw,552.957
+trunk_eco,setup_slack_ns,0.01166
 trunk_eco,synth_cells,26968
 trunk_eco,timed_endpoints,24334
-trunk_eco,wire_length_um,677999
+trunk_eco,wire_length_um,678054
