@@ -77,11 +77,14 @@ frozen base keeps. The base trunk's sign-off reads views of the same tile
 with the derates (``build/trunk/tile_signoff``), and the trunk's ECO round
 and the ECO trunk's sign-off those of the ECO tile after its fourth round
 (``build/trunk/tile_eco``), both written with the view rules of commit
-60cf80e, one corner a session. The hand-off views of both levels of both revisions were built
-with the rules of ``make views`` (commit 381b796) on the rebuilt layouts and
-their sign-off runs: the base tile's from the checkout at commit 71d713c,
-the base trunk's from commit 7ebcfd2 and both ECO runs from commit
-381b796 (runs/rebuild.rst, runs/eco-held-wires.rst). The ECO tile misses
+60cf80e, one corner a session.
+
+The hand-off views of both levels of both revisions were built with the
+rules of ``make views`` at commit d2e476d, with the derates in their input
+constraints, on the rebuilt layouts and their sign-off runs: the base
+tile's from the checkout at commit 71d713c, the ECO tile's from commit
+381b796, and both trunks' from commit 60cf80e (runs/rebuild.rst,
+runs/eco-held-wires.rst, runs/view-derates.rst). The ECO tile misses
 888.9 ps by 9.2 ps at SS, so the ECO revision's views describe a layout
 that is not signed off.
 

@@ -975,6 +975,14 @@ written in the tile's constraints and its sign-off configuration. Whether the
 two levels' budgets add up is checked on the flat design, which sign-off does
 not judge.
 
+The trunk times each tile on the tile's Liberty views. The timer writes a
+view without the constraints' 5% derates, and the trunk can derate only a
+view's delay arcs, not the tile's data and clock paths behind an input's
+setup or hold constraint. Each input constraint of the views that the
+trunk's sign-off and ECO rounds read is therefore moved by the difference
+between the worst slack from that input with and without the derates, at
+most 35 ps at SS (``tout_ready``, ``rst_n``).
+
 The tile chains' inputs (``scan_in[7:0]``) reach ``u_tile_0``'s first scan
 flops through port and hold buffers alone. Flat timing reads the tile's own
 tree with its 5% derate and takes the mean clock arrival over the tiles'

@@ -32,10 +32,11 @@ were built again from an empty build folder with the committed flow
 each with its run and commit. `make signoff` has run once end to end from
 an empty build folder, on a fresh clone of commit 7a0b7c2 (4 hours 56
 minutes, 19 steps passed and 3 failed, runs/signoff-clean.rst), and has
-not been run again since each level gained its repair and ECO rounds: the
-stage times measured in the rebuild add up to about 10 hours at 8 threads,
-so the stages are run by their own make targets, each from the saved
-database of the stage before.
+not been run to the end since each level gained its repair and ECO
+rounds: the stage times measured in the rebuild add up to about 10 hours
+at 8 threads, so the stages are run by their own make targets, each from
+the saved database of the stage before, and a new run from an empty build
+folder is continued with `make signoff-resume` (see Open).
 
 Tile, base revision at 925.9 ps: **`SIGNOFF PASS`** (28 checks passed;
 setup +26.0 ps at SS, hold +10.7 ps at FF, port-register skew 35.2 ps, no
@@ -52,51 +53,60 @@ added, SLVT 5.5%, 66.9 mW, recorded by `signoff run --record` from a
 checkout of commit 381b796. Four ECO rounds (`make tile-eco`) lead there:
 three that route the tile afresh end at -13.3 ps, each 23 to 40 ps below
 its estimate, and a fourth swaps the four capture flops to SLVT, which
-changes no wire and holds its estimate. Rounds that route only the nets
-that they change, with every other wire held, met their estimates on the
-held nets but not on the changed ones, which are estimated from their
-global routes: sizing read -19.7 ps (+18.3 by estimate) and pin swaps
--11.3 ps (+11.8). Every cell on those paths is SLVT and the launching flop
-is clocked 83 ps late by the frozen tree, so the miss stands in
-`signoff/pending` (runs/eco-held-wires.rst).
+changes no wire and holds its estimate. A held-wire round of sizing read
+-19.7 ps against +18.3 ps by estimate. Read net by net, most of that
+estimate came from inputs that the last pass of `repair_timing` swapped
+and that the round's parasitics left without wire, and 12.9 ps of the
+routed loss from a resized driver's 89 um net that the global route moved
+from M5 to M3. From the repaired base, Vt swaps and capture flops alone
+reach -7.7 ps by estimate, and sizing without pin swaps -7.9 ps. Every
+cell on the worst paths is SLVT and the launching flop is clocked 83 ps
+late by the frozen tree, so the miss stands in `signoff/pending`
+(runs/eco-held-wires.rst).
 
 Trunk, base revision: rebuilt on the rebuilt tile's views with the flow
 of commit 8918f8a and its three repair rounds (`make trunk-repair`): setup
 +20.4 ps at SS and hold +11.3 ps at FF by the flow, no slew miss, 38,119
-cells, SLVT 0.52%. Its `signoff run --record` (checkout at commit 7ebcfd2)
-gives **`SIGNOFF OPEN`** on the IR check's tool row alone: 28 checks
-passed, `levels`, DRC, LVS, routing, clocks and electrical among them,
-setup +21.0 ps at SS, hold +11.3 ps at FF, 537.6 mW. The command's IR
-solver still reads 5.3853% VDD and 5.7363% VSS at `u_tile_1`, the same
-figures as before to the digit, because it puts each tile's current into
+cells, SLVT 0.52%. The tile's Liberty views leave the specification's 5%
+derate out of every input's setup and hold constraint, since the timer
+writes a model without derates, so the trunk's sign-off now reads views
+whose input constraints carry them (runs/view-derates.rst); the frozen
+base keeps the views that its flow was built with. Its `signoff run
+--record` on those views (checkout at commit 60cf80e) gives **`SIGNOFF
+OPEN`** on the IR check's tool row alone: 28 checks passed, `levels`,
+DRC, LVS, routing, clocks and electrical among them, 537.6 mW. Setup is
++6.2 ps at SS (on `u_tile_0/scan_in[1]` in mode `func`; +21.0 ps on the
+plain views) and hold +11.3 ps at FF. The command's IR solver, run again
+with signoff 1.6d, still reads 5.3853% VDD and 5.7363% VSS at `u_tile_1`,
+the same figures to the digit, because it puts each tile's current into
 one node in the middle of each supply pin; its stand-in, `make ir-tiles`,
 reads 0.552% and 0.549% against 2.0%. Flat timing (setup +15.5 ps, hold
 +4.2 ps), port-register clocks, the scan shift simulation of all 16
 chains, the SLVT share and the floorplan targets pass on that layout
 (runs/rebuild.rst).
 
-Trunk, ECO revision at 888.9 ps: one `setup` round on that base and the
-ECO tile's views (`make trunk-eco`, commit 381b796), with every wire that
-it does not change held through the route: setup from -4.7 to +10.3 ps at
-SS and hold +9.5 ps at FF by the flow (estimate +10.2 ps), 19 cells added
-(0.05%), 3 moved (0.01%), no flop added, the round done in 10.4 minutes,
-where a round routed afresh spent 73 minutes in detailed routing alone.
-Its `signoff run --record` (checkout at commit 381b796) gives **`SIGNOFF
-OPEN`**: 28 checks passed, `frozen`, `equiv`, DRC, LVS, electrical and
-clocks among them, setup +10.7 ps at SS, hold +11.3 ps at FF, 553.0 mW;
-open are the IR tool row (5.5396% VDD, 5.9007% VSS) and `levels`, which
-holds the ECO tile's open verdict. Each round's own database passes
-`equiv` and `frozen` (`make eco-rounds-trunk`), and port-register clocks
-in the ECO window, `make ir-tiles` (0.576% and 0.573%) and the SLVT share
-(0.58%) pass on that layout. Flat timing at 888.9 ps misses by 19.2 ps at
-SS on `u_hop_3/bypass` into `u_tile_3`'s output skid buffer (through its
-`tout_ready`), a path that the trunk's sign-off on the ECO tile's views
-reads at +19.5 ps and the base reads at +15.5 ps flat. The 38.7 ps between
-the two analyses is close to 5% of the tile's own part of the path, 363
-ps of logic from `tout_ready` and about 383 ps of capture clock, which the
-flat run derates and the view's one setup arc does not carry (37 ps by
-that sum, not traced arc by arc); the trunk's ECO round, timed on the
-views, did not aim at it. It stands in `signoff/pending` as `flat-timing-eco`.
+Trunk, ECO revision at 888.9 ps: one `setup` round on that base (`make
+trunk-eco`, commit 60cf80e), timed on the ECO tile's views with the
+derates, with every wire that it does not change held through the route:
+setup from -15.3 to +11.4 ps at SS by the flow (estimate +10.2 ps), 21
+cells added (0.06%), 7 moved (0.02%), no flop added. Timed on views
+without the derates, the earlier round had read +10.3 ps, and flat timing
+then missed by 19.2 ps on the chain bypass into `u_tile_3`'s `tout_ready`;
+those paths now pass in flat timing too. Its `signoff run --record`
+(checkout at commit 60cf80e) gives **`SIGNOFF OPEN`** on the IR tool row
+(5.5396% VDD, 5.9007% VSS) and `levels`, which holds the ECO tile's open
+verdict: 28 checks passed, `frozen`, `equiv`, DRC, LVS and electrical
+among them, 553.0 mW. Setup is +11.7 ps at SS and hold +11.3 ps at FF.
+On the ECO layouts, port-register clocks in the ECO window (`core_clk`
+within 31.4 ps of the mean at FF, window 44.4 ps), `make ir-tiles` (0.576%
+and 0.573%), the SLVT share (0.62%), the scan shift simulation of both
+levels and `equiv` and `frozen` on the round's own database pass.
+Flat timing at 888.9 ps (`make flat-timing-eco`) misses by 1.6 ps at SS
+inside the tiles, on the ECO tile's own miss (`pass4` into lane 6), and by
+0.3 ps of hold at FF on `fout_ready` into the output skid buffer, a port
+path that the trunk's sign-off reads at +13.4 ps, because flat timing
+takes the port budgets' mean clock arrival over the tiles' flops too.
+It stands in `signoff/pending` as `flat-timing-eco`.
 
 Every open item stands in `signoff/pending` with its figure.
 
@@ -134,31 +144,50 @@ Closed:
 - Own checks: scan shift simulation, four-state reset run, SLVT share,
   floorplan and scan targets, flat timing, port-register clocks and a static
   IR drop with the tiles' current spread over their pins, each with a fault
-  that must fail; `make signoff` runs them after the command, and a level's
-  step there fails on any verdict but `SIGNOFF PASS`.
+  that must fail; `make signoff` runs them after the command on both
+  revisions, and a level's step there fails on any verdict but `SIGNOFF
+  PASS`. On the ECO layouts, port-register clocks, `make ir-tiles` (0.576%
+  and 0.573%), the SLVT share (trunk 0.62%) and the scan shift simulation
+  of both levels pass (runs/view-derates.rst).
+- Timing views of the tile whose input constraints carry the derates, for
+  the trunk's sign-off, its ECO rounds and the hand-off
+  (`flow/lib/abstract_ocv.tcl`, runs/view-derates.rst).
 
 Open:
 
 - Tile, ECO revision: setup -9.2 ps at SS at 888.9 ps on three of conv1's
   accumulators (`tile_eco:slack`). Only the capture flops' swap to SLVT
-  held its estimate; every edit that changes a net read 20 to 40 ps below
-  its estimate once routed (runs/eco-held-wires.rst).
+  held its estimate; the rounds' estimates of pin swaps left the swapped
+  inputs without wire, and from the repaired base the edits that are
+  estimated honestly reach -7.7 ps (runs/eco-held-wires.rst). The ECO
+  rounds do not yet pass `-skip_pin_swap`.
 - Trunk, both revisions: the IR check's tool row (5.3853% VDD and 5.7363%
   VSS on the base, because the command's solver puts each tile's current
   into one node in the middle of each supply pin); its stand-in, `make
   ir-tiles`, passes.
-- Trunk, ECO revision: the IR tool row (5.5396% VDD, 5.9007% VSS),
-  `levels`, which is open while the ECO tile is, and flat timing at 888.9
-  ps (-19.2 ps at SS on `u_hop_3/bypass` into `u_tile_3`'s output skid
-  buffer, where the views read the path at +19.5 ps).
-- Hand-off views of both revisions are built from the rebuilt layouts
-  (`make views`), but the release (`signoff run --release`) is not run,
-  since an open item fails the release bars.
+- Trunk, ECO revision: the IR tool row, `levels`, which is open while the
+  ECO tile is, and flat timing at 888.9 ps (`flat-timing-eco`: -1.6 ps at
+  SS inside the tiles on the tile ECO's own miss, -0.3 ps of hold at FF on
+  `fout_ready` into the output skid buffer).
+- Release 1.0 is not declared. The hand-off views of both revisions are
+  built again with the derates in their input constraints (`make views`,
+  commit d2e476d). `signoff run --release`, each into its own folder from
+  the checkout at commit d2e476d, gives `SIGNOFF PASS` for the base tile
+  (29 checks passed, `record` among them) and `SIGNOFF FAIL` for the ECO
+  tile on slack and for the ECO trunk on the IR tool row and `levels`; the
+  base trunk's run was ended twice by the out-of-memory killer beside the
+  `make signoff` run and has no verdict (runs/release-runs.rst).
 - Tile clocks: the register tree takes about 382 ps at SS and 242 ps at FF,
   not the 300 ps aimed at, and the SRAM branch leads the registers by 26.1
   to 70.8 ps at FF (runs/tile-repair.rst).
 - `make signoff` has not been run end to end since the repair and ECO
-  rounds were added: its chain measures about 10 hours at 8 threads.
+  rounds were added: its chain measures about 10 hours at 8 threads,
+  longer than the machine stays up. A run from an empty build folder on
+  commit 4b80e60 is under way at 8 threads and is ended by the machine's
+  stop during the tile's repair rounds, whose first round reproduced the
+  recorded rebuild's figures exactly; `make signoff-resume` continues it. An earlier
+  start lost its tile route to the out-of-memory killer beside other runs
+  and was stopped.
 - Mutant survivors at both levels (five each): each was traced to the ports
   and found equivalent there, so no bench check can catch it; no formal
   proof of the project backs the verdicts, and they stay counted as
@@ -167,24 +196,25 @@ Open:
 ## Targets and results
 
 Figures come from the layouts rebuilt from an empty build folder
-(runs/rebuild.rst, runs/eco-held-wires.rst): the tile with the flow of
-commit 8918f8a and its two repair rounds, recorded by `signoff run
---record` from the checkout at commit 71d713c; the ECO tile after its
-four rounds of commit 381b796, recorded from a checkout of that commit; the
-trunk on the rebuilt tile's views with its three repair rounds, recorded
-from a checkout of commit 7ebcfd2; and the trunk's ECO round of commit
-381b796 on the ECO tile's views, recorded from a checkout of that commit.
+(runs/rebuild.rst, runs/eco-held-wires.rst, runs/view-derates.rst): the
+tile with the flow of commit 8918f8a and its two repair rounds, recorded by
+`signoff run --record` from the checkout at commit 71d713c; the ECO tile
+after its four rounds of commit 381b796, recorded from a checkout of that
+commit; the trunk on the rebuilt tile's views with its three repair rounds,
+recorded on tile views with the derates from a checkout of commit 60cf80e;
+and the trunk's ECO round of commit 60cf80e on the ECO tile's views with
+the derates, recorded from a checkout of that commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, base | 1.08 GHz (925.9 ps) at SS | tile: setup +26.0 ps at SS, hold +10.7 ps at FF; trunk: setup +21.0 ps at SS, hold +11.3 ps at FF | runs/rebuild.rst |
-| Core clock, ECO | 1.125 GHz (888.9 ps) | tile: setup -9.2 ps at SS (open), hold +11.2 ps at FF; trunk: setup +10.7 ps at SS, hold +11.3 ps at FF | runs/eco-held-wires.rst, runs/rebuild.rst |
-| ECO changes | at most 2% of cells added and 5% moved, no flop added | tile: 0.49% added, 0.34% moved, no flop added; trunk: 0.05% added, 0.01% moved, no flop added | `make eco-count-tile`, `make eco-count-trunk` |
+| Core clock, base | 1.08 GHz (925.9 ps) at SS | tile: setup +26.0 ps at SS, hold +10.7 ps at FF; trunk: setup +6.2 ps at SS, hold +11.3 ps at FF; flat: setup +15.5 ps, hold +4.2 ps | runs/rebuild.rst, runs/view-derates.rst |
+| Core clock, ECO | 1.125 GHz (888.9 ps) | tile: setup -9.2 ps at SS (open), hold +11.2 ps at FF; trunk: setup +11.7 ps at SS, hold +11.3 ps at FF; flat: setup -1.6 ps inside the tiles, hold -0.3 ps on `fout_ready` (open) | runs/eco-held-wires.rst, runs/view-derates.rst |
+| ECO changes | at most 2% of cells added and 5% moved, no flop added | tile: 0.49% added, 0.34% moved, no flop added; trunk: 0.06% added, 0.02% moved, no flop added | `make eco-count-tile`, `make eco-count-trunk` |
 | Fabric clock | 800 MHz | trunk: met (part of the setup and hold figures above) | runs/rebuild.rst |
 | Throughput | at most 288 cycles per pixel at 8 lanes (2,304 / `MAC_LANES`) | 288 cycles per pixel, tile and trunk benches | `make bench-tile`, `make bench-trunk` |
 | Tile cells | 28,000 estimated, at most 84,000 synthesized | 47,937 synthesized, 61,101 placed (61,400 in the ECO revision) | runs/rebuild.rst |
-| Trunk cells, own | 12,000 estimated, at most 36,000 synthesized | 26,968 synthesized, 38,119 placed (38,138 in the ECO revision) | runs/rebuild.rst |
-| SLVT share | at most 32% per level | tile 3.50% (ECO revision 5.49%); trunk 0.52% (ECO revision 0.58%) by `make vt-share-tile`, `make vt-share-trunk` | runs/rebuild.rst |
+| Trunk cells, own | 12,000 estimated, at most 36,000 synthesized | 26,968 synthesized, 38,119 placed (38,140 in the ECO revision) | runs/rebuild.rst, runs/view-derates.rst |
+| SLVT share | at most 32% per level | tile 3.50% (ECO revision 5.49%); trunk 0.52% (ECO revision 0.62%) by `make vt-share-tile`, `make vt-share-trunk`, `make vt-share-trunk-eco` | runs/rebuild.rst, runs/view-derates.rst |
 | Tile utilization at start | 53% | 52.8% at the start, 57.4% after the first repair round | runs/tile-control-trees.rst, runs/tile-repair.rst |
 | Channels between tiles | at most 12 um | 12.00 um | `make signoff-floorplan` on the final layouts |
 | Routing layers | tile M1 to M5, trunk M1 to M7 | tile routed in M2 to M5, trunk in M2 to M7 | runs/signoff-first.rst, runs/trunk-route.rst |
@@ -204,9 +234,10 @@ The rebuild ran the committed flow from an empty build folder, the bases
 with the flow of commit 8918f8a at 8 threads. Its tile equals the earlier
 recorded tile up to the first repair round's route and differs from there;
 the trunk is a new trunk on the new tile's views. The tile's first three
-ECO rounds are those of runs/rebuild.rst, and its fourth and the
-trunk's ECO round with the scripts of commit 381b796 (runs/rebuild.rst,
-runs/eco-held-wires.rst). All runs are on the frozen RTL.
+ECO rounds are those of runs/rebuild.rst, its fourth with the scripts of
+commit 381b796 (runs/eco-held-wires.rst), and the trunk's ECO round with
+those of commit 60cf80e on the ECO tile's views with the derates
+(runs/view-derates.rst). All runs are on the frozen RTL.
 
 ## Tools
 
@@ -228,11 +259,14 @@ end, Verilator, Icarus Verilog, OpenSTA and Python 3 with numpy.
 | `make early-tile`, `make early-trunk` | `signoff run --early` at each level |
 | `make xprop`, `make scan-sim-tile`, `make scan-sim-trunk` | four-state reset run, scan shift simulation |
 | `make flat-timing`, `make port-clocks`, `make ir-tiles` | flat timing across the hierarchy, clocks at port registers, static IR drop of the trunk with the tiles' current spread over their pins |
+| `make flat-timing-eco`, `make port-clocks-eco`, `make ir-tiles-eco`, `make vt-share-tile-eco`, `make vt-share-trunk-eco`, `make scan-sim-tile-eco`, `make scan-sim-trunk-eco` | the same own checks on the ECO revision's layouts and sign-off runs, at 888.9 ps |
+| `make trunk-signoff-views` | the repaired tile's views with the derates in their input constraints, which the base trunk's sign-off reads |
 | `make tile-restart-floorplan` (`-place`, `-cts`, `-grt`, `-route`, `-finish`), `make trunk-restart-place` (`-cts`, `-grt`, `-route`, `-finish`) | one stage again on the saved database before it |
 | `make tile-repair`, `make trunk-repair` | the base revision's last stage: one repair round on the routed database |
 | `make tile-eco`, `make trunk-eco`, `make eco-count-tile`, `make eco-count-trunk`, `make eco-count-fault` | the ECO revision's rounds at 888.9 ps on the repaired base, the cell counts against the frozen base and the count's fault |
 | `make views`, `make views-base`, `make views-eco` | hand-off views of both levels (GDS, LEF, Liberty at each corner, netlist, SPEF at each corner, SDC of each mode) below `build/views` |
 | `make signoff` | every level of both revisions from an empty build folder to GDS, `signoff run` at each, every own check and its fault, then the views; a level fails unless its verdict is `SIGNOFF PASS` |
+| `make signoff-resume` | the same run after a machine stop: steps that passed keep their verdicts, the others run again from their saved stages |
 
 `build/` holds every result and may be a link to a cache folder.
 
