@@ -360,3 +360,18 @@ Pictures
 flow report image, and ``doc/figures/trunk_routed.png`` drawn from the
 rebuilt trunk's final database by the recipe of ``make trunk-picture``
 (trunk cells, M6 and M7 wiring and the clock spines over the tiles).
+
+make signoff from an empty build folder
+---------------------------------------
+
+``make signoff NUM_CORES=8`` was started on an empty build folder in a
+checkout of commit 4b80e60, beside other runs. Its tile step (synthesis,
+the flow and both repair rounds) passed in 10,747 s and made the recorded
+tile again: the first repair round read setup +12.7 ps at SS and hold
+-6.5 ps at FF, and the second +26.0 ps and +10.7 ps, as above. The views,
+``scan-sim-tile``, its fault and the floorplan check's fault passed next.
+The machine's stop ends the run during the trunk's flow and the tile's
+sign-off; ``make signoff-resume`` on the same commit continues it from the
+steps that passed. An earlier start of the session lost its tile route to
+the out-of-memory killer (signal 9 at 13.7 GB, beside two sign-off runs
+and two trial rounds) and was stopped.

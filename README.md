@@ -184,8 +184,10 @@ Open:
   rounds were added: its chain measures about 10 hours at 8 threads,
   longer than the machine stays up. A run from an empty build folder on
   commit 4b80e60 is under way at 8 threads and is ended by the machine's
-  stop during the tile's repair rounds, whose first round reproduced the
-  recorded rebuild's figures exactly; `make signoff-resume` continues it. An earlier
+  stop during the trunk's flow and the tile's sign-off. Its tile step
+  passed in 2 hours 59 minutes with setup +26.0 ps at SS and hold +10.7 ps
+  at FF by the flow, the recorded tile's figures, and the tile's scan
+  steps passed (runs/rebuild.rst); `make signoff-resume` continues it. An earlier
   start lost its tile route to the out-of-memory killer beside other runs
   and was stopped.
 - Mutant survivors at both levels (five each): each was traced to the ports
