@@ -742,7 +742,7 @@ detailed router's count at the end of routing.
      - 0
      - 8,157
      - 61,422
-   * - eco-held-wires, patch round (888.9 ps, capture flops to SLVT)
+   * - eco-held-wires, patch round (888.9 ps, capture flops to SLVT, replaced)
      - tile
      - ECO round, no route
      - -9.2
@@ -752,6 +752,16 @@ detailed router's count at the end of routing.
      - 0
      - 8,156
      - 61,400
+   * - eco-held-wires, patch round with repeaters and sizing (888.9 ps)
+     - tile
+     - ECO round, held wires
+     - -7.3
+     - -11
+     - +11.2
+     - 
+     - 0
+     - 8,157
+     - 61,405
    * - rebuild, trunk routed base
      - trunk
      - GDS

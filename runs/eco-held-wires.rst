@@ -231,3 +231,101 @@ Neither reaches zero by estimate, so both were stopped during their routes
 sizing estimated honestly, leave the repaired base 8 ps short at 888.9 ps;
 the earlier chain reached -9.2 ps with buffering on long nets. The tile's
 ECO revision stays in ``signoff/pending`` with that figure.
+
+Long wires split on the failing paths
+-------------------------------------
+
+The three endpoints left after the flop swaps are lane 6 of conv1. Its
+accumulator keeps the low bits near y = 100 um and the high bits near
+y = 185 um, so the carry crosses 87.5 um of wire (net ``_0665_``, the net
+that the sizing round above moved to M3) behind one BUFx6f, and the
+``pass4`` broadcast to the lanes runs 71.5 um on ``_1702_``. Sizing cannot
+shorten either wire. The fourth round now also puts a repeater halfway
+along each net of a failing path whose loads lie farther than a set length
+from the driver (``split_long_wires`` in ``flow/tile/eco.tcl``), then sizes
+with ``-skip_pin_swap``. Edits alone, without routing, from the fourth
+round's old result (-9.2 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edits
+     - Estimate at SS (ps)
+   * - sizing and Vt swaps without pin swaps, 15 ps margin
+     - -4.8
+   * - repeaters beyond 40 um (9 nets), then the same sizing
+     - -0.0
+   * - repeaters beyond 50 um (8 nets)
+     - -0.0
+   * - repeaters beyond 60 um (5 nets), BUFx4f or BUFx6f
+     - +5.8
+   * - repeaters beyond 60 um, BUFx8
+     - +5.2
+   * - sizing with ``repair_timing``'s own buffering
+     - stopped at RSZ-0074
+
+Repeaters on the shorter nets cost more than the wire they cut. The round
+with repeaters beyond 60 um, run from the third round's result with the
+flop swaps in the same round, read +5.8 ps after its edits and -7.3 ps
+routed (2 endpoints, 11.4 min, 17.3 GB, 350 nets beside changed cells
+routed again, every held wire unchanged). Every stage that moved lies on
+the new nets, whose global routes the estimate read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage on ``pass4`` to ``g_lane[6].u_lane/acc[22]``
+     - Estimate (ps)
+     - Routed (ps)
+   * - wire to ``eco_split_128126``
+     - 8.7
+     - 11.0
+   * - ``eco_split_128126`` (load 8.6 and 11.3 fF)
+     - 20.0
+     - 20.6
+   * - wire to ``tree_buffer_174``
+     - 4.5
+     - 7.5
+   * - ``tree_buffer_174``
+     - 22.8
+     - 24.2
+   * - wire to ``eco_split_228127``
+     - 5.7
+     - 9.7
+   * - ``eco_split_228127``
+     - 21.0
+     - 23.2
+   * - wire to ``_1346_`` and the OR3x1
+     - 49.9
+     - 52.4
+   * - arrival at the D pin
+     - 1204.9
+     - 1220.3
+
+A held round had also left every held net without route guides (the router
+refuses them on a special net), which stopped the next held round at
+FLW-0985. ``hold_net`` now keeps each held net's guides and ``release_net``
+puts them back; the rerun of the round wrote the same result, -7.3 ps, and
+its database has guides on all 62,228 routed nets. That allowed rounds on
+the routed result with its own extraction, edits alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edits from the routed round (-7.3 ps)
+     - Estimate at SS (ps)
+   * - sizing and Vt swaps without pin swaps, 20 ps margin (13 cells)
+     - -7.3
+   * - the same with the layer RC raised 30% in R and 25% in C
+     - -7.3
+   * - the same with repeaters beyond 60 um (2 nets)
+     - -7.3
+   * - unbuffering, sizing and gate cloning
+     - stopped at RSZ-0074
+
+Sizing finds no move that helps the worst path, and the buffering moves of
+``repair_timing`` cannot run on the routed tile. The
+tile's ECO revision therefore ends 7.3 ps short at 888.9 ps, on a path
+launched 83 ps late by the frozen clock tree (``pass4`` on the register tree
+at 457 ps, the accumulators behind conv1's MAC clock gate at 374 ps), and
+stays in ``signoff/pending`` with that figure.

@@ -401,7 +401,7 @@ if {$hold_wires} {
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
     set digest [wire_digest [$net getWire]]
-    lassign [hold_net $net $layer_ids $grid] wire odd
+    lassign [hold_net $net $layer_ids $grid] wire odd guides
     if {$wire eq ""} {
       # a net held in an earlier round lost its guides
       if {![llength [$net getGuides]]} {
@@ -412,7 +412,7 @@ if {$hold_wires} {
       continue
     }
     incr odd_shapes $odd
-    dict set held [$net getName] [list $net $wire $digest]
+    dict set held [$net getName] [list $net $wire $digest $guides]
   }
   if {$odd_shapes} {
     utl::error FLW 991 "$odd_shapes wire shapes with an odd width could not be held"
@@ -470,8 +470,8 @@ if {$route_level} {
 # Held nets get their wires back, and each wire must be as it was.
 set held_changed 0
 dict for {name entry} $held {
-  lassign $entry net wire digest
-  release_net $net $wire
+  lassign $entry net wire digest guides
+  release_net $net $wire $guides
   if {[$net getWire] eq "NULL" || [wire_digest [$net getWire]] ne $digest} {
     incr held_changed
   }

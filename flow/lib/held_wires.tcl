@@ -146,19 +146,30 @@ proc hold_net {net layer_ids grid} {
     }
   }
 
-  # the router refuses guides on a special net
+  # The router refuses guides on a special net. They are kept for the
+  # next round, which must route the net again if a cell beside it changes.
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested]]
+  }
   $net clearGuides
   $wire detach
   $net setSpecial
-  return [list $wire $odd]
+  return [list $wire $odd $guides]
 }
 
-proc release_net {net wire} {
+proc release_net {net wire guides} {
   foreach swire [$net getSWires] {
     odb::dbSWire_destroy $swire
   }
   $net clearSpecial
   $wire attach $net
+  foreach guide $guides {
+    lassign $guide layer via_layer x1 y1 x2 y2 congested
+    odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested
+  }
 }
 
 proc wire_digest {wire} {

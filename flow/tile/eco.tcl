@@ -264,16 +264,75 @@ proc swap_endpoint_flops {margin} {
   utl::info FLW 987 "$count capture flops swapped to SLVT"
 }
 
+# A net on a path below the margin whose loads lie farther than length um
+# from its driver gets a repeater halfway to those loads. Lane 6 of conv1
+# keeps its accumulator's low bits near y = 100 um and its high bits near
+# y = 185 um, so its carry crosses 87.5 um of wire behind one BUFx6f.
+# Shorter wires lost more to the repeater than to the wire: at 40 um the
+# estimate read -0.0 ps, at 60 um +5.8 ps.
+proc split_long_wires {margin length cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set done [dict create]
+  set count 0
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $margin] {
+    set driver ""
+    foreach pin [lreverse [[$path_end path] pins]] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} {
+        set driver ""
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        continue
+      }
+      if {$driver eq "" || [$iterm getInst] eq [$driver getInst]} continue
+      set net [$iterm getNet]
+      set name [$net getName]
+      set source $driver
+      set driver ""
+      if {[dict exists $done $name] || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
+      lassign [$source getAvgXY] found x y
+      set far {}
+      set far_x 0.0
+      set far_y 0.0
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        lassign [$load getAvgXY] found load_x load_y
+        if {abs($load_x - $x) + abs($load_y - $y) < $length * $dbu} continue
+        lappend far [string cat [[$load getInst] getName] / [[$load getMTerm] getName]]
+        set far_x [expr {$far_x + $load_x}]
+        set far_y [expr {$far_y + $load_y}]
+      }
+      if {![llength $far]} continue
+      dict set done $name 1
+      set far_x [expr {$far_x / [llength $far]}]
+      set far_y [expr {$far_y / [llength $far]}]
+      incr count
+      utl::info FLW 990 [format "%s: %d of %d pins at %.1f um, slack %.1f ps" $name [llength $far] \
+        [llength [$net getITerms]] [expr {(abs($far_x - $x) + abs($far_y - $y)) / $dbu}] [get_property $path_end slack]]
+      insert_buffer -buffer_cell $cell -load_pins $far -buffer_name eco_split_$count -net_name eco_split_net_$count \
+        -location [list [expr {($x + $far_x) / 2.0 / $dbu}] [expr {($y + $far_y) / 2.0 / $dbu}]]
+    }
+  }
+  utl::info FLW 989 "$count long wires split halfway"
+}
+
 # Fourth round, on the third round's routed tile and the flow's extraction
-# of it. On the rebuilt base each round routed afresh lost 23 to 40 ps
-# against its estimate, and the third ended at -13.3 ps on three of conv1's
-# accumulators. Held wires did not mend that: with every other wire held,
-# sizing went from +18.3 ps by estimate to -19.7 ps, and pin swaps from
-# +11.8 to -11.3 ps, because the nets that a round changes are estimated
-# from their global routes. The round therefore makes only the edits whose
-# estimate is exact, which change no net.
+# of it, with every other wire held. On the rebuilt base each round routed
+# afresh lost 23 to 40 ps against its estimate, and the third ended at
+# -13.3 ps on three of conv1's accumulators. With held wires, sizing read
+# +18.3 ps by estimate and -19.7 ps routed, because repair_timing's last
+# pass swapped pins and left the swapped inputs without wire in the
+# estimate. The round therefore swaps the capture flops, which changes no
+# net, splits the long wires on the failing paths, and sizes without pin
+# swaps.
 dict set eco_rounds patch {
   swap_endpoint_flops 10
+  split_long_wires 10 60 BUFx4f_ASAP7_75t_SL
+  repair_timing -setup -setup_margin 15 -sequence sizeup -skip_pin_swap -skip_last_gasp -verbose
 }
 lappend eco_hold_wires patch
 

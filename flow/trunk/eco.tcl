@@ -165,6 +165,17 @@ dict set eco_rounds split {
   repair_timing -setup -setup_margin 20 -sequence vt_swap,sizeup -verbose
 }
 
+# Flat timing takes the port budgets' mean clock arrival over the tiles'
+# flops too, and it read hold on fout_ready into the output skid buffer
+# 13.7 ps worse than the level does (-0.3 ps against +13.4 ps at FF). Hold
+# on the feature inputs is repaired with this much more margin (ps), and
+# their minimum input delay is set back to 0 afterwards.
+proc feature_port_hold_margin {margin} {
+  source /opt/signoff/sdc.tcl
+  set ports [get_ports -filter "direction == input" {fin_* fout_*}]
+  set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$margin}] $ports
+}
+
 # ECO revision at 888.9 ps on the ECO tile's views. Setup takes Vt swaps,
 # which keep every pin, and sizing. Slew repair then buffers, and hold is
 # repaired last. A first run of this round routed one BUFx16f net with 13
@@ -177,8 +188,10 @@ dict set eco_rounds setup {
   split_slow_loads 160 24 BUFx12f_ASAP7_75t_R
   split_slow_loads 240 24 BUFx12f_ASAP7_75t_R 60
   repair_slew -slew_margin 10 -cap_margin 10 -verbose
+  feature_port_hold_margin 10
   repair_timing -hold -hold_margin 10 -setup_margin 20 -verbose
   repair_hold_loads 10
+  feature_port_hold_margin 0
   hold_buffers_to_loads 40
   repair_timing -setup -setup_margin 10 -sequence vt_swap,sizeup -verbose
 }
