@@ -18,8 +18,8 @@ tile,wire_length_um,527388
 tile_eco,bench_cycles,94289
 tile_eco,bench_mac_lanes,8
 tile_eco,bench_pixel_cycles,288
-tile_eco,cell_area_um2,8155.8
-tile_eco,cells_added_pct,0.489354
+tile_eco,cell_area_um2,8156.78
+tile_eco,cells_added_pct,0.497537
 tile_eco,cells_moved_pct,0.343693
 tile_eco,core_area_um2,33434.9
 tile_eco,die_area_um2,35532
@@ -28,11 +28,11 @@ tile_eco,exceptions,1
 tile_eco,hold_slack_ns,0.011234
 tile_eco,period_ns,0.8889
 tile_eco,pixel_lane_cycles,2304
-tile_eco,power_mw,66.8638
-tile_eco,setup_slack_ns,-0.009188
+tile_eco,power_mw,66.8686
+tile_eco,setup_slack_ns,-0.00733
 tile_eco,synth_cells,47937
 tile_eco,timed_endpoints,29010
-tile_eco,wire_length_um,527231
+tile_eco,wire_length_um,527305
 trunk,bench_cycles,157447
 trunk,bench_mac_lanes,8
 trunk,bench_pixel_cycles,288

@@ -45,23 +45,21 @@ slew misses, IR drop 0.73%), on the tile rebuilt with the flow of commit
 `signoff run --record` from the checkout at commit 71d713c
 (runs/rebuild.rst).
 
-Tile, ECO revision at 888.9 ps: **`SIGNOFF OPEN`** on slack alone (28
+Tile, ECO revision at 888.9 ps: **`SIGNOFF OPEN`** on slack alone (29
 checks passed, `frozen`, `equiv`, DRC, LVS, IR and power among them):
-setup -9.2 ps at SS on three of conv1's accumulators (`pass4` into lane
-6), hold +11.2 ps at FF, 0.49% of cells added and 0.34% moved, no flop
-added, SLVT 5.5%, 66.9 mW, recorded by `signoff run --record` from a
-checkout of commit 381b796. Four ECO rounds (`make tile-eco`) lead there:
-three that route the tile afresh end at -13.3 ps, each 23 to 40 ps below
-its estimate, and a fourth swaps the four capture flops to SLVT, which
-changes no wire and holds its estimate. A held-wire round of sizing read
--19.7 ps against +18.3 ps by estimate. Read net by net, most of that
-estimate came from inputs that the last pass of `repair_timing` swapped
-and that the round's parasitics left without wire, and 12.9 ps of the
-routed loss from a resized driver's 89 um net that the global route moved
-from M5 to M3. From the repaired base, Vt swaps and capture flops alone
-reach -7.7 ps by estimate, and sizing without pin swaps -7.9 ps. Every
-cell on the worst paths is SLVT and the launching flop is clocked 83 ps
-late by the frozen tree, so the miss stands in `signoff/pending`
+setup -7.3 ps at SS on two of conv1's lane 6 accumulators (`pass4` into
+`g_lane[6].u_lane/acc[22]`), hold +11.2 ps at FF, 0.50% of cells added
+and 0.34% moved, no flop added, SLVT 5.5%, 66.9 mW (`signoff run` from
+the checkout at commit 3cad68d). Four ECO rounds (`make tile-eco`) lead
+there. Three route the tile afresh and end at -13.3 ps, each 23 to 40 ps
+below its estimate. The fourth holds every other wire, swaps the capture
+flops to SLVT, puts a repeater halfway along each failing path's wire over
+60 um and sizes without pin swaps: +5.8 ps by estimate and -7.3 ps routed,
+because the new nets routed 15.4 ps slower than their global routes. From
+that result sizing finds no further move, and the buffering moves of
+`repair_timing` stop at RSZ-0074 on the routed tile. The launching flop is
+clocked 83 ps late by the frozen tree and the lane's carry crosses 87.5
+um between its low and high bits, so the miss stands in `signoff/pending`
 (runs/eco-held-wires.rst).
 
 Trunk, base revision: rebuilt on the rebuilt tile's views with the flow
@@ -155,12 +153,10 @@ Closed:
 
 Open:
 
-- Tile, ECO revision: setup -9.2 ps at SS at 888.9 ps on three of conv1's
-  accumulators (`tile_eco:slack`). Only the capture flops' swap to SLVT
-  held its estimate; the rounds' estimates of pin swaps left the swapped
-  inputs without wire, and from the repaired base the edits that are
-  estimated honestly reach -7.7 ps (runs/eco-held-wires.rst). The ECO
-  rounds do not yet pass `-skip_pin_swap`.
+- Tile, ECO revision: setup -7.3 ps at SS at 888.9 ps on two of conv1's
+  lane 6 accumulators (`tile_eco:slack`), after rounds routed afresh,
+  held-wire rounds, capture flops swapped to SLVT and repeaters on the
+  failing paths' long wires (runs/eco-held-wires.rst).
 - Trunk, both revisions: the IR check's tool row (5.3853% VDD and 5.7363%
   VSS on the base, because the command's solver puts each tile's current
   into one node in the middle of each supply pin); its stand-in, `make
