@@ -76,17 +76,17 @@ derates (``build/trunk/tile``, view rules of commit 8918f8a), which the
 frozen base keeps. The base trunk's sign-off reads views of the same tile
 with the derates (``build/trunk/tile_signoff``), and the trunk's ECO round
 and the ECO trunk's sign-off those of the ECO tile after its fourth round
-(``build/trunk/tile_eco``), both written with the view rules of commit
+(``build/trunk/tile_eco``), all written with the view rules of commit
 60cf80e, one corner a session.
 
-The hand-off views of both levels of both revisions were built with the
-rules of ``make views`` at commit d2e476d, with the derates in their input
-constraints, on the rebuilt layouts and their sign-off runs: the base
-tile's from the checkout at commit 71d713c, the ECO tile's from commit
-381b796, and both trunks' from commit 60cf80e (runs/rebuild.rst,
-runs/eco-held-wires.rst, runs/view-derates.rst). The ECO tile misses
-888.9 ps by 9.2 ps at SS, so the ECO revision's views describe a layout
-that is not signed off.
+The hand-off views of the base revision were built with the rules of
+``make views`` at commit d2e476d, on the rebuilt layouts and their sign-off
+runs (the tile's from the checkout at commit 71d713c, the trunk's from
+commit 60cf80e). Those of the ECO revision were built with the same rules
+at commit 4c33f85, on the layouts of the ECO rounds of commit 3cad68d and
+their sign-off runs (runs/rebuild.rst, runs/view-derates.rst,
+runs/eco-held-wires.rst). The ECO tile misses 888.9 ps by 7.3 ps at SS, so
+the ECO revision's views describe a layout that is not signed off.
 
 Pins
 ----

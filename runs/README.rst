@@ -822,11 +822,21 @@ detailed router's count at the end of routing.
      - 0
      - 5,138
      - 38,140
+   * - eco-held-wires, trunk ECO setup round (888.9 ps, new tile views, feature-port hold margin)
+     - trunk
+     - ECO round, GDS
+     - +5.2
+     - 0
+     - -6.2 (flow's 25 ps scan-input margin)
+     - 
+     - 0
+     - 5,152
+     - 38,332
 
 The trunk-clock-balance rows use the routed tile's views; the trunk-outline
 rows use views of the new tile from its global route; the signoff-clean and
 trunk-axi-inputs and trunk-repair rows use the views of the clean build's routed tile, and
-the trunk-axi-handshake, trunk-grid-rail and trunk-slew-split rows those of the signed-off tile, and the rebuild trunk rows those of the rebuilt tile, the view-derates row those of the ECO tile with the derates in its input constraints. Rows at 888.9 ps
+the trunk-axi-handshake, trunk-grid-rail and trunk-slew-split rows those of the signed-off tile, and the rebuild trunk rows those of the rebuilt tile, the view-derates row those of the ECO tile with the derates in its input constraints, and the last eco-held-wires row those of the ECO tile after its fourth round with repeaters. Rows at 888.9 ps
 time ``core_clk`` at the ECO period. Records without a
 row: signoff-trunk-first (the trunk's first whole sign-off run, flat timing,
 port clocks and the spread IR check; its figures are those of the last

@@ -329,3 +329,94 @@ tile's ECO revision therefore ends 7.3 ps short at 888.9 ps, on a path
 launched 83 ps late by the frozen clock tree (``pass4`` on the register tree
 at 457 ps, the accumulators behind conv1's MAC clock gate at 374 ps), and
 stays in ``signoff/pending`` with that figure.
+
+Trunk round on the new tile
+---------------------------
+
+The trunk's ``setup`` round ran again on the repaired base with the views
+of this tile (checkout at commit 3cad68d, 8 threads, 19.1 minutes, 12.0 GB).
+Flat timing of the earlier ECO revision had read hold at FF 13.7 ps worse
+than the trunk's sign-off on ``fout_ready`` into the output skid buffer
+(-0.3 against +13.4 ps), because it takes the port budgets' mean clock
+arrival over the tiles' flops too. The round now repairs hold on the feature
+inputs (``fin_*`` and ``fout_*``) with 10 ps more margin and sets their
+minimum input delay back to 0 afterwards (``feature_port_hold_margin`` in
+``flow/trunk/eco.tcl``)::
+
+   before slow: setup WNS -15.4 ps, TNS -71.2 ps, hold WNS -6.9 ps, TNS -6.9 ps
+   edited slow: setup WNS 11.8 ps, TNS 0.0 ps, hold WNS 15.4 ps, TNS 0.0 ps
+   cells: 65876 at the start, 213 added, 0 removed, 10 resized, 32 swapped in Vt, 7 moved; flops added 0
+   wires held through the route on 36356 nets, 0 of them changed; 2814 nets beside changed cells routed again
+   after slow: setup WNS 5.2 ps, TNS 0.0 ps, hold WNS 15.3 ps, TNS 0.0 ps
+   after fast: setup WNS 168.3 ps, TNS 0.0 ps, hold WNS -6.2 ps, TNS -16.5 ps
+
+The margin put 304 endpoints under repair and 128 hold buffers ahead of
+single loads, so the round routed 3,669 nets instead of about 800 and read
+6.6 ps below its estimate. The fast corner's hold figure again includes the
+flow's 25 ps of extra margin on the tiles' scan inputs. ``make
+eco-count-trunk`` gives 0.56% of cells added and 0.02% moved, no flop added.
+
+A first ``signoff run signoff/trunk_eco.toml --record`` on this layout ran
+while the ECO tile's own run was being repeated into its folder. It read
+each tile's power as 0.0 W (``u_tile_0`` to ``u_tile_7`` in
+``ir/VDD.tcl``), and its IR check passed at 0.57% on a grid that carried
+only the trunk's own 18 mW. The command did not flag the missing figures.
+That run was stopped before its end, and the trunk's run was started again
+after the tile's had finished.
+
+Sign-off and own checks of the ECO revision
+-------------------------------------------
+
+``signoff run signoff/tile_eco.toml -j 4 --record`` (checkout at commit
+3cad68d)::
+
+   SIGNOFF OPEN tile_eco (not signed off): 28 passed; open: slack; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup reads -7.33 ps at SS on ``u_conv1/pass4`` into
+``u_conv1/g_lane[6].u_lane/acc[22]`` (2 of 14,363 endpoints, 10.5 ps in
+all), hold +11.2 ps at FF, 66.87 mW, 0.50% of cells added and 0.34% moved.
+An earlier run of the same command on the same layout ended FAIL on its
+``routing`` check, whose router session the out-of-memory killer ended
+(``openroad exited with -9``) beside the trunk's flow and the trunk's
+sign-off; it was run again.
+
+``signoff run signoff/trunk_eco.toml -j 5 --record`` (checkout at commit
+4c33f85, 97 minutes)::
+
+   SIGNOFF OPEN trunk_eco (not signed off): 28 passed; open: ir, levels; not applicable: antenna, rebuilt, faults, record
+
+Setup +5.9 ps at SS, hold +11.3 ps at FF, 553.0 mW with each tile at its
+run's 66.87 mW, 0.56% of cells added and 0.02% moved. The IR check reads
+5.5399% VDD and 5.9011% VSS at ``u_tile_1`` (the ``trunk_eco:ir`` tool
+row), and ``levels`` holds the ECO tile's open verdict.
+
+The project's checks on these two runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make flat-timing-eco``
+     - PASS: trunk func setup +0.2 ps at SS (``u_tile_2``'s lane 6
+       accumulator), hold +0.8 ps at SS and +3.0 ps at FF; shift passes
+   * - ``make port-clocks-eco``
+     - PASS: ``core_clk`` port registers within 31.9 ps of the mean at FF,
+       window 44.4 ps
+   * - ``make ir-tiles-eco``
+     - PASS: 0.576% VDD, 0.573% VSS against 2.0%
+   * - ``make vt-share-tile-eco``, ``make vt-share-trunk-eco``
+     - PASS: 5.50% and 0.62% SLVT
+   * - ``make eco-count-tile``, ``make eco-count-trunk``
+     - PASS: 0.50% and 0.56% added, 0.34% and 0.02% moved, no flop added
+   * - ``make scan-sim-tile-eco``, ``make scan-sim-trunk-eco``
+     - PASS: every chain of both levels (46 s and 3,388 s)
+   * - ``make eco-rounds-tile``, ``make eco-rounds-trunk``
+     - PASS: ``equiv`` and ``frozen`` on each of the five rounds' databases
+
+Flat timing reads the tile's lane 6 path 7.5 ps better than the tile's own
+run, as it read the earlier -9.2 ps at -1.6 ps; this was not traced arc by
+arc. The hold on ``fout_ready`` into the output skid buffer, which flat
+timing had failed by 0.3 ps, no longer leads the list: the worst hold in
+flat timing at FF is +3.0 ps on ``u_hop_4``'s slice. The ``flat-timing-eco``
+row is therefore gone from ``signoff/pending``.

@@ -348,7 +348,7 @@ It stopped before its route::
 A held net loses its route guides, since the router refuses guides on a
 special net, so a second round of held wires cannot route such a net
 again. Rounds after a held round need the guides kept and put back with
-the wires; that is not written.
+the wires, which ``flow/lib/held_wires.tcl`` now does (runs/eco-held-wires.rst).
 
 The rules of ``make views`` then wrote the hand-off views of both levels of both
 revisions from these layouts and runs.
@@ -375,3 +375,19 @@ sign-off; ``make signoff-resume`` on the same commit continues it from the
 steps that passed. An earlier start of the session lost its tile route to
 the out-of-memory killer (signal 9 at 13.7 GB, beside two sign-off runs
 and two trial rounds) and was stopped.
+
+``make signoff-resume NUM_CORES=8`` continued the run on the same commit in
+the next session. It was started again with ``SIGNOFF_PARALLEL=1``, one
+step at a time, so that the ECO revision's rounds and sign-off runs could
+run beside it; the restart cost the trunk's global route report and the
+first 20 minutes of the tile's sign-off. The trunk's flow went from its
+global route through detailed routing, and its first repair round wrote a
+report equal to the recorded trunk's line for line but for its run time
+(setup +1.1 to +3.6 ps at SS and hold -30.9 to +7.5 ps at FF by the flow,
+35,223 to 37,504 cells). The run was stopped during the second repair
+round, to leave memory to the ECO trunk's sign-off run, after a routing
+check of the ECO tile's run had been ended by the out-of-memory killer
+beside it. Steps that passed keep their verdicts; the summary holds no
+failed step. It was continued again, still one step at a time, once the
+ECO trunk's run had passed its memory-heavy checks, and the machine's stop
+ends it; ``make signoff-resume`` continues it once more.

@@ -54,8 +54,8 @@ trunk,wire_length_um,677827
 trunk_eco,bench_cycles,157447
 trunk_eco,bench_mac_lanes,8
 trunk_eco,bench_pixel_cycles,288
-trunk_eco,cell_area_um2,5137.88
-trunk_eco,cells_added_pct,0.0550906
+trunk_eco,cell_area_um2,5151.92
+trunk_eco,cells_added_pct,0.558776
 trunk_eco,cells_moved_pct,0.0183635
 trunk_eco,core_area_um2,344568
 trunk_eco,die_area_um2,347327
@@ -66,8 +66,8 @@ trunk_eco,max_delays_ns,0.9
 trunk_eco,outline_aspect,1.9953
 trunk_eco,period_ns,0.8889
 trunk_eco,pixel_lane_cycles,2304
-trunk_eco,power_mw,552.957
-trunk_eco,setup_slack_ns,0.01166
+trunk_eco,power_mw,552.995
+trunk_eco,setup_slack_ns,0.005947
 trunk_eco,synth_cells,26968
 trunk_eco,timed_endpoints,24334
-trunk_eco,wire_length_um,678054
+trunk_eco,wire_length_um,678707

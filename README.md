@@ -33,10 +33,9 @@ each with its run and commit. `make signoff` has run once end to end from
 an empty build folder, on a fresh clone of commit 7a0b7c2 (4 hours 56
 minutes, 19 steps passed and 3 failed, runs/signoff-clean.rst), and has
 not been run to the end since each level gained its repair and ECO
-rounds: the stage times measured in the rebuild add up to about 10 hours
-at 8 threads, so the stages are run by their own make targets, each from
-the saved database of the stage before, and a new run from an empty build
-folder is continued with `make signoff-resume` (see Open).
+rounds. A new run from an empty build folder has made the recorded tile
+and the trunk's first repair round again and is continued with `make
+signoff-resume` (see Open).
 
 Tile, base revision at 925.9 ps: **`SIGNOFF PASS`** (28 checks passed;
 setup +26.0 ps at SS, hold +10.7 ps at FF, port-register skew 35.2 ps, no
@@ -84,27 +83,26 @@ chains, the SLVT share and the floorplan targets pass on that layout
 (runs/rebuild.rst).
 
 Trunk, ECO revision at 888.9 ps: one `setup` round on that base (`make
-trunk-eco`, commit 60cf80e), timed on the ECO tile's views with the
+trunk-eco`, commit 3cad68d), timed on the ECO tile's views with the
 derates, with every wire that it does not change held through the route:
-setup from -15.3 to +11.4 ps at SS by the flow (estimate +10.2 ps), 21
-cells added (0.06%), 7 moved (0.02%), no flop added. Timed on views
-without the derates, the earlier round had read +10.3 ps, and flat timing
-then missed by 19.2 ps on the chain bypass into `u_tile_3`'s `tout_ready`;
-those paths now pass in flat timing too. Its `signoff run --record`
-(checkout at commit 60cf80e) gives **`SIGNOFF OPEN`** on the IR tool row
-(5.5396% VDD, 5.9007% VSS) and `levels`, which holds the ECO tile's open
-verdict: 28 checks passed, `frozen`, `equiv`, DRC, LVS and electrical
-among them, 553.0 mW. Setup is +11.7 ps at SS and hold +11.3 ps at FF.
-On the ECO layouts, port-register clocks in the ECO window (`core_clk`
-within 31.4 ps of the mean at FF, window 44.4 ps), `make ir-tiles` (0.576%
-and 0.573%), the SLVT share (0.62%), the scan shift simulation of both
-levels and `equiv` and `frozen` on the round's own database pass.
-Flat timing at 888.9 ps (`make flat-timing-eco`) misses by 1.6 ps at SS
-inside the tiles, on the ECO tile's own miss (`pass4` into lane 6), and by
-0.3 ps of hold at FF on `fout_ready` into the output skid buffer, a port
-path that the trunk's sign-off reads at +13.4 ps, because flat timing
-takes the port budgets' mean clock arrival over the tiles' flops too.
-It stands in `signoff/pending` as `flat-timing-eco`.
+setup from -15.4 to +5.2 ps at SS by the flow (estimate +11.8 ps), 213
+cells added (0.56%), 7 moved (0.02%), no flop added. The round repairs
+hold on the feature inputs with 10 ps more margin than elsewhere, because
+flat timing takes the port budgets' mean clock arrival over the tiles'
+flops too and had read that hold 13.7 ps worse than the trunk's sign-off.
+Its `signoff run --record` (checkout at commit 4c33f85) gives **`SIGNOFF
+OPEN`** on the IR tool row (5.5399% VDD, 5.9011% VSS) and `levels`, which
+holds the ECO tile's open verdict: 28 checks passed, `frozen`, `equiv`,
+DRC, LVS and electrical among them, 553.0 mW. Setup is +5.9 ps at SS and
+hold +11.3 ps at FF. On the ECO layouts, flat timing at 888.9 ps (`make
+flat-timing-eco`: setup +0.2 ps at SS on the tile's lane 6 path, which
+flat timing reads 7.5 ps better than the tile's own run, hold +0.8 ps at
+SS and +3.0 ps at FF), port-register clocks in the ECO window (`core_clk`
+within 31.9 ps of the mean at FF, window 44.4 ps), `make ir-tiles`
+(0.576% and 0.573%), the SLVT share (tile 5.50%, trunk 0.62%), the scan
+shift simulation of both levels (all 16 trunk chains in 3,388 s) and
+`equiv` and `frozen` on every round's own database pass
+(runs/eco-held-wires.rst).
 
 Every open item stands in `signoff/pending` with its figure.
 
@@ -128,7 +126,8 @@ Closed:
   settings): Vt swaps, sizing, buffering and hold repair on the routed
   database, the sign-off's or the flow's extraction at both corners,
   unchanged cells locked, and a detailed route that holds every wire that a
-  round does not change (runs/eco-held-wires.rst); each round's database
+  round does not change and keeps their route guides for the next round
+  (runs/eco-held-wires.rst); each round's database
   passes `equiv` and `frozen` in a run of its own (`make eco-rounds-tile`).
 - Trunk: scan chains through the eight tiles and its own chains by clock
   (scan shift simulation passes on every chain of the rebuilt trunk),
@@ -144,9 +143,9 @@ Closed:
   IR drop with the tiles' current spread over their pins, each with a fault
   that must fail; `make signoff` runs them after the command on both
   revisions, and a level's step there fails on any verdict but `SIGNOFF
-  PASS`. On the ECO layouts, port-register clocks, `make ir-tiles` (0.576%
-  and 0.573%), the SLVT share (trunk 0.62%) and the scan shift simulation
-  of both levels pass (runs/view-derates.rst).
+  PASS`. On the ECO layouts, flat timing at 888.9 ps, port-register
+  clocks, `make ir-tiles`, the SLVT share and the scan shift simulation of
+  both levels pass (runs/eco-held-wires.rst).
 - Timing views of the tile whose input constraints carry the derates, for
   the trunk's sign-off, its ECO rounds and the hand-off
   (`flow/lib/abstract_ocv.tcl`, runs/view-derates.rst).
@@ -161,31 +160,34 @@ Open:
   VSS on the base, because the command's solver puts each tile's current
   into one node in the middle of each supply pin); its stand-in, `make
   ir-tiles`, passes.
-- Trunk, ECO revision: the IR tool row, `levels`, which is open while the
-  ECO tile is, and flat timing at 888.9 ps (`flat-timing-eco`: -1.6 ps at
-  SS inside the tiles on the tile ECO's own miss, -0.3 ps of hold at FF on
-  `fout_ready` into the output skid buffer).
+- Trunk, ECO revision: the IR tool row and `levels`, which is open while
+  the ECO tile is.
 - Release 1.0 is not declared. The hand-off views of both revisions are
-  built again with the derates in their input constraints (`make views`,
-  commit d2e476d). `signoff run --release`, each into its own folder from
-  the checkout at commit d2e476d, gives `SIGNOFF PASS` for the base tile
-  (29 checks passed, `record` among them) and `SIGNOFF FAIL` for the ECO
-  tile on slack and for the ECO trunk on the IR tool row and `levels`; the
-  base trunk's run was ended twice by the out-of-memory killer beside the
-  `make signoff` run and has no verdict (runs/release-runs.rst).
+  built by `make views`, the base revision's at commit d2e476d and the
+  ECO revision's at commit 4c33f85. `signoff run --release`, each into its
+  own folder from the checkout at commit d2e476d, before the ECO rounds of
+  commit 3cad68d, gave `SIGNOFF PASS` for the base tile (29 checks passed,
+  `record` among them) and `SIGNOFF FAIL` for the ECO tile on slack and
+  for the ECO trunk on the IR tool row and `levels`; the base trunk's run
+  was ended twice by the out-of-memory killer beside the `make signoff`
+  run and has no verdict (runs/release-runs.rst). The release runs have not
+  been repeated on the ECO layouts of commit 3cad68d.
 - Tile clocks: the register tree takes about 382 ps at SS and 242 ps at FF,
   not the 300 ps aimed at, and the SRAM branch leads the registers by 26.1
   to 70.8 ps at FF (runs/tile-repair.rst).
 - `make signoff` has not been run end to end since the repair and ECO
   rounds were added: its chain measures about 10 hours at 8 threads,
   longer than the machine stays up. A run from an empty build folder on
-  commit 4b80e60 is under way at 8 threads and is ended by the machine's
-  stop during the trunk's flow and the tile's sign-off. Its tile step
-  passed in 2 hours 59 minutes with setup +26.0 ps at SS and hold +10.7 ps
-  at FF by the flow, the recorded tile's figures, and the tile's scan
-  steps passed (runs/rebuild.rst); `make signoff-resume` continues it. An earlier
-  start lost its tile route to the out-of-memory killer beside other runs
-  and was stopped.
+  commit 4b80e60 made the recorded tile again in 2 hours 59 minutes (setup
+  +26.0 ps at SS, hold +10.7 ps at FF by the flow), and its tile scan
+  steps passed. Continued with `make signoff-resume` one step at a time,
+  its trunk's flow repeated the recorded trunk's first repair round to the
+  digit (setup +1.1 to +3.6 ps at SS, hold -30.9 to +7.5 ps at FF by the
+  flow). It was stopped in the second round to leave memory to the ECO
+  revision's sign-off runs, continued again after them, and is ended by
+  the machine's stop (runs/rebuild.rst). Its ECO steps are still to run,
+  on commit 3cad68d or later, whose flow changes touch only the ECO
+  rounds.
 - Mutant survivors at both levels (five each): each was traced to the ports
   and found equivalent there, so no bench check can catch it; no formal
   proof of the project backs the verdicts, and they stay counted as
@@ -197,26 +199,26 @@ Figures come from the layouts rebuilt from an empty build folder
 (runs/rebuild.rst, runs/eco-held-wires.rst, runs/view-derates.rst): the
 tile with the flow of commit 8918f8a and its two repair rounds, recorded by
 `signoff run --record` from the checkout at commit 71d713c; the ECO tile
-after its four rounds of commit 381b796, recorded from a checkout of that
-commit; the trunk on the rebuilt tile's views with its three repair rounds,
-recorded on tile views with the derates from a checkout of commit 60cf80e;
-and the trunk's ECO round of commit 60cf80e on the ECO tile's views with
-the derates, recorded from a checkout of that commit.
+after its four rounds of commit 3cad68d, recorded from the checkout at
+that commit; the trunk on the rebuilt tile's views with its three repair
+rounds, recorded on tile views with the derates from a checkout of commit
+60cf80e; and the trunk's ECO round of commit 3cad68d on the ECO tile's
+views with the derates, recorded from the checkout at commit 4c33f85.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, base | 1.08 GHz (925.9 ps) at SS | tile: setup +26.0 ps at SS, hold +10.7 ps at FF; trunk: setup +6.2 ps at SS, hold +11.3 ps at FF; flat: setup +15.5 ps, hold +4.2 ps | runs/rebuild.rst, runs/view-derates.rst |
-| Core clock, ECO | 1.125 GHz (888.9 ps) | tile: setup -9.2 ps at SS (open), hold +11.2 ps at FF; trunk: setup +11.7 ps at SS, hold +11.3 ps at FF; flat: setup -1.6 ps inside the tiles, hold -0.3 ps on `fout_ready` (open) | runs/eco-held-wires.rst, runs/view-derates.rst |
-| ECO changes | at most 2% of cells added and 5% moved, no flop added | tile: 0.49% added, 0.34% moved, no flop added; trunk: 0.06% added, 0.02% moved, no flop added | `make eco-count-tile`, `make eco-count-trunk` |
+| Core clock, ECO | 1.125 GHz (888.9 ps) | tile: setup -7.3 ps at SS (open), hold +11.2 ps at FF; trunk: setup +5.9 ps at SS, hold +11.3 ps at FF; flat: setup +0.2 ps at SS, hold +0.8 ps at SS and +3.0 ps at FF | runs/eco-held-wires.rst |
+| ECO changes | at most 2% of cells added and 5% moved, no flop added | tile: 0.50% added, 0.34% moved, no flop added; trunk: 0.56% added, 0.02% moved, no flop added | `make eco-count-tile`, `make eco-count-trunk` |
 | Fabric clock | 800 MHz | trunk: met (part of the setup and hold figures above) | runs/rebuild.rst |
 | Throughput | at most 288 cycles per pixel at 8 lanes (2,304 / `MAC_LANES`) | 288 cycles per pixel, tile and trunk benches | `make bench-tile`, `make bench-trunk` |
-| Tile cells | 28,000 estimated, at most 84,000 synthesized | 47,937 synthesized, 61,101 placed (61,400 in the ECO revision) | runs/rebuild.rst |
-| Trunk cells, own | 12,000 estimated, at most 36,000 synthesized | 26,968 synthesized, 38,119 placed (38,140 in the ECO revision) | runs/rebuild.rst, runs/view-derates.rst |
-| SLVT share | at most 32% per level | tile 3.50% (ECO revision 5.49%); trunk 0.52% (ECO revision 0.62%) by `make vt-share-tile`, `make vt-share-trunk`, `make vt-share-trunk-eco` | runs/rebuild.rst, runs/view-derates.rst |
+| Tile cells | 28,000 estimated, at most 84,000 synthesized | 47,937 synthesized, 61,101 placed (61,405 in the ECO revision) | runs/rebuild.rst |
+| Trunk cells, own | 12,000 estimated, at most 36,000 synthesized | 26,968 synthesized, 38,119 placed (38,332 in the ECO revision) | runs/rebuild.rst, runs/view-derates.rst |
+| SLVT share | at most 32% per level | tile 3.50% (ECO revision 5.50%); trunk 0.52% (ECO revision 0.62%) by `make vt-share-tile`, `make vt-share-trunk`, `make vt-share-trunk-eco` | runs/rebuild.rst, runs/view-derates.rst |
 | Tile utilization at start | 53% | 52.8% at the start, 57.4% after the first repair round | runs/tile-control-trees.rst, runs/tile-repair.rst |
 | Channels between tiles | at most 12 um | 12.00 um | `make signoff-floorplan` on the final layouts |
 | Routing layers | tile M1 to M5, trunk M1 to M7 | tile routed in M2 to M5, trunk in M2 to M7 | runs/signoff-first.rst, runs/trunk-route.rst |
-| Static IR drop | 1.0% tile, 2.0% trunk | tile 0.73% (ECO revision passes too); trunk: sign-off's solver 5.3853% VDD and 5.7363% VSS (tool row; ECO revision 5.5396% and 5.9007%), `make ir-tiles` 0.552% VDD and 0.549% VSS (ECO revision 0.576% and 0.573%) | runs/rebuild.rst |
+| Static IR drop | 1.0% tile, 2.0% trunk | tile 0.73% (ECO revision passes too); trunk: sign-off's solver 5.3853% VDD and 5.7363% VSS (tool row; ECO revision 5.5399% and 5.9011%), `make ir-tiles` 0.552% VDD and 0.549% VSS (ECO revision 0.576% and 0.573%) | runs/rebuild.rst |
 | DRC, LVS | no class beyond a stock block's | tile and trunk, both revisions: DRC passes, LVS passes, 0 router violations | runs/rebuild.rst, runs/eco-held-wires.rst |
 | Outline | trunk 1.8 to 2.2 times as wide as tall and at most 352,000 um2, tile at most 36,000 um2 | trunk 832.48 x 417.22 um, 1.995 to 1, 347,327 um2; tile 88.56 x 401.22 um, 35,532 um2, both routed | runs/tile-outline.rst, runs/trunk-outline.rst |
 | Power | (no limit) | tile 65.0 mW (66.9 mW at 888.9 ps); trunk 537.6 mW (553.0 mW at 888.9 ps), each tile with its own run | sign-off runs above |
@@ -233,9 +235,9 @@ with the flow of commit 8918f8a at 8 threads. Its tile equals the earlier
 recorded tile up to the first repair round's route and differs from there;
 the trunk is a new trunk on the new tile's views. The tile's first three
 ECO rounds are those of runs/rebuild.rst, its fourth with the scripts of
-commit 381b796 (runs/eco-held-wires.rst), and the trunk's ECO round with
-those of commit 60cf80e on the ECO tile's views with the derates
-(runs/view-derates.rst). All runs are on the frozen RTL.
+commit 3cad68d (runs/eco-held-wires.rst), and the trunk's ECO round with
+those of commit 3cad68d on the ECO tile's views with the derates
+(runs/eco-held-wires.rst). All runs are on the frozen RTL.
 
 ## Tools
 
