@@ -42,3 +42,12 @@ out-of-memory score (500) than the ``make signoff`` run, and the kernel
 ended the base trunk's run both times, so it has no verdict; its
 last full run gives ``SIGNOFF OPEN`` on the IR tool row alone, which the
 release bars would fail. Release 1.0 is not declared.
+
+After the ECO rounds of commit 3cad68d, the ECO tile's release run was
+repeated from the checkout at commit 38052da (``--out
+build/signoff/release/tile_eco``, 4 jobs)::
+
+   SIGNOFF FAIL tile_eco (not signed off): 29 passed; failed: slack; not applicable: antenna, rebuilt, levels, faults
+
+It fails on ``slack`` alone, -7.33 ps at SS on 2 of 14,363 endpoints. The
+ECO trunk's and the base trunk's release runs have not been repeated.
