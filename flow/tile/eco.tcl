@@ -311,13 +311,13 @@ proc split_long_wires {margin length cell} {
       set far_x [expr {$far_x / [llength $far]}]
       set far_y [expr {$far_y / [llength $far]}]
       incr count
-      utl::info FLW 990 [format "%s: %d of %d pins at %.1f um, slack %.1f ps" $name [llength $far] \
+      utl::info FLW 993 [format "%s: %d of %d pins at %.1f um, slack %.1f ps" $name [llength $far] \
         [llength [$net getITerms]] [expr {(abs($far_x - $x) + abs($far_y - $y)) / $dbu}] [get_property $path_end slack]]
       insert_buffer -buffer_cell $cell -load_pins $far -buffer_name eco_split_$count -net_name eco_split_net_$count \
         -location [list [expr {($x + $far_x) / 2.0 / $dbu}] [expr {($y + $far_y) / 2.0 / $dbu}]]
     }
   }
-  utl::info FLW 989 "$count long wires split halfway"
+  utl::info FLW 992 "$count long wires split halfway"
 }
 
 # Fourth round, on the third round's routed tile and the flow's extraction
