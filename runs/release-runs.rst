@@ -50,4 +50,12 @@ build/signoff/release/tile_eco``, 4 jobs)::
    SIGNOFF FAIL tile_eco (not signed off): 29 passed; failed: slack; not applicable: antenna, rebuilt, levels, faults
 
 It fails on ``slack`` alone, -7.33 ps at SS on 2 of 14,363 endpoints. The
-ECO trunk's and the base trunk's release runs have not been repeated.
+ECO trunk's release run on its new layout, from the same checkout (``--out
+build/signoff/release/trunk_eco``, 4 jobs, beside the ``make signoff``
+run)::
+
+   SIGNOFF FAIL trunk_eco (not signed off): 29 passed; failed: ir, levels; not applicable: antenna, rebuilt, faults
+
+It fails on ``ir`` (5.5399% VDD and 5.9011% VSS, the tool row) and
+``levels`` (the ECO tile's verdict). The base trunk's release run has not
+been repeated.

@@ -171,8 +171,9 @@ Open:
   for the ECO trunk on the IR tool row and `levels`; the base trunk's run
   was ended twice by the out-of-memory killer beside the `make signoff`
   run and has no verdict. On the ECO layouts of commit 3cad68d, the ECO
-  tile's release run fails on slack alone (-7.3 ps, 29 passed, checkout at
-  commit 38052da), and the trunks' runs have not been repeated
+  tile's release run fails on slack alone (-7.3 ps, 29 passed) and the ECO
+  trunk's on the IR tool row and `levels` (29 passed), both from the
+  checkout at commit 38052da; the base trunk's run has not been repeated
   (runs/release-runs.rst).
 - Tile clocks: the register tree takes about 382 ps at SS and 242 ps at FF,
   not the 300 ps aimed at, and the SRAM branch leads the registers by 26.1
