@@ -70,6 +70,7 @@
       "+test=malformed",
       "+test=geometry",
       "+test=resets",
+      "+test=reset_traffic",
       "+test=axi +seed=1",
       "+test=axi +seed=2",
       "+test=wrong_offset"

@@ -14,6 +14,7 @@ module npu_axi_slice #(
   logic             spare_valid;
   logic [WIDTH-1:0] spare_data;
   logic             spare_valid_next;
+  logic             ready_reg;
 
   wire accept = in_valid && in_ready;
   wire advance = !out_valid || out_ready;
@@ -60,10 +61,14 @@ module npu_axi_slice #(
   // ready from a register, so the south input never reaches the north output
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_ready <= 1'b0;
+      ready_reg <= 1'b0;
     end else begin
-      in_ready <= !spare_valid_next;
+      ready_reg <= !spare_valid_next;
     end
   end
+
+  // the register alone would still be high at the edge that clears the
+  // slice and take a beat there, so the active reset holds ready low
+  assign in_ready = ready_reg && rst_n;
 
 endmodule

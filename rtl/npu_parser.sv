@@ -61,6 +61,7 @@ module npu_parser (
   logic         startup_done;
   logic [3:0]   startup_count;
   logic         input_rst_n;
+  logic         input_ready;
   logic         head_valid;
   logic         head_take;
   logic [130:0] head;
@@ -111,12 +112,16 @@ module npu_parser (
     .clk(clk),
     .rst_n(input_rst_n),
     .in_valid(fin_valid),
-    .in_ready(fin_ready),
+    .in_ready(input_ready),
     .in_data({fin_packet, fin_line, fin_frame, fin_data}),
     .out_valid(head_valid),
     .out_ready(head_take),
     .out_data(head)
   );
+
+  // the stage's ready is a register that is still high at the edge that
+  // clears the stage, so the active reset holds fin_ready low
+  assign fin_ready = input_ready && input_rst_n;
 
   assign head_packet = head[130];
   assign head_data = head[127:0];

@@ -286,3 +286,15 @@ above:
      - PASS in 175 s, 28 of 30 and 17 of 20
    * - ``signoff run signoff/trunk.toml -j 2 --only mutants --out OUT``
      - PASS in 1,108 s, 27 of 30 and 18 of 20, one proved equivalent
+
+Trunk after the reset change
+----------------------------
+
+The change of the AXI slices' and the parser's ``ready`` (runs/reset-ready.rst)
+changes the trunk's netlist, so the mutants check draws a different set there.
+``signoff run signoff/trunk.toml -j 5 --only lock,design,bench,mutants,coverage``
+on the changed RTL and bench passes with 27 of 30 and 19 of 20 in control
+logic, one proved equivalent. Four survive: trunk 3, 21 and 26 of the table
+above, and trunk 110, which is now the change that the table lists as trunk
+109 (``rst_n`` stuck at 1 as the reset condition of ``slot_cycle``), drawn
+in tile 5 instead. The tile's draw is unchanged (28 of 30 and 17 of 20).

@@ -20,6 +20,17 @@ module npu_trunk_tb;
   localparam int CHANNEL_AW = 0;
   localparam int CHANNEL_W = 1;
 
+  // ready windows in edges of the reset's own clock, the first edge after a fall or rise
+  // being edge 1; no transfer completes from READY_LOW_EDGE after the fall until the ready
+  // edge after the rise, where a transfer offered throughout completes
+  localparam int READY_LOW_EDGE = 3;
+  localparam int FABRIC_READY_EDGE = 4;
+  localparam int CORE_READY_EDGE = 16;
+
+  localparam int WINDOW_NONE = 0;
+  localparam int WINDOW_LOW = 1;
+  localparam int WINDOW_RISEN = 2;
+
   real period_ns;
   realtime core_half;
   realtime fabric_half;
@@ -234,6 +245,35 @@ module npu_trunk_tb;
   int  pulse_kind;
   realtime pulse_offset;
   int  pulses_done;
+  int  edge_kind;
+  realtime edge_offset;
+
+  // reset windows and the lossless axi scoreboard
+  bit  source_free;
+  bit  axi_source_free;
+  bit  axi_exact;
+  int  core_window;
+  int  fabric_window;
+  int  core_falls;
+  int  fabric_falls;
+  int  core_fall_phase;
+  int  fabric_fall_phase;
+  int  fin_last_edge;
+  int  fin_first_edge;
+  int  axn_last_edge [2];
+  int  axn_first_edge [2];
+  int  core_rounds;
+  int  fabric_rounds;
+  int  fin_open_rounds;
+  int  axn_open_rounds [2];
+  int  reset_misses;
+  int  fin_taken;
+  int  axn_taken [2];
+  logic [576:0] exact_words [2][$];
+  int  exact_numbers [2][$];
+  string exact_notes [2][$];
+  int  exact_checked [2];
+  int  exact_lost [2];
 
   // clocks, fabric started at an odd offset so that its edges drift against the core's
   initial begin
@@ -470,7 +510,7 @@ module npu_trunk_tb;
     end
 
     // source
-    if (!core_rst_n) begin
+    if (!core_rst_n && !source_free) begin
       fin_valid = 1'b0;
       source_hold = 1'b0;
     end else if (!source_hold) begin
@@ -509,7 +549,7 @@ module npu_trunk_tb;
         fail($sformatf("%s: %0d words of a fifth frame taken before the oldest status word left", where_now(), early_words));
       end
     end
-    if (core_rst_n && fin_valid && fin_ready) begin
+    if ((core_rst_n || source_free) && fin_valid && fin_ready) begin
       source_index++;
       source_hold = 1'b0;
       progress_count = 0;
@@ -582,11 +622,13 @@ module npu_trunk_tb;
     clear_of_edges();
     if (kind & RESET_FABRIC) begin
       fabric_rst_n = 1'b0;
+      fabric_fall();
       aw_lossy = aw_queue.size();
       w_lossy = w_queue.size();
     end
     if (kind & RESET_CORE) begin
       core_rst_n = 1'b0;
+      core_fall();
       status_count = 0;
       frames_opened = 0;
       statuses_sent = 0;
@@ -598,6 +640,7 @@ module npu_trunk_tb;
           #(2 * FABRIC_RESET_CYCLES * fabric_half);
           fabric_end();
           fabric_rst_n = 1'b1;
+          fabric_window = WINDOW_RISEN;
         end
       end
       begin
@@ -605,11 +648,30 @@ module npu_trunk_tb;
           #(2 * CORE_RESET_CYCLES * core_half);
           fin_ready_seen = 1'b0;
           core_rst_n = 1'b1;
+          core_window = WINDOW_RISEN;
         end
       end
     join
     pulses_done++;
     pulse_busy = 1'b0;
+  endtask
+
+  // a window opens at each fall, which is placed by its time after the last rising clock edge;
+  // the low and high edge counts then give the edges since the fall and since the rise
+  task automatic core_fall();
+    core_falls++;
+    core_window = WINDOW_LOW;
+    core_fall_phase = int'(($rtoi($realtime / 1ps + 0.5) - $rtoi(core_half / 1ps)) % (2 * $rtoi(core_half / 1ps)));
+    fin_last_edge = 0;
+    fin_first_edge = 0;
+  endtask
+
+  task automatic fabric_fall();
+    fabric_falls++;
+    fabric_window = WINDOW_LOW;
+    fabric_fall_phase = int'(($rtoi($realtime / 1ps + 0.5) - 317 - 625) % 1250);
+    axn_last_edge = '{0, 0};
+    axn_first_edge = '{0, 0};
   endtask
 
   // transfers in flight when the fabric reset fell are lost, and the slices hold none once it ends
@@ -722,7 +784,7 @@ module npu_trunk_tb;
     end
 
     // sources
-    if (!fabric_rst_n) begin
+    if (!fabric_rst_n && !axi_source_free) begin
       axn_awvalid = 1'b0;
       axn_wvalid = 1'b0;
       aw_hold = 1'b0;
@@ -815,6 +877,123 @@ module npu_trunk_tb;
     wait (fabric_reset_done);
     forever axi_cycle();
   end
+
+  // misses around resets are listed as they occur and fail the run at its end
+  task automatic reset_miss(string message);
+    reset_misses++;
+    $display("reset miss: %s", message);
+  endtask
+
+  function automatic string channel_name(int channel);
+    if (channel == CHANNEL_AW) return "AW";
+    return "W";
+  endfunction
+
+  function automatic string ready_name(int channel);
+    if (channel == CHANNEL_AW) return "axn_awready";
+    return "axn_wready";
+  endfunction
+
+  function automatic bit core_edge_closed();
+    if (core_window == WINDOW_LOW) return core_low_edges + 1 >= READY_LOW_EDGE;
+    if (core_window == WINDOW_RISEN) return core_high_edges + 1 < CORE_READY_EDGE;
+    return 1'b0;
+  endfunction
+
+  function automatic bit fabric_edge_closed();
+    if (fabric_window == WINDOW_LOW) return fabric_low_edges + 1 >= READY_LOW_EDGE;
+    if (fabric_window == WINDOW_RISEN) return fabric_high_edges + 1 < FABRIC_READY_EDGE;
+    return 1'b0;
+  endfunction
+
+  // the coming edge, from the last fall while the reset is low and from the rise after it
+  function automatic string core_edge_name();
+    if (core_window == WINDOW_LOW) return $sformatf("core_clk edge %0d after fall %0d of core_rst_n", core_low_edges + 1, core_falls);
+    if (core_window == WINDOW_RISEN) return $sformatf("core_clk edge %0d after rise %0d of core_rst_n", core_high_edges + 1, core_falls);
+    return $sformatf("core cycle %0d", cycle_count);
+  endfunction
+
+  function automatic string fabric_edge_name();
+    if (fabric_window == WINDOW_LOW) return $sformatf("fabric_clk edge %0d after fall %0d of fabric_rst_n", fabric_low_edges + 1, fabric_falls);
+    if (fabric_window == WINDOW_RISEN) return $sformatf("fabric_clk edge %0d after rise %0d of fabric_rst_n", fabric_high_edges + 1, fabric_falls);
+    return $sformatf("fabric cycle %0d", fabric_cycles);
+  endfunction
+
+  task automatic note_fin_transfer();
+    if (core_edge_closed()) begin
+      reset_miss($sformatf("fin transfer %0d taken at %s, where fin_ready must be low", fin_taken, core_edge_name()));
+    end
+    fin_taken++;
+    if (core_window == WINDOW_LOW) fin_last_edge = core_low_edges + 1;
+    if (core_window == WINDOW_RISEN && fin_first_edge == 0) fin_first_edge = core_high_edges + 1;
+  endtask
+
+  task automatic note_axn_transfer(int channel, logic [576:0] word);
+    int number;
+    number = axn_taken[channel];
+    axn_taken[channel]++;
+    if (fabric_edge_closed()) begin
+      reset_miss($sformatf("axn %s transfer %0d taken at %s, where %s must be low",
+                           channel_name(channel), number, fabric_edge_name(), ready_name(channel)));
+    end
+    if (fabric_window == WINDOW_LOW) axn_last_edge[channel] = fabric_low_edges + 1;
+    if (fabric_window == WINDOW_RISEN && axn_first_edge[channel] == 0) axn_first_edge[channel] = fabric_high_edges + 1;
+    if (axi_exact) begin
+      exact_words[channel].push_back(word);
+      exact_numbers[channel].push_back(number);
+      exact_notes[channel].push_back(fabric_edge_name());
+    end
+  endtask
+
+  // handshakes are sampled just before each rising edge, where the edge counts still
+  // stand at the edge before; the resets keep clear of the clock edges by more than that
+  task automatic watch_core();
+    forever begin
+      @(negedge core_clk);
+      #(core_half - 1ps);
+      if (fin_valid && fin_ready) note_fin_transfer();
+    end
+  endtask
+
+  task automatic watch_fabric();
+    forever begin
+      @(negedge fabric_clk);
+      #(fabric_half - 1ps);
+      if (axs_awvalid && axs_awready) exact_give(CHANNEL_AW, 577'(axs_aw_word()));
+      if (axs_wvalid && axs_wready) exact_give(CHANNEL_W, axs_w_word());
+      if (axn_awvalid && axn_awready) note_axn_transfer(CHANNEL_AW, 577'(axn_aw_word()));
+      if (axn_wvalid && axn_wready) note_axn_transfer(CHANNEL_W, {axn_wdata, axn_wstrb, axn_wlast});
+    end
+  endtask
+
+  // every transfer that axn took leaves on axs once and in order, resets or not
+  task automatic exact_give(int channel, logic [576:0] word);
+    int found;
+    int next_number;
+    found = -1;
+    for (int i = 0; i < exact_words[channel].size() && found < 0; i++) begin
+      if (exact_words[channel][i] === word) found = i;
+    end
+    if (found < 0) begin
+      reset_miss($sformatf("axs %s gave a transfer that axn never took or that has already left: %h",
+                           channel_name(channel), word));
+      return;
+    end
+    next_number = exact_numbers[channel][found];
+    for (int i = 0; i < found; i++) begin
+      reset_miss($sformatf("axn %s transfer %0d, taken at %s, is lost: axs %s gave transfer %0d in its place",
+                           channel_name(channel), exact_numbers[channel][0], exact_notes[channel][0],
+                           channel_name(channel), next_number));
+      void'(exact_words[channel].pop_front());
+      void'(exact_numbers[channel].pop_front());
+      void'(exact_notes[channel].pop_front());
+      exact_lost[channel]++;
+    end
+    void'(exact_words[channel].pop_front());
+    void'(exact_numbers[channel].pop_front());
+    void'(exact_notes[channel].pop_front());
+    exact_checked[channel]++;
+  endtask
 
   // every transfer taken must come out once traffic stops
   task automatic axi_drain();
@@ -1059,6 +1238,133 @@ module npu_trunk_tb;
     join
   endtask
 
+  // a reset falls a set time after a rising edge of its clock and stays low for the minimum
+  // length; the rising edge is reached through the falling one, because in Verilator a process
+  // that waits for a rising clock edge slows every run of the bench by about 7%
+  task automatic edge_pulse();
+    if (edge_kind == RESET_CORE) begin
+      @(negedge core_clk);
+      #(core_half);
+    end else begin
+      @(negedge fabric_clk);
+      #(fabric_half);
+    end
+    start_pulse(edge_kind, edge_offset);
+  endtask
+
+  task automatic reset_at_edge(int kind, int offset_ps);
+    edge_kind = kind;
+    edge_offset = offset_ps * 1ps;
+    fork
+      edge_pulse();
+    join_none
+    while (!pulse_busy) cycle();
+    while (pulse_busy) cycle();
+  endtask
+
+  // the sources offered in every cycle, so the first transfer after the rise is due at the ready edge
+  task automatic fabric_round();
+    fabric_rounds++;
+    for (int c = 0; c < 2; c++) begin
+      if (axn_last_edge[c] >= READY_LOW_EDGE - 1) axn_open_rounds[c]++;
+      if (axn_first_edge[c] != FABRIC_READY_EDGE) begin
+        reset_miss($sformatf("fabric reset %0d: first axn %s transfer after the rise at fabric_clk edge %0d, expected %0d",
+                             fabric_falls, channel_name(c), axn_first_edge[c], FABRIC_READY_EDGE));
+      end
+    end
+    $display("fabric reset %0d, fall %0d ps after an edge: AW and W last taken at edges %0d and %0d after the fall, first again at edges %0d and %0d after the rise, %0d AW and %0d W lost so far",
+             fabric_falls, fabric_fall_phase, axn_last_edge[CHANNEL_AW], axn_last_edge[CHANNEL_W],
+             axn_first_edge[CHANNEL_AW], axn_first_edge[CHANNEL_W], exact_lost[CHANNEL_AW], exact_lost[CHANNEL_W]);
+  endtask
+
+  task automatic core_round();
+    core_rounds++;
+    if (fin_last_edge >= READY_LOW_EDGE - 1) fin_open_rounds++;
+    if (fin_first_edge != CORE_READY_EDGE) begin
+      reset_miss($sformatf("core reset %0d: first fin transfer after the rise at core_clk edge %0d, expected %0d",
+                           core_falls, fin_first_edge, CORE_READY_EDGE));
+    end
+    $display("core reset %0d, fall %0d ps after an edge: fin last taken at edge %0d after the fall, first again at edge %0d after the rise",
+             core_falls, core_fall_phase, fin_last_edge, fin_first_edge);
+  endtask
+
+  // minimum-length resets at set points of the cycle, while the fin source and both axn
+  // sources offer in every cycle through them and are not reset, and axs_*ready stays high
+  task automatic test_reset_traffic();
+    int fabric_offsets [9] = '{10, 66, 240, 480, 610, 640, 860, 1090, 1240};
+    int core_offsets [7] = '{10, 130, 300, 450, 480, 700, 916};
+    int joint_offsets [2] = '{30, 1200};
+
+    // start from empty slices, so that the lossless scoreboard sees every transfer it checks
+    axi_stop = 1'b1;
+    for (int i = 0; i < 400 && (aw_queue.size() != 0 || w_queue.size() != 0 || aw_hold || w_hold); i++) cycle();
+    if (aw_queue.size() != 0 || w_queue.size() != 0) fail("reset_traffic: the axi slices did not drain");
+    axi_stop = 1'b0;
+    fork
+      watch_core();
+      watch_fabric();
+    join_none
+    axi_valid_pct = 100;
+    axi_ready_pct = 100;
+    axi_source_free = 1'b1;
+    axi_exact = 1'b1;
+
+    // pixels outside any frame, which the sequencer takes one a cycle and drops
+    for (int i = 0; i < 4096; i++) in_mem[i] = {3'b000, $urandom, $urandom, $urandom, $urandom};
+    source_free = 1'b1;
+    arm_sink(SINK_DROP, 0, 0);
+    arm_source(4096);
+    repeat (40) cycle();
+
+    foreach (fabric_offsets[i]) begin
+      repeat (pick(4, 16)) cycle();
+      reset_at_edge(RESET_FABRIC, fabric_offsets[i]);
+      repeat (12) cycle();
+      fabric_round();
+    end
+
+    foreach (core_offsets[i]) begin
+      repeat (pick(4, 16)) cycle();
+      reset_at_edge(RESET_CORE, core_offsets[i]);
+      repeat (CORE_READY_EDGE + 8) cycle();
+      core_round();
+    end
+
+    // both falls at one instant, placed in the fabric cycle
+    foreach (joint_offsets[i]) begin
+      repeat (pick(4, 16)) cycle();
+      reset_at_edge(RESET_BOTH, joint_offsets[i]);
+      repeat (CORE_READY_EDGE + 8) cycle();
+      fabric_round();
+      core_round();
+    end
+    if (source_index >= source_total) fail("reset_traffic: the fin source ran dry");
+  endtask
+
+  // what the lossless scoreboard still holds after the drain never left
+  task automatic reset_summary();
+    for (int c = 0; c < 2; c++) begin
+      while (exact_words[c].size() > 0) begin
+        reset_miss($sformatf("axn %s transfer %0d taken at %s never left on axs",
+                             channel_name(c), exact_numbers[c][0], exact_notes[c][0]));
+        void'(exact_words[c].pop_front());
+        void'(exact_numbers[c].pop_front());
+        void'(exact_notes[c].pop_front());
+        exact_lost[c]++;
+      end
+    end
+    if (axi_exact) begin
+      if (fin_open_rounds == 0 || axn_open_rounds[CHANNEL_AW] == 0 || axn_open_rounds[CHANNEL_W] == 0) begin
+        reset_miss("no reset met fin_ready or both axn ready high up to the edge before its window");
+      end
+      $display("reset_traffic: %0d fabric and %0d core resets, %0d AW and %0d W transfers left in order, %0d AW and %0d W lost, fin_ready, axn_awready and axn_wready high up to edge 2 after the fall in %0d, %0d and %0d of them",
+               fabric_rounds, core_rounds, exact_checked[CHANNEL_AW], exact_checked[CHANNEL_W],
+               exact_lost[CHANNEL_AW], exact_lost[CHANNEL_W],
+               fin_open_rounds, axn_open_rounds[CHANNEL_AW], axn_open_rounds[CHANNEL_W]);
+    end
+    if (reset_misses > 0) fail($sformatf("%0d misses around resets, listed above", reset_misses));
+  endtask
+
   task automatic test_wrong_offset();
     load_case("k_wrong_offset");
     core_reset_now();
@@ -1156,6 +1462,30 @@ module npu_trunk_tb;
     pulse_kind = 0;
     pulse_offset = 0;
     pulses_done = 0;
+    edge_kind = 0;
+    edge_offset = 0;
+    source_free = 1'b0;
+    axi_source_free = 1'b0;
+    axi_exact = 1'b0;
+    core_window = WINDOW_NONE;
+    fabric_window = WINDOW_NONE;
+    core_falls = 0;
+    fabric_falls = 0;
+    core_fall_phase = 0;
+    fabric_fall_phase = 0;
+    fin_last_edge = 0;
+    fin_first_edge = 0;
+    axn_last_edge = '{0, 0};
+    axn_first_edge = '{0, 0};
+    core_rounds = 0;
+    fabric_rounds = 0;
+    fin_open_rounds = 0;
+    axn_open_rounds = '{0, 0};
+    reset_misses = 0;
+    fin_taken = 0;
+    axn_taken = '{0, 0};
+    exact_checked = '{0, 0};
+    exact_lost = '{0, 0};
     case_name = "none";
     phase = 0;
 
@@ -1181,6 +1511,7 @@ module npu_trunk_tb;
       "malformed":    test_malformed();
       "geometry":     test_geometry();
       "resets":       test_resets();
+      "reset_traffic": test_reset_traffic();
       "axi":          test_axi();
       "wrong_offset": test_wrong_offset();
       default:        fail($sformatf("unknown test %s", test_name));
@@ -1188,6 +1519,7 @@ module npu_trunk_tb;
 
     wait_pulses();
     axi_drain();
+    reset_summary();
     if (!failed) begin
       $display("test %s seed %0d: %0d core cycles, %0d fabric cycles", test_name, seed, cycle_count, fabric_cycles);
       $display("BENCH PASS");
