@@ -181,7 +181,8 @@ Clocks and resets
 
 Each reset passes a two-flop synchronizer in its own domain and is independent
 of the other. A core reset leaves the AXI slices running, and a fabric reset
-leaves the trunk running. Neither clears an SRAM. The Interface chapter,
+leaves the trunk running. Either clock may be stopped while the other domain
+runs. Neither clears an SRAM. The Interface chapter,
 section Resets, gives what each reset clears and when the ports accept
 transfers again. Both clock pins carry the 10 ns shift clock while ``scan_en``
 is high.
@@ -224,6 +225,13 @@ in order and unchanged, at least one cycle later, and the slices take one
 transfer a cycle while ``axs_*ready`` stays high. They touch no trunk logic,
 and the core reset does not reach them. The budgets at the pins are 675 ps of
 input delay and 625 ps of output delay.
+
+A fabric reset drops the transfers held in the slices and withdraws
+``axs_*valid`` without a handshake, while AXI has one reset for both ends of
+a channel and holds a raised valid until its handshake. ``fabric_rst_n`` is
+therefore the AXI reset of both channels. The image processor and the memory
+controller are reset with it, or it is applied only while both channels are
+idle.
 
 Power
 -----

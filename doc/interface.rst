@@ -210,6 +210,11 @@ Every tile output is driven by a register. Every tile input is captured by a
 register, except ``tout_ready``, which is used in the same cycle by the
 output stage's skid buffer only.
 
+Because ``tin_ready`` comes from a register, it is still high at the first
+edge at which ``rst_n`` is low, and a word offered there is taken and lost
+with the tile's state. The sender must stop offering by that edge. In the
+trunk the slice that drives ``tin_*`` is reset one cycle before its tile.
+
 Tile stream function
 --------------------
 
@@ -263,8 +268,9 @@ corresponding flush slot.
 Output (x, y) of conv2 closes at the end of a slot. Let edge 0 be the clock
 edge at which conv2's accumulators take the last product of that slot. The
 output register holds all 16 channels of the output pixel at edge 6
-(``SKIP_LATENCY``). This constant does not depend on ``MAC_LANES``, and it is
-the reason for the value of ``skip_offset``.
+(``SKIP_LATENCY``). This constant does not depend on ``MAC_LANES``. Because
+``SKIP_LATENCY`` is shorter than a slot, the skip add lands in the slot after
+conv2 closes, which gives ``skip_offset`` = 2W + 3.
 
 The tile raises ``sts_idle`` when it holds no pixel of any frame: its input
 stage and output stage are empty and no slot is running or due. In steady
@@ -297,7 +303,9 @@ Writes with ``cfg_target`` = 0. Indices not listed are ignored.
      - 8 to 0
      - 483
      - ``skip_offset``: skip FIFO read distance in slots; software writes
-       ``2W + 3``, and only 1 to 511 give a defined result
+       ``2W + 3``, and only 1 to 511 give a defined result. Where input
+       ``n + 2W + 3 - skip_offset`` lies outside the frame, output pixel
+       ``n`` is undefined
    * -
      -
      - 18 to 16
@@ -364,6 +372,11 @@ The parser reads ``fin_*``. A word with ``fin_packet`` low is a pixel and
 goes to the frame sequencer. A word with ``fin_packet`` high starts or
 continues a configuration packet.
 
+The parser's input stage holds two words. Wherever the parser stops taking
+input below (a packet that waits for the drain, padding, a fifth frame), its
+input stage takes up to two more words, and ``fin_ready`` is then low until
+the parser goes on. A packet that waits has had its header taken.
+
 The frame sequencer passes pixels into the chain with sideband regenerated
 from its own geometry, so every frame in the chain has exactly ``W x H``
 pixels. The chain is stream slice S0, tile 0, S1, tile 1, through tile 7
@@ -407,14 +420,20 @@ Frame sequencer
      - frame open
      - pass it with ``last``; the frame is closed
 
+The rows apply together. A pixel with both ``fin_frame`` and ``fin_line``
+set opens the frame and ends its first line, which is padded and flagged
+``LINE_SHORT``. A short last line is flagged ``LINE_SHORT`` alone, not
+``FRAME_SHORT``. A pixel with ``fin_frame`` set in mid-line of an open frame
+flags that frame ``FRAME_SHORT`` alone, not ``LINE_SHORT``.
+
 Pixels into S0 carry ``frame`` on (0, 0), ``line`` at column ``W - 1`` and
 ``last`` at (``W - 1``, ``H - 1``), whatever the input's sideband said.
-Padding pixels are generated at up to one per cycle while ``fin_ready`` is
-low.
+Padding pixels are generated at up to one per cycle, and the parser takes
+no pixel meanwhile.
 
 The sequencer keeps a queue of four frames that have opened and whose status
 word has not yet been sent. It does not open a fifth frame until the oldest
-status word has left; ``fin_ready`` stays low meanwhile.
+status word has left.
 
 Configuration packets
 ---------------------
@@ -451,10 +470,10 @@ For a weight store, payload word ``i`` is written whole to word
 ``start + i``, as four bus writes of parts 0 to 3. For registers, bits 31 to
 0 of payload word ``i`` are written to register ``start + i``.
 
-A packet between frames waits at its header, with ``fin_ready`` low, until
-the chain is drained: every frame that entered S0 has left S8 and its status
-word has been sent, and every active tile has ``sts_idle`` high. Its writes
-then go out, and the pixels behind it wait until they have reached the tiles.
+A packet between frames waits after its header until the chain is drained:
+every frame that entered S0 has left S8 and its status word has been sent, and
+every active tile has ``sts_idle`` high. Its writes then go out, and the
+pixels behind it wait until they have reached the tiles.
 
 A packet for a tile (``dest`` 0 to 7 or 15) that starts inside a frame
 (after its first pixel and before its last) is consumed and discarded whole.
@@ -472,11 +491,11 @@ packet. The writes already sent stand, ``PACKET_BAD`` is flagged, and the
 word is taken as a pixel.
 
 A malformed header is discarded with its packet and flagged ``PACKET_BAD``
-wherever it arrives. Inside a frame it neither closes nor pads the frame,
-whatever its ``dest``. A pixel at column ``W - 1`` of line ``H - 1`` closes
-its frame even with ``fin_line`` low, and the pixels after it are surplus
-(``FRAME_LONG`` on the next frame). Register bits outside the listed fields
-are ignored.
+wherever it arrives, and never ``PACKET_DROPPED``. Inside a frame it neither
+closes nor pads the frame, whatever its ``dest``. A pixel at column ``W - 1``
+of line ``H - 1`` closes its frame even with ``fin_line`` low, and the pixels
+after it are surplus (``FRAME_LONG`` on the next frame). Register bits outside
+the listed fields are ignored.
 
 Trunk registers
 ---------------
@@ -565,6 +584,9 @@ After the last pixel of each frame, the output stage sends one word with
    * - 7
      - ``CLOSED``
      - this frame was closed by a packet for the trunk
+   * - 15 to 8
+     -
+     - zero
 
 An event inside an open frame is flagged on that frame. An event between
 frames (a malformed packet, a refused geometry write, discarded pixels) is
@@ -613,14 +635,24 @@ travels along the chain through one register stage per hop and reaches tile
 its reset is active. The minimum lengths cover the synchronizer, the hops,
 the tile's own four cycles and the gates.
 
-No port accepts a transfer while the logic behind it is in reset:
-``fin_ready`` is low, and ``fout_valid`` is low, from at most three cycles
-after ``core_rst_n`` falls until at most 24 cycles after it rises. ``axn_*ready``
-and ``axs_*valid`` are low from at most three cycles after ``fabric_rst_n``
-falls until at most four cycles after it rises. A transfer offered in the
-first cycle after a reset ends waits for ``ready`` and is then taken
-normally. A transfer that was in flight when a reset fell is lost; the AXI
-channels of the other domain are not touched by it.
+No port accepts a transfer while the logic behind it is in reset. Counting
+the rising edges of a port's own clock after its reset falls, the
+synchronized reset clears the parser's input stage and the AXI slices at edge
+3, or at edge 4 where the synchronizer's first flop misses the fall.
+``fin_ready`` and ``axn_*ready`` fall one edge earlier, so that the last
+transfer is taken at edge 2, or at edge 3. ``fout_valid`` and ``axs_*valid``
+are low from at most three cycles after the fall.
+``fin_ready`` and ``fout_valid`` stay low until at most 24 cycles after
+``core_rst_n`` rises, and ``axn_*ready`` and ``axs_*valid`` until at most four
+cycles after ``fabric_rst_n`` rises. A transfer offered in the first cycle
+after a reset ends waits for ``ready`` and is then taken normally. A transfer
+taken before the reset takes effect and not yet passed on is lost. A reset
+does not touch the ports of the other domain.
+
+A core reset that falls after the third word behind a configuration packet
+has been taken on ``fin_*`` loses none of the packet's writes. The second
+word can be taken while the packet's last writes are still on the
+configuration bus.
 
 Scan
 ----

@@ -196,9 +196,7 @@ per slot, counting in slots after input pixel ``n`` enters:
 Conv2 therefore closes output ``n`` in the slot in which input ``n + 2W + 3``
 enters, and the skip add runs in the slot after it. The skip FIFO writes the
 input pixel in every slot, so the pixel that the add needs was written 2W + 3
-slots earlier, which gives ``skip_offset`` = 2W + 3. The value does not depend
-on ``MAC_LANES`` or on ``SKIP_LATENCY``, since the skip add always lands in
-the slot after the close. For W = 240 the offset is 483, which fits the FIFO's
+slots earlier, which gives ``skip_offset`` = 2W + 3. For W = 240 the offset is 483, which fits the FIFO's
 512 words and the 9-bit ``SKIP`` field. For W = 3 it is 9. An offset of 2W + 4
 adds input ``n - 1`` instead of ``n``, and the reading 2W + 6 adds (x - 3, y),
 or a pixel of the previous line for x < 3.
@@ -334,8 +332,8 @@ steady state) and ``FIGURE mac_lanes N``, and the specification's goals hold
 ``pixel_cycles`` to at most 288 and ``pixel_cycles x mac_lanes`` to at most
 2,304.
 
-A chain of eight active tiles lags its input by 8 x (2W + 3) slots, which at W
-= 240 is 3,864 slots, or 1,112,832 cycles and 1.03 ms at 1.08 GHz with 8
+A chain of eight active tiles lags its input by 8 x (2W + 4) slots, which at W
+= 240 is 3,872 slots, or 1,115,136 cycles and 1.03 ms at 1.08 GHz with 8
 lanes. A frame of 61,440 pixels takes 16.38 ms at the base clock against 16.67
 ms between frames at two cameras, so a configuration packet between frames,
 which waits for the chain to drain, costs more than the 0.28 ms of spare time
