@@ -5,7 +5,7 @@ TILE_SIGNOFF_JOBS ?= $(SIGNOFF_JOBS)
 TRUNK_SIGNOFF_JOBS ?= $(SIGNOFF_JOBS)
 
 # what ci asks of the benches at every landing
-CHECK_ONLY ?= lock,design,bench,mutants
+CHECK_ONLY ?= lock,design,bench,mutants,coverage
 
 # databases that ci builds: the tile through global placement, and the
 # trunk through global placement on views of that placed tile

@@ -21,15 +21,25 @@ write side) and the east strip (conv2, skip add, output stage).
 
 ## Status
 
-The RTL is frozen from commit 8833aa5, the RTL of the benches, mutants,
-coverage and both flows' runs below. From that commit on, an RTL change
-needs a reason from a report, a review or a failing test.
+The RTL is frozen from commit 8833aa5. From that commit on, an RTL change
+needs a reason from a report, a review or a failing test. Commit 9a3e0fc
+is the one change since: a registered `ready` was still high at the edge at
+which its reset cleared the stage, so the AXI slices took and dropped one
+beat of each channel at a fabric reset, and the parser's input stage one word
+at a core reset. The slices and the parser now hold `ready` low while their
+reset is active, and the trunk's bench has a test that failed before the
+change (runs/reset-ready.rst). The tile's RTL is unchanged, so the tile's
+layouts and figures below stand. The trunk's layouts of both revisions, their
+sign-off runs and the hand-off views were made from the RTL before commit
+9a3e0fc; the trunk has to be laid out and signed off again on the
+changed RTL, and until then its figures below are those of the earlier RTL.
 
 The design is **not signed off**. The build folder that held every
 earlier database was lost with the machine that held it, and both levels
 were built again from an empty build folder with the committed flow
 (runs/rebuild.rst). The figures below are those of the rebuilt layouts,
-each with its run and commit. `make signoff` has run once end to end from
+each with its run and commit. Their timing and power figures are estimates
+(see Targets and results). `make signoff` has run once end to end from
 an empty build folder, on a fresh clone of commit 7a0b7c2 (4 hours 56
 minutes, 19 steps passed and 3 failed, runs/signoff-clean.rst), and has
 not been run to the end since each level gained its repair and ECO
@@ -113,7 +123,10 @@ Closed:
 - Reference model (`model/`) and its generated cases (`tests/cases/`).
 - RTL of both levels at full size, `MAC_LANES` = 8 (see below), frozen.
 - Self-checking benches of both levels, mutants and coverage: `signoff run
-  --only lock,design,bench,mutants,coverage` passes at both levels.
+  --only lock,design,bench,mutants,coverage` passes at both levels, and CI
+  runs it at every landing (`make check`). The trunk's bench holds every
+  port to the reset windows with sources that offer through each reset
+  (runs/reset-ready.rst).
 - Constraints by level and mode (`constraints/`), `signoff run --early`.
 - The outline: trunk 832.48 x 417.22 um (1.995 to 1), tile 88.56 x 401.22
   um with three gaps in each macro column.
@@ -152,6 +165,9 @@ Closed:
 
 Open:
 
+- Trunk, both revisions: synthesis, layout, sign-off and hand-off views on
+  the RTL of commit 9a3e0fc. Every figure of the trunk's layouts and
+  sign-off runs in this file is of the RTL before it (runs/reset-ready.rst).
 - Tile, ECO revision: setup -7.3 ps at SS at 888.9 ps on two of conv1's
   lane 6 accumulators (`tile_eco:slack`), after rounds routed afresh,
   held-wire rounds, capture flops swapped to SLVT and repeaters on the
@@ -191,8 +207,8 @@ Open:
   the machine's stop (runs/rebuild.rst). Its ECO steps are still to run,
   on commit 3cad68d or later, whose flow changes touch only the ECO
   rounds.
-- Mutant survivors at both levels (five each): each was traced to the ports
-  and found equivalent there, so no bench check can catch it; no formal
+- Mutant survivors (five in the tile, four in the trunk): each was traced
+  to the ports and found equivalent there, so no bench check can catch it; no formal
   proof of the project backs the verdicts, and they stay counted as
   survivors (runs/mutant-survivors.rst). Both bars are met.
 
@@ -208,10 +224,17 @@ rounds, recorded on tile views with the derates from a checkout of commit
 60cf80e; and the trunk's ECO round of commit 3cad68d on the ECO tile's
 views with the derates, recorded from the checkout at commit 4c33f85.
 
+Setup at SS and hold at FF of the tile, the trunk and flat timing, and the
+power of both levels, are estimates. They time the 64 macros from the kit's
+typical `fakeram_256x128` view with its 10% derate, since the macro has no
+slow or fast view, and the trunk's figures also rest on the tile's Liberty
+views and abstract. The same holds for the figures that the next layouts
+give.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, base | 1.08 GHz (925.9 ps) at SS | tile: setup +26.0 ps at SS, hold +10.7 ps at FF; trunk: setup +6.2 ps at SS, hold +11.3 ps at FF; flat: setup +15.5 ps, hold +4.2 ps | runs/rebuild.rst, runs/view-derates.rst |
-| Core clock, ECO | 1.125 GHz (888.9 ps) | tile: setup -7.3 ps at SS (open), hold +11.2 ps at FF; trunk: setup +5.9 ps at SS, hold +11.3 ps at FF; flat: setup +0.2 ps at SS, hold +0.8 ps at SS and +3.0 ps at FF | runs/eco-held-wires.rst |
+| Core clock, base | 1.08 GHz (925.9 ps) at SS | estimates; tile: setup +26.0 ps at SS, hold +10.7 ps at FF; trunk: setup +6.2 ps at SS, hold +11.3 ps at FF; flat: setup +15.5 ps, hold +4.2 ps | runs/rebuild.rst, runs/view-derates.rst |
+| Core clock, ECO | 1.125 GHz (888.9 ps) | estimates; tile: setup -7.3 ps at SS (open), hold +11.2 ps at FF; trunk: setup +5.9 ps at SS, hold +11.3 ps at FF; flat: setup +0.2 ps at SS, hold +0.8 ps at SS and +3.0 ps at FF | runs/eco-held-wires.rst |
 | ECO changes | at most 2% of cells added and 5% moved, no flop added | tile: 0.50% added, 0.34% moved, no flop added; trunk: 0.56% added, 0.02% moved, no flop added | `make eco-count-tile`, `make eco-count-trunk` |
 | Fabric clock | 800 MHz | trunk: met (part of the setup and hold figures above) | runs/rebuild.rst |
 | Throughput | at most 288 cycles per pixel at 8 lanes (2,304 / `MAC_LANES`) | 288 cycles per pixel, tile and trunk benches | `make bench-tile`, `make bench-trunk` |
@@ -224,9 +247,9 @@ views with the derates, recorded from the checkout at commit 4c33f85.
 | Static IR drop | 1.0% tile, 2.0% trunk | tile 0.73% (ECO revision passes too); trunk: sign-off's solver 5.3853% VDD and 5.7363% VSS (tool row; ECO revision 5.5399% and 5.9011%), `make ir-tiles` 0.552% VDD and 0.549% VSS (ECO revision 0.576% and 0.573%) | runs/rebuild.rst |
 | DRC, LVS | no class beyond a stock block's | tile and trunk, both revisions: DRC passes, LVS passes, 0 router violations | runs/rebuild.rst, runs/eco-held-wires.rst |
 | Outline | trunk 1.8 to 2.2 times as wide as tall and at most 352,000 um2, tile at most 36,000 um2 | trunk 832.48 x 417.22 um, 1.995 to 1, 347,327 um2; tile 88.56 x 401.22 um, 35,532 um2, both routed | runs/tile-outline.rst, runs/trunk-outline.rst |
-| Power | (no limit) | tile 65.0 mW (66.9 mW at 888.9 ps); trunk 537.6 mW (553.0 mW at 888.9 ps), each tile with its own run | sign-off runs above |
-| Mutants | 26 of 30, 14 of 20 in control logic | tile 93% and 85%; trunk meets both bars | `make bench-tile`, `make bench-trunk` |
-| Coverage | 90% of lines and branches | tile 100% of lines, 99.6% of branches; trunk 99.1% and 98.7% | runs/signoff-first.rst, `signoff run --only coverage` |
+| Power | (no limit) | estimates; tile 65.0 mW (66.9 mW at 888.9 ps); trunk 537.6 mW (553.0 mW at 888.9 ps), each tile with its own run | sign-off runs above |
+| Mutants | 26 of 30, 14 of 20 in control logic | tile 93% and 85%; trunk 90% and 95% | `make bench-tile`, `make bench-trunk` at commit 9a3e0fc (runs/mutant-survivors.rst) |
+| Coverage | 90% of lines and branches | tile 100% of lines, 99.6% of branches; trunk 99.1% and 98.7% | `make bench-tile`, `make bench-trunk` at commit 9a3e0fc, which CI runs at every landing |
 
 `MAC_LANES` was set to 8 after the first synthesis (55,431 tile cells at 16
 lanes, 30,080 of them in the lanes), the value within 8 to 16 nearest the
@@ -258,7 +281,7 @@ end, Verilator, Icarus Verilog, OpenSTA and Python 3 with numpy.
 | `make tile-synth` ... `make tile-cts`, `tile-grt`, `tile-route`, `tile-final` | tile flow stages, each saving its database |
 | `make tile-views` | the repaired tile's views as the trunk reads them |
 | `make trunk-synth` ... `make trunk-cts`, `trunk-grt`, `trunk-route`, `trunk-final` | trunk flow stages |
-| `make bench-tile`, `make bench-trunk` | `signoff run --only lock,design,bench` at each level |
+| `make bench-tile`, `make bench-trunk` | `signoff run --only lock,design,bench,mutants,coverage` at each level, as CI runs it |
 | `make early-tile`, `make early-trunk` | `signoff run --early` at each level |
 | `make xprop`, `make scan-sim-tile`, `make scan-sim-trunk` | four-state reset run, scan shift simulation |
 | `make flat-timing`, `make port-clocks`, `make ir-tiles` | flat timing across the hierarchy, clocks at port registers, static IR drop of the trunk with the tiles' current spread over their pins |
