@@ -37,6 +37,16 @@ pin across a hardened tile. In the trunk the slice that drives a tile's
 its first reset edge. The Interface states that behaviour at the tile's
 ports. The tile's RTL, layout and figures are therefore unchanged.
 
+The trunk flow's placement guides find the W groups' handshake registers
+by name. The first CI run on the change stopped at global placement::
+
+   [ERROR FLW-0953] expected 27 W handshake registers, found 18
+
+because the ready register is now ``ready_reg``. ``flow/trunk/guides.tcl``
+matches the new name, and the trunk then reaches global placement with the
+state at the centre as before (``W handshake state: 121 cells at the centre,
+19 gates copied``).
+
 Test
 ----
 

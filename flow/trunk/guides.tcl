@@ -134,7 +134,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
 # channel or strip, near the south pins: the ready from the south enables
 # every payload register of a group, arrives late in the cycle, and must
 # reach the end strips. The valid from the north reaches only the state
-# registers (out_valid, spare_valid and in_ready) of each copy, so those and
+# registers (out_valid, spare_valid and ready_reg) of each copy, so those and
 # the gates that feed only them stand at the centre, where the valid comes
 # down. Taken out to the end strips, the valid crossed about 770 um in 10
 # cells and missed setup by 130 ps at the tree, while the state registers'
@@ -145,7 +145,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
 # front of the head, and was clocked 325 ps before the centre's registers.
 set handshake [dict create]
 foreach inst [$trunk::block getInsts] {
-  if {[regexp {^u_axi_w/u_group_\d/(out_valid|spare_valid|in_ready)\$} [$inst getName]]} {
+  if {[regexp {^u_axi_w/u_group_\d/(out_valid|spare_valid|ready_reg)\$} [$inst getName]]} {
     dict set handshake [$inst getName] $inst
   }
 }
