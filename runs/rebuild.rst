@@ -391,3 +391,25 @@ beside it. Steps that passed keep their verdicts; the summary holds no
 failed step. It was continued again, still one step at a time, once the
 ECO trunk's run had passed its memory-heavy checks, and the machine's stop
 ends it; ``make signoff-resume`` continues it once more.
+
+Rebuild for the reset change
+----------------------------
+
+The machine was replaced again with an empty build folder. Commit 9a3e0fc
+changes the trunk's RTL (runs/reset-ready.rst) and leaves the tile's RTL and
+every tile flow script as they were, so the tile was rebuilt first, in a
+clone of commit f845135 with ``make NUM_CORES=8 tile-repair`` beside the
+benches and CI runs of the change. It repeats the recorded tile to the
+digit: the routed base reads setup -73.3 ps (TNS -723.7 ps, 51 endpoints)
+at SS and hold -9.0 ps at FF with 136 slew misses, and the first repair
+round's edits read setup +27.9 ps and hold +15.0 ps with 60,620 cells and
+SLVT 3.45%. Routed, the first round reads setup +12.7 ps at SS and hold
+-6.5 ps at FF, and the second round's edits bring 61,101 cells and SLVT
+3.50%, the figures of the record above. The tile's sign-off records
+therefore stand for it.
+
+The trunk's synthesis on the changed RTL (commit f4fa549, whose placement
+guides match the W groups' new ready register) gives 3,472.8 um2 of the
+trunk's own cells before placement. The trunk's flow on the rebuilt tile's
+views, its repair rounds, the ECO rounds of both levels and the sign-off
+runs of both revisions follow the tile's repair rounds.

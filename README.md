@@ -43,9 +43,7 @@ each with its run and commit. Their timing and power figures are estimates
 an empty build folder, on a fresh clone of commit 7a0b7c2 (4 hours 56
 minutes, 19 steps passed and 3 failed, runs/signoff-clean.rst), and has
 not been run to the end since each level gained its repair and ECO
-rounds. A new run from an empty build folder has made the recorded tile
-and the trunk's first repair round again and is continued with `make
-signoff-resume` (see Open).
+rounds (see Open).
 
 Tile, base revision at 925.9 ps: **`SIGNOFF PASS`** (28 checks passed;
 setup +26.0 ps at SS, hold +10.7 ps at FF, port-register skew 35.2 ps, no
@@ -203,14 +201,15 @@ Open:
   its trunk's flow repeated the recorded trunk's first repair round to the
   digit (setup +1.1 to +3.6 ps at SS, hold -30.9 to +7.5 ps at FF by the
   flow). It was stopped in the second round to leave memory to the ECO
-  revision's sign-off runs, continued again after them, and is ended by
-  the machine's stop (runs/rebuild.rst). Its ECO steps are still to run,
-  on commit 3cad68d or later, whose flow changes touch only the ECO
-  rounds.
+  revision's sign-off runs, continued again after them, and its build
+  folder was lost with the machine (runs/rebuild.rst). The rebuild for
+  commit 9a3e0fc made the recorded tile's routed base and first repair
+  round again to the digit; its trunk, ECO rounds and sign-off runs are
+  still to run.
 - Mutant survivors (five in the tile, four in the trunk): each was traced
-  to the ports and found equivalent there, so no bench check can catch it; no formal
-  proof of the project backs the verdicts, and they stay counted as
-  survivors (runs/mutant-survivors.rst). Both bars are met.
+  to the ports and found equivalent there, so no bench check can catch
+  it; no formal proof of the project backs the verdicts, and they stay
+  counted as survivors (runs/mutant-survivors.rst). Both bars are met.
 
 ## Targets and results
 
