@@ -410,6 +410,7 @@ therefore stand for it.
 
 The trunk's synthesis on the changed RTL (commit f4fa549, whose placement
 guides match the W groups' new ready register) gives 3,472.8 um2 of the
-trunk's own cells before placement. The trunk's flow on the rebuilt tile's
-views, its repair rounds, the ECO rounds of both levels and the sign-off
-runs of both revisions follow the tile's repair rounds.
+trunk's own cells before placement. The machine's stop ended the tile's second
+repair round during its detailed route. The trunk's flow on the rebuilt
+tile's views, its repair rounds, the ECO rounds of both levels and the
+sign-off runs of both revisions are still to run.
