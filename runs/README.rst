@@ -832,11 +832,31 @@ detailed router's count at the end of routing.
      - 0
      - 5,152
      - 38,332
+   * - rebuild, trunk routed base (RTL of commit 9a3e0fc)
+     - trunk
+     - GDS
+     - -14.4
+     - -844.1
+     - -13.6
+     - 
+     - 0
+     - 4,897
+     - 35,312
+   * - rebuild, trunk repair round (RTL of commit 9a3e0fc)
+     - trunk
+     - repair round, GDS
+     - -10.5
+     - -20.3
+     - +12.3
+     - 
+     - 0
+     - 5,033
+     - 37,135
 
 The trunk-clock-balance rows use the routed tile's views; the trunk-outline
 rows use views of the new tile from its global route; the signoff-clean and
 trunk-axi-inputs and trunk-repair rows use the views of the clean build's routed tile, and
-the trunk-axi-handshake, trunk-grid-rail and trunk-slew-split rows those of the signed-off tile, and the rebuild trunk rows those of the rebuilt tile, the view-derates row those of the ECO tile with the derates in its input constraints, and the last eco-held-wires row those of the ECO tile after its fourth round with repeaters. Rows at 888.9 ps
+the trunk-axi-handshake, trunk-grid-rail and trunk-slew-split rows those of the signed-off tile, and the rebuild trunk rows those of the rebuilt tile, the view-derates row those of the ECO tile with the derates in its input constraints, and the last eco-held-wires row those of the ECO tile after its fourth round with repeaters. The rows for the RTL of commit 9a3e0fc use the views of the repaired tile as built again, which equals the rebuilt tile to the digit. Rows at 888.9 ps
 time ``core_clk`` at the ECO period. Records without a
 row: signoff-trunk-first (the trunk's first whole sign-off run, flat timing,
 port clocks and the spread IR check; its figures are those of the last

@@ -414,3 +414,107 @@ trunk's own cells before placement. The machine's stop ended the tile's second
 repair round during its detailed route. The trunk's flow on the rebuilt
 tile's views, its repair rounds, the ECO rounds of both levels and the
 sign-off runs of both revisions are still to run.
+
+Second rebuild for the reset change
+-----------------------------------
+
+The machine was replaced once more with an empty build folder, and the
+levels were built again from the checkout at commit fdebf40 at 8 threads.
+``make NUM_CORES=8 tile-repair`` ran alone and took 2 hours 45 minutes. It
+repeats the recorded tile at every stage read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Other figures
+   * - Global route
+     - -15.6, 11 endpoints
+     - +2.6
+     - -52.6 ps at 888.9 ps
+   * - Routed base
+     - -73.3, TNS -723.7
+     - -9.0
+     - -110.3 ps at 888.9 ps
+   * - First repair round
+     - +12.7
+     - -6.5
+     - 1,907 cells added, 241 resized, 697 swapped in Vt, 154 moved;
+       60,620 cells, SLVT 3.45%
+   * - Second repair round
+     - +26.0
+     - +10.7
+     - 61,101 cells, SLVT 3.50%, no slew miss
+
+The tile's sign-off record therefore stands for this tile.
+``signoff run signoff/tile.toml --only parasitics -j 2 --out
+build/signoff/tile`` (190 s) then wrote the parasitics that the first ECO
+round reads, as in the record, and ``make NUM_CORES=8 tile-eco`` started
+beside the trunk. Its first two rounds repeat the record too:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Edits
+     - Estimate (ps)
+     - Routed (ps)
+     - Hold at FF (ps)
+   * - ``setup``
+     - 119 added, 235 resized, 848 swapped in Vt
+     - +36.7
+     - -37.5
+     - +12.1
+   * - ``resize``
+     - 55 added, 110 resized, 369 swapped in Vt
+     - +30.8
+     - -9.2
+     - +11.8
+
+The trunk on the RTL of commit 9a3e0fc
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make NUM_CORES=8 trunk-repair`` ran on the repaired tile's views, beside
+the tile's ECO rounds. Synthesis gives 27,050 standard cells (26,968 on
+the RTL before the change), and the trunk reached its routed base 85
+minutes after its views were written, 66 of them in detailed route. With
+the changed RTL it is a new trunk:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Cells, SLVT
+   * - Global route
+     - -8.0, 89 endpoints
+     - -28.1, 203 endpoints
+     - 35,312, 0.4%
+   * - Routed base
+     - -14.4, 90 endpoints
+     - -13.6, 85 endpoints
+     - 35,312, 0.4%
+   * - First repair round, edits
+     - +22.0
+     - +15.0
+     - 37,135, 0.41%
+   * - First repair round, routed
+     - -10.5, 5 endpoints
+     - +12.3
+     - 37,135, 0.41%, 38 slew misses
+
+The first round added 1,823 cells in 77.7 minutes at 16.3 GB and left no
+router marker. As on the earlier RTL, the routed slack falls short of the
+estimate and slew misses are left, which are what the second round
+(``settle``) and the third (``split``) are there for. The figures are the
+flow's own, both corners in one session.
+
+The tile's third ECO round (``wire``) repeats the record as well (125
+added, estimate +13.7 ps, routed -13.3 ps, hold +14.0 ps, 61,400 cells).
+The machine's stop ended the tile's fourth round and the trunk's second
+repair round. The trunk's second and third repair rounds, its ECO round on
+the ECO tile's views, the sign-off runs of the trunk's both revisions, the
+project's own checks on them and the hand-off views are still to run.

@@ -163,9 +163,14 @@ Closed:
 
 Open:
 
-- Trunk, both revisions: synthesis, layout, sign-off and hand-off views on
-  the RTL of commit 9a3e0fc. Every figure of the trunk's layouts and
-  sign-off runs in this file is of the RTL before it (runs/reset-ready.rst).
+- Trunk, both revisions: layout, sign-off and hand-off views on the RTL
+  of commit 9a3e0fc. Every figure of the trunk's layouts and sign-off runs
+  in this file is of the RTL before it (runs/reset-ready.rst). On that RTL
+  the trunk has been synthesized (27,050 cells), routed (setup -14.4 ps at
+  SS and hold -13.6 ps at FF by the flow) and taken through its first
+  repair round (-10.5 ps at SS, +12.3 ps at FF, 38 slew misses, by the
+  flow), in a build folder that the machine's stop ended
+  (runs/rebuild.rst).
 - Tile, ECO revision: setup -7.3 ps at SS at 888.9 ps on two of conv1's
   lane 6 accumulators (`tile_eco:slack`), after rounds routed afresh,
   held-wire rounds, capture flops swapped to SLVT and repeaters on the
@@ -202,10 +207,12 @@ Open:
   digit (setup +1.1 to +3.6 ps at SS, hold -30.9 to +7.5 ps at FF by the
   flow). It was stopped in the second round to leave memory to the ECO
   revision's sign-off runs, continued again after them, and its build
-  folder was lost with the machine (runs/rebuild.rst). The rebuild for
-  commit 9a3e0fc made the recorded tile's routed base and first repair
-  round again to the digit; its trunk, ECO rounds and sign-off runs are
-  still to run.
+  folder was lost with the machine (runs/rebuild.rst). Two rebuilds for
+  commit 9a3e0fc, each on a new machine with an empty build folder, made
+  the recorded tile again to the digit, the second through its repair
+  rounds and the first three of its ECO rounds; the trunk reached its first
+  repair round, and its other rounds, its ECO round and the sign-off runs
+  are still to run (runs/rebuild.rst).
 - Mutant survivors (five in the tile, four in the trunk): each was traced
   to the ports and found equivalent there, so no bench check can catch
   it; no formal proof of the project backs the verdicts, and they stay
@@ -238,7 +245,7 @@ give.
 | Fabric clock | 800 MHz | trunk: met (part of the setup and hold figures above) | runs/rebuild.rst |
 | Throughput | at most 288 cycles per pixel at 8 lanes (2,304 / `MAC_LANES`) | 288 cycles per pixel, tile and trunk benches | `make bench-tile`, `make bench-trunk` |
 | Tile cells | 28,000 estimated, at most 84,000 synthesized | 47,937 synthesized, 61,101 placed (61,405 in the ECO revision) | runs/rebuild.rst |
-| Trunk cells, own | 12,000 estimated, at most 36,000 synthesized | 26,968 synthesized, 38,119 placed (38,332 in the ECO revision) | runs/rebuild.rst, runs/view-derates.rst |
+| Trunk cells, own | 12,000 estimated, at most 36,000 synthesized | 27,050 synthesized at commit 9a3e0fc (26,968 before it, 38,119 placed and 38,332 in the ECO revision) | runs/rebuild.rst, runs/view-derates.rst |
 | SLVT share | at most 32% per level | tile 3.50% (ECO revision 5.50%); trunk 0.52% (ECO revision 0.62%) by `make vt-share-tile`, `make vt-share-trunk`, `make vt-share-trunk-eco` | runs/rebuild.rst, runs/view-derates.rst |
 | Tile utilization at start | 53% | 52.8% at the start, 57.4% after the first repair round | runs/tile-control-trees.rst, runs/tile-repair.rst |
 | Channels between tiles | at most 12 um | 12.00 um | `make signoff-floorplan` on the final layouts |
