@@ -513,8 +513,11 @@ estimate and slew misses are left, which are what the second round
 flow's own, both corners in one session.
 
 The tile's third ECO round (``wire``) repeats the record as well (125
-added, estimate +13.7 ps, routed -13.3 ps, hold +14.0 ps, 61,400 cells).
-The machine's stop ended the tile's fourth round and the trunk's second
-repair round. The trunk's second and third repair rounds, its ECO round on
+added, estimate +13.7 ps, routed -13.3 ps, hold +14.0 ps, 61,400 cells),
+and so does its fourth (``patch``, held wires): 5 added, 3 resized, 4
+swapped in Vt, estimate +5.8 ps, routed -7.3 ps at SS and +11.2 ps at FF,
+61,405 cells, SLVT 5.50%, 15.3 minutes. The ECO tile's sign-off record
+therefore stands too. The machine's stop ended the trunk's second repair
+round. The trunk's second and third repair rounds, its ECO round on
 the ECO tile's views, the sign-off runs of the trunk's both revisions, the
 project's own checks on them and the hand-off views are still to run.

@@ -210,7 +210,7 @@ Open:
   folder was lost with the machine (runs/rebuild.rst). Two rebuilds for
   commit 9a3e0fc, each on a new machine with an empty build folder, made
   the recorded tile again to the digit, the second through its repair
-  rounds and the first three of its ECO rounds; the trunk reached its first
+  rounds and its four ECO rounds (-7.3 ps at SS, as recorded); the trunk reached its first
   repair round, and its other rounds, its ECO round and the sign-off runs
   are still to run (runs/rebuild.rst).
 - Mutant survivors (five in the tile, four in the trunk): each was traced
