@@ -852,11 +852,51 @@ detailed router's count at the end of routing.
      - 0
      - 5,033
      - 37,135
+   * - rebuild, trunk second repair round, settle (RTL of commit 9a3e0fc)
+     - trunk
+     - repair round, GDS
+     - +7.4
+     - 0
+     - +12.1
+     - 
+     - 0
+     - 5,064
+     - 37,324
+   * - rebuild, trunk third repair round, split (RTL of commit 9a3e0fc)
+     - trunk
+     - repair round, GDS
+     - +14.3
+     - 0
+     - +13.2
+     - 
+     - 0
+     - 5,096
+     - 37,483
+   * - rebuild, trunk third repair round with 15 ps more hold margin on the feature inputs (RTL of commit 9a3e0fc, set aside)
+     - trunk
+     - repair round, GDS
+     - -23.3
+     - -28.3
+     - +14.2
+     - 
+     - 0
+     - 5,108
+     - 37,635
+   * - rebuild, trunk ECO setup round (888.9 ps, held wires, RTL of commit 9a3e0fc)
+     - trunk
+     - ECO round, GDS
+     - +8.8
+     - 0
+     - -10.4 (flow's 25 ps scan-input margin)
+     - 
+     - 0
+     - 5,107
+     - 37,564
 
 The trunk-clock-balance rows use the routed tile's views; the trunk-outline
 rows use views of the new tile from its global route; the signoff-clean and
 trunk-axi-inputs and trunk-repair rows use the views of the clean build's routed tile, and
-the trunk-axi-handshake, trunk-grid-rail and trunk-slew-split rows those of the signed-off tile, and the rebuild trunk rows those of the rebuilt tile, the view-derates row those of the ECO tile with the derates in its input constraints, and the last eco-held-wires row those of the ECO tile after its fourth round with repeaters. The rows for the RTL of commit 9a3e0fc use the views of the repaired tile as built again, which equals the rebuilt tile to the digit. Rows at 888.9 ps
+the trunk-axi-handshake, trunk-grid-rail and trunk-slew-split rows those of the signed-off tile, and the rebuild trunk rows those of the rebuilt tile, the view-derates row those of the ECO tile with the derates in its input constraints, and the last eco-held-wires row those of the ECO tile after its fourth round with repeaters. The rows for the RTL of commit 9a3e0fc use the views of the repaired tile as built again, which equals the rebuilt tile to the digit, and their ECO row those of the ECO tile as built again. Rows at 888.9 ps
 time ``core_clk`` at the ECO period. Records without a
 row: signoff-trunk-first (the trunk's first whole sign-off run, flat timing,
 port clocks and the spread IR check; its figures are those of the last

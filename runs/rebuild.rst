@@ -517,7 +517,163 @@ added, estimate +13.7 ps, routed -13.3 ps, hold +14.0 ps, 61,400 cells),
 and so does its fourth (``patch``, held wires): 5 added, 3 resized, 4
 swapped in Vt, estimate +5.8 ps, routed -7.3 ps at SS and +11.2 ps at FF,
 61,405 cells, SLVT 5.50%, 15.3 minutes. The ECO tile's sign-off record
-therefore stands too. The machine's stop ended the trunk's second repair
-round. The trunk's second and third repair rounds, its ECO round on
-the ECO tile's views, the sign-off runs of the trunk's both revisions, the
-project's own checks on them and the hand-off views are still to run.
+therefore stands too.
+
+Repair and ECO rounds of the trunk
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On a new machine with the build folder kept, ``make NUM_CORES=8
+trunk-repair`` ran the second round (``settle``, 64.0 minutes, 14.6 GB) and
+the third (``split``, 56.9 minutes, 14.8 GB) on the first round's routed
+trunk, each routing the trunk afresh. ``make NUM_CORES=8 trunk-eco`` then
+ran the ECO revision's ``setup`` round at 888.9 ps on the ECO tile's views,
+with the parasitics of a ``signoff run signoff/trunk.toml --only
+parasitics`` on the repaired base and every other wire held (19.7 minutes,
+10.0 GB). Setup is at SS and hold at FF, by the flow's extraction after
+each route, both corners in one session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Edits
+     - Estimate, setup / hold (ps)
+     - Routed, setup / hold (ps)
+     - Cells, SLVT
+   * - ``settle``
+     - 189 added, 9 resized, 190 swapped in Vt, 2 moved
+     - +28.1 / +15.0
+     - +7.4 / +12.1, no slew miss
+     - 37,324, 0.92%
+   * - ``split``
+     - 159 added, 9 resized, 42 swapped in Vt, 8 moved
+     - +30.0 / +15.0
+     - +14.3 / +13.2, no slew miss
+     - 37,483, 1.04%
+   * - ECO ``setup`` (888.9 ps, from -30.0 / -4.6)
+     - 81 added, 7 resized, 49 swapped in Vt, 7 moved
+     - 
+     - +8.8 / -10.4, no slew miss
+     - 37,564, 1.19%
+
+The ECO round's hold figure is the flow's, which repairs the tile chains'
+inputs (``scan_in[0]`` to ``scan_in[4]`` into ``u_tile_0``) with a minimum
+input delay of -25 ps; sign-off keeps the minimum of 0 and reads hold at
++13.2 ps. No round left a router marker. Every round's database is
+recorded in its report under ``build/trunk/results/asap7/trunk``.
+
+Sign-off of the trunk
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/trunk.toml --record -j 6`` and ``signoff run
+signoff/trunk_eco.toml --record -j 6 --out build/signoff/trunk_eco``, from
+the checkout at commit 0d8d3be with the build folder above::
+
+   OPEN  ir           0 of 2 items passed, 845 s
+           fail drop/VDD: 5.3853 % (at most 2), 37.7 mV at u_tile_1 (166.112, 208.626)
+           fail drop/VSS: 5.7363 % (at most 2), 40.2 mV at u_tile_1 (165.92, 208.626)
+   SIGNOFF OPEN trunk (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+   OPEN  ir           0 of 2 items passed, 900 s
+           fail drop/VDD: 5.5399 % (at most 2), 38.8 mV at u_tile_1 (166.112, 208.626)
+           fail drop/VSS: 5.9011 % (at most 2), 41.3 mV at u_tile_1 (165.92, 208.626)
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail npu_tile: build/signoff/tile_eco/report.json says OPEN [open: listed at the block's level]
+   SIGNOFF OPEN trunk_eco (not signed off): 28 passed; open: ir, levels; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base, 925.9 ps
+     - ECO, 888.9 ps
+   * - Setup at SS (ps)
+     - +5.0 (``scan_in[1]`` into ``u_tile_0``)
+     - +10.5
+   * - Hold (ps)
+     - +13.2
+     - +13.2
+   * - Power (mW)
+     - 537.7
+     - 553.1
+   * - Cell area (um2), cells
+     - 5,096.4, 37,483
+     - 5,107.4, 37,564
+   * - IR drop by sign-off's solver, VDD / VSS
+     - 5.3853% / 5.7363%
+     - 5.5399% / 5.9011%
+
+The IR solver reads the same figures to the digit as on the earlier RTL,
+since its error lies in how it feeds the tiles' current (``signoff/pending``).
+The gate-level simulations (``gatesim``, 22 items) passed on both netlists,
+and the trunk's mutants check left the four survivors of
+runs/mutant-survivors.rst. The tile's own run (``signoff run
+signoff/tile.toml -j 4``) gave ``SIGNOFF PASS`` again, 29 checks passed, and
+the ECO tile's ``SIGNOFF OPEN`` on slack alone (-7.3 ps).
+
+The project's own checks on these layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make scan-sim-trunk``, ``make scan-sim-trunk-eco``
+     - pass; all 16 chains, 2,254.6 s and 2,439.1 s
+   * - ``make port-clocks``, ``make port-clocks-eco``
+     - pass; ``core_clk`` port registers within 30.8 and 31.6 ps of the
+       mean at FF, window 44.4 ps
+   * - ``make ir-tiles``, ``make ir-tiles-eco``
+     - pass; 0.420% VDD and 0.360% VSS, 0.438% and 0.376%
+   * - ``make vt-share-trunk``, ``make vt-share-trunk-eco``
+     - pass; 390 of 37,483 cells SLVT (1.04%), 446 of 37,564 (1.19%)
+   * - ``make signoff-floorplan``
+     - pass; 7 met, channels 12.00 um, 16 chains
+   * - ``make eco-count-trunk``, ``make eco-rounds-trunk``
+     - pass; 0.22% added, 0.02% moved, no flop added; ``equiv`` and
+       ``frozen`` on the round's database
+   * - ``make flat-timing-eco``
+     - pass; setup +0.3 ps at SS on the tile's lane 6 path, hold +4.3 ps at
+       SS (``u_tile_1/u_seq/sts_idle`` into ``u_hop_1/idle_out``) and +9.4
+       ps at FF
+   * - ``make flat-timing``
+     - fails on one endpoint, below
+
+::
+
+   flat_timing trunk func SS: setup WNS 0.8 ps, TNS 0.0 ps
+   flat_timing trunk func SS: hold WNS -3.3 ps, TNS -3.3 ps
+   flat_timing trunk func SS: worst hold     -3.3 ps  fout_ready -> u_status/u_output/out_valid$_SDFFE_PN0P_/D
+   FAIL flat_timing trunk func SS: hold WNS -3.3 ps, TNS -3.3 ps
+
+The trunk's sign-off reads the same path at +58.0 ps at SS and +18.1 ps
+at FF (the sign-off run's netlist, parasitics and constraints, read again in
+OpenSTA for this path). Required times agree to the digit; the launch
+differs, because flat timing takes the port budgets' mean clock arrival over
+the tiles' flops too, which lies 61.3 ps before the trunk registers' mean at
+SS and 9.2 ps before it at FF. The status word's output registers are
+clocked through a chain of 20 BUFx2 delay buffers
+(``trunk_clock_regs_8_delay_0`` to ``_19``), and the two offsets suggest
+that such chains slow down more at SS than the tiles' tree does; this was
+not traced further. The repair rounds time hold at both corners, and on the
+feature inputs FF binds.
+
+A third round with 15 ps more hold margin on the feature inputs, as the ECO
+round gives them, was run from the second round's trunk. It repaired
+``fout_ready``, but the same margin put up to ten hold buffers on each
+``fin_data`` path into the parser's input stage, which has only the input
+budget's 555.5 ps::
+
+   edited slow: setup WNS 20.2 ps, TNS 0.0 ps, hold WNS 16.3 ps, TNS 0.0 ps
+   cells: 65081 at the start, 311 added, 0 removed, 9 resized, 42 swapped in Vt, 8 moved; flops added 0
+   after slow: setup WNS -23.3 ps, TNS -28.3 ps, hold WNS 17.6 ps, TNS 0.0 ps
+   FAIL  slack        29 of 30 items passed, 452 s
+           fail setup/func/SS: -0.022296 ns (at least 0), fin_data[45] to u_parser/u_input/skid_data[45]$_DFFE_PP_/D; 3 of 11360 endpoints miss, by 0.02527 ns in all
+
+That sign-off run was stopped after its slack check, and the margin was
+taken out of the round again. The recorded third round's databases were
+restored from a copy, so the base keeps the layout recorded above, and the
+ECO round made on the trial base (+13.0 ps at SS, -12.6 ps at FF by the
+flow) was run again on the restored one. A margin on the
+``fout_*`` inputs alone was not tried. The flat miss stands in
+``signoff/pending`` with its figure.

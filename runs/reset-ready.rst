@@ -106,6 +106,8 @@ Not covered
 - The fin words during the core resets are pixels outside any frame, which
   the sequencer drops. A frame in progress through a core reset with a
   source offering in every cycle is not covered.
-- Gate-level simulation was not run. The trunk's netlists in the build
-  folder came from the RTL before the change, and the trunk has to be
-  synthesized, laid out and signed off again in both revisions.
+- Gate-level simulation of the new run is part of the trunk's sign-off on
+  the layouts of the changed RTL (``gatesim``, synthesized and final
+  netlists of both revisions, runs/rebuild.rst). In each of its four runs
+  on each netlist (``ones`` and three seeds) it reports 623 AW and 623 W
+  transfers in order and none lost. It runs without cell delays.

@@ -36,38 +36,38 @@ tile_eco,wire_length_um,527305
 trunk,bench_cycles,157447
 trunk,bench_mac_lanes,8
 trunk,bench_pixel_cycles,288
-trunk,cell_area_um2,5135.03
+trunk,cell_area_um2,5096.42
 trunk,core_area_um2,344568
 trunk,die_area_um2,347327
 trunk,excepted_endpoints,12
 trunk,exceptions,5
-trunk,hold_slack_ns,0.01132
+trunk,hold_slack_ns,0.013234
 trunk,max_delays_ns,0.9
 trunk,outline_aspect,1.9953
 trunk,period_ns,0.9259
 trunk,pixel_lane_cycles,2304
-trunk,power_mw,537.637
-trunk,setup_slack_ns,0.006233
-trunk,synth_cells,26968
+trunk,power_mw,537.707
+trunk,setup_slack_ns,0.004992
+trunk,synth_cells,27050
 trunk,timed_endpoints,24334
-trunk,wire_length_um,677827
+trunk,wire_length_um,671322
 trunk_eco,bench_cycles,157447
 trunk_eco,bench_mac_lanes,8
 trunk_eco,bench_pixel_cycles,288
-trunk_eco,cell_area_um2,5151.92
-trunk_eco,cells_added_pct,0.558776
-trunk_eco,cells_moved_pct,0.0183635
+trunk_eco,cell_area_um2,5107.36
+trunk_eco,cells_added_pct,0.216098
+trunk_eco,cells_moved_pct,0.0186751
 trunk_eco,core_area_um2,344568
 trunk_eco,die_area_um2,347327
 trunk_eco,excepted_endpoints,12
 trunk_eco,exceptions,5
-trunk_eco,hold_slack_ns,0.01132
+trunk_eco,hold_slack_ns,0.013224
 trunk_eco,max_delays_ns,0.9
 trunk_eco,outline_aspect,1.9953
 trunk_eco,period_ns,0.8889
 trunk_eco,pixel_lane_cycles,2304
-trunk_eco,power_mw,552.995
-trunk_eco,setup_slack_ns,0.005947
-trunk_eco,synth_cells,26968
+trunk_eco,power_mw,553.07
+trunk_eco,setup_slack_ns,0.010501
+trunk_eco,synth_cells,27050
 trunk_eco,timed_endpoints,24334
-trunk_eco,wire_length_um,678707
+trunk_eco,wire_length_um,672196

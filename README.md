@@ -29,10 +29,9 @@ beat of each channel at a fabric reset, and the parser's input stage one word
 at a core reset. The slices and the parser now hold `ready` low while their
 reset is active, and the trunk's bench has a test that failed before the
 change (runs/reset-ready.rst). The tile's RTL is unchanged, so the tile's
-layouts and figures below stand. The trunk's layouts of both revisions, their
-sign-off runs and the hand-off views were made from the RTL before commit
-9a3e0fc; the trunk has to be laid out and signed off again on the
-changed RTL, and until then its figures below are those of the earlier RTL.
+layouts and figures below stand. The trunk of both revisions was
+synthesized, laid out and signed off again on the changed RTL, and its
+figures below are those of these layouts (runs/rebuild.rst).
 
 The design is **not signed off**. The build folder that held every
 earlier database was lost with the machine that held it, and both levels
@@ -49,7 +48,8 @@ Tile, base revision at 925.9 ps: **`SIGNOFF PASS`** (28 checks passed;
 setup +26.0 ps at SS, hold +10.7 ps at FF, port-register skew 35.2 ps, no
 slew misses, IR drop 0.73%), on the tile rebuilt with the flow of commit
 8918f8a and its two repair rounds (`make tile-repair`), recorded by
-`signoff run --record` from the checkout at commit 71d713c
+`signoff run --record` from the checkout at commit 71d713c, and again
+`SIGNOFF PASS` with 29 checks passed from the checkout at commit 0d8d3be
 (runs/rebuild.rst).
 
 Tile, ECO revision at 888.9 ps: **`SIGNOFF OPEN`** on slack alone (29
@@ -69,48 +69,47 @@ clocked 83 ps late by the frozen tree and the lane's carry crosses 87.5
 um between its low and high bits, so the miss stands in `signoff/pending`
 (runs/eco-held-wires.rst).
 
-Trunk, base revision: rebuilt on the rebuilt tile's views with the flow
-of commit 8918f8a and its three repair rounds (`make trunk-repair`): setup
-+20.4 ps at SS and hold +11.3 ps at FF by the flow, no slew miss, 38,119
-cells, SLVT 0.52%. The tile's Liberty views leave the specification's 5%
-derate out of every input's setup and hold constraint, since the timer
-writes a model without derates, so the trunk's sign-off now reads views
-whose input constraints carry them (runs/view-derates.rst); the frozen
-base keeps the views that its flow was built with. Its `signoff run
---record` on those views (checkout at commit 60cf80e) gives **`SIGNOFF
-OPEN`** on the IR check's tool row alone: 28 checks passed, `levels`,
-DRC, LVS, routing, clocks and electrical among them, 537.6 mW. Setup is
-+6.2 ps at SS (on `u_tile_0/scan_in[1]` in mode `func`; +21.0 ps on the
-plain views) and hold +11.3 ps at FF. The command's IR solver, run again
-with signoff 1.6d, still reads 5.3853% VDD and 5.7363% VSS at `u_tile_1`,
-the same figures to the digit, because it puts each tile's current into
-one node in the middle of each supply pin; its stand-in, `make ir-tiles`,
-reads 0.552% and 0.549% against 2.0%. Flat timing (setup +15.5 ps, hold
-+4.2 ps), port-register clocks, the scan shift simulation of all 16
-chains, the SLVT share and the floorplan targets pass on that layout
-(runs/rebuild.rst).
+Trunk, base revision, on the RTL of commit 9a3e0fc: 27,050 cells
+synthesized, laid out on the rebuilt tile's views and taken through its
+three repair rounds (`make trunk-repair`): setup +14.3 ps at SS and hold
++13.2 ps at FF by the flow, no slew miss, 37,483 cells, SLVT 1.04%. The
+trunk's sign-off reads tile views whose input constraints carry the
+specification's 5% derate, since the timer writes a model without derates
+(runs/view-derates.rst). Its `signoff run --record` (checkout at commit
+0d8d3be) gives **`SIGNOFF OPEN`** on the IR check's tool row alone: 28
+checks passed, `levels`, `gatesim`, DRC, LVS, routing, clocks and
+electrical among them, 537.7 mW. Setup is +5.0 ps at SS (on
+`u_tile_0/scan_in[1]` in mode `func`) and hold +13.2 ps. The command's IR
+solver reads 5.3853% VDD and 5.7363% VSS at `u_tile_1`, the same figures to
+the digit as on every earlier trunk, because it puts each tile's current
+into one node in the middle of each supply pin; its stand-in, `make
+ir-tiles`, reads 0.420% and 0.360% against 2.0%. Port-register clocks, the
+scan shift simulation of all 16 chains, the SLVT share and the floorplan
+targets pass on that layout. Flat timing fails on one endpoint: hold -3.3
+ps at SS on `fout_ready` into the status word's output stage, which the
+trunk's sign-off reads at +58.0 ps, because flat timing counts the port
+budgets from the mean clock arrival over the tiles' flops too, 61.3 ps
+earlier at SS. A third repair round with more hold margin on the feature
+inputs mended that path but missed setup by 22.3 ps on `fin_data`, so it
+was set aside (runs/rebuild.rst).
 
 Trunk, ECO revision at 888.9 ps: one `setup` round on that base (`make
-trunk-eco`, commit 3cad68d), timed on the ECO tile's views with the
-derates, with every wire that it does not change held through the route:
-setup from -15.4 to +5.2 ps at SS by the flow (estimate +11.8 ps), 213
-cells added (0.56%), 7 moved (0.02%), no flop added. The round repairs
-hold on the feature inputs with 10 ps more margin than elsewhere, because
-flat timing takes the port budgets' mean clock arrival over the tiles'
-flops too and had read that hold 13.7 ps worse than the trunk's sign-off.
-Its `signoff run --record` (checkout at commit 4c33f85) gives **`SIGNOFF
-OPEN`** on the IR tool row (5.5399% VDD, 5.9011% VSS) and `levels`, which
-holds the ECO tile's open verdict: 28 checks passed, `frozen`, `equiv`,
-DRC, LVS and electrical among them, 553.0 mW. Setup is +5.9 ps at SS and
-hold +11.3 ps at FF. On the ECO layouts, flat timing at 888.9 ps (`make
-flat-timing-eco`: setup +0.2 ps at SS on the tile's lane 6 path, which
-flat timing reads 7.5 ps better than the tile's own run, hold +0.8 ps at
-SS and +3.0 ps at FF), port-register clocks in the ECO window (`core_clk`
-within 31.9 ps of the mean at FF, window 44.4 ps), `make ir-tiles`
-(0.576% and 0.573%), the SLVT share (tile 5.50%, trunk 0.62%), the scan
-shift simulation of both levels (all 16 trunk chains in 3,388 s) and
-`equiv` and `frozen` on every round's own database pass
-(runs/eco-held-wires.rst).
+trunk-eco`), timed on the ECO tile's views with the derates, with every
+wire that it does not change held through the route: setup from -30.0 to
++8.8 ps at SS by the flow, 81 cells added (0.22%), 7 moved (0.02%), no flop
+added. The round repairs hold on the feature inputs with 10 ps more margin
+than elsewhere, for the flat timing's reference above. Its `signoff run
+--record` (checkout at commit 0d8d3be) gives **`SIGNOFF OPEN`** on the IR
+tool row (5.5399% VDD, 5.9011% VSS) and `levels`, which holds the ECO
+tile's open verdict: 28 checks passed, `frozen`, `equiv`, `gatesim`, DRC,
+LVS and electrical among them, 553.1 mW. Setup is +10.5 ps at SS and hold
++13.2 ps. On the ECO layouts, flat timing at 888.9 ps (`make
+flat-timing-eco`: setup +0.3 ps at SS on the tile's lane 6 path, hold +4.3
+ps at SS and +9.4 ps at FF), port-register clocks in the ECO window
+(`core_clk` within 31.6 ps of the mean at FF, window 44.4 ps), `make
+ir-tiles` (0.438% and 0.376%), the SLVT share (tile 5.50%, trunk 1.19%),
+the scan shift simulation of all 16 trunk chains and `equiv` and `frozen`
+on the round's own database pass (runs/rebuild.rst).
 
 Every open item stands in `signoff/pending` with its figure.
 
@@ -156,20 +155,19 @@ Closed:
   revisions, and a level's step there fails on any verdict but `SIGNOFF
   PASS`. On the ECO layouts, flat timing at 888.9 ps, port-register
   clocks, `make ir-tiles`, the SLVT share and the scan shift simulation of
-  both levels pass (runs/eco-held-wires.rst).
+  both levels pass (runs/rebuild.rst).
 - Timing views of the tile whose input constraints carry the derates, for
   the trunk's sign-off, its ECO rounds and the hand-off
   (`flow/lib/abstract_ocv.tcl`, runs/view-derates.rst).
 
 Open:
 
-- Trunk, both revisions: layout, sign-off and hand-off views on the RTL
-  of commit 9a3e0fc. Every figure of the trunk's layouts and sign-off runs
-  in this file is of the RTL before it (runs/reset-ready.rst). On that RTL
-  the trunk has been synthesized (27,050 cells), routed (setup -14.4 ps at
-  SS and hold -13.6 ps at FF by the flow) and taken through its first
-  repair round (-10.5 ps at SS, +12.3 ps at FF, 38 slew misses, by the
-  flow), in a build folder that the machine's stop ended
+- Trunk, base revision: flat timing reads hold -3.3 ps at SS on
+  `fout_ready` into `u_status/u_output/out_valid` (`flat-timing` in
+  `signoff/pending`). The trunk's own sign-off reads that path at +58.0 ps;
+  the two count the port budgets from different mean clock arrivals. More
+  hold margin on every feature input cost 22.3 ps of setup on `fin_data`,
+  and a margin on the `fout_*` inputs alone has not been tried
   (runs/rebuild.rst).
 - Tile, ECO revision: setup -7.3 ps at SS at 888.9 ps on two of conv1's
   lane 6 accumulators (`tile_eco:slack`), after rounds routed afresh,
@@ -181,19 +179,10 @@ Open:
   ir-tiles`, passes.
 - Trunk, ECO revision: the IR tool row and `levels`, which is open while
   the ECO tile is.
-- Release 1.0 is not declared. The hand-off views of both revisions are
-  built by `make views`, the base revision's at commit d2e476d and the
-  ECO revision's at commit 4c33f85. `signoff run --release`, each into its
-  own folder from the checkout at commit d2e476d, before the ECO rounds of
-  commit 3cad68d, gave `SIGNOFF PASS` for the base tile (29 checks passed,
-  `record` among them) and `SIGNOFF FAIL` for the ECO tile on slack and
-  for the ECO trunk on the IR tool row and `levels`; the base trunk's run
-  was ended twice by the out-of-memory killer beside the `make signoff`
-  run and has no verdict. On the ECO layouts of commit 3cad68d, the ECO
-  tile's release run fails on slack alone (-7.3 ps, 29 passed) and the ECO
-  trunk's on the IR tool row and `levels` (29 passed), both from the
-  checkout at commit 38052da; the base trunk's run has not been repeated
-  (runs/release-runs.rst).
+- Release 1.0 is not declared, since no trunk revision passes. `make
+  views` builds the hand-off views of both revisions. `signoff run
+  --release` was last run on the trunk's layouts before commit 9a3e0fc
+  (runs/release-runs.rst) and has not been run on the current ones.
 - Tile clocks: the register tree takes about 382 ps at SS and 242 ps at FF,
   not the 300 ps aimed at, and the SRAM branch leads the registers by 26.1
   to 70.8 ps at FF (runs/tile-repair.rst).
@@ -210,9 +199,10 @@ Open:
   folder was lost with the machine (runs/rebuild.rst). Two rebuilds for
   commit 9a3e0fc, each on a new machine with an empty build folder, made
   the recorded tile again to the digit, the second through its repair
-  rounds and its four ECO rounds (-7.3 ps at SS, as recorded); the trunk reached its first
-  repair round, and its other rounds, its ECO round and the sign-off runs
-  are still to run (runs/rebuild.rst).
+  rounds and its four ECO rounds (-7.3 ps at SS, as recorded), and the
+  second also ran the trunk's three repair rounds, its ECO round, the
+  sign-off runs and the own checks, step by step with their make targets
+  rather than as one `make signoff` run (runs/rebuild.rst).
 - Mutant survivors (five in the tile, four in the trunk): each was traced
   to the ports and found equivalent there, so no bench check can catch
   it; no formal proof of the project backs the verdicts, and they stay
@@ -225,10 +215,9 @@ Figures come from the layouts rebuilt from an empty build folder
 tile with the flow of commit 8918f8a and its two repair rounds, recorded by
 `signoff run --record` from the checkout at commit 71d713c; the ECO tile
 after its four rounds of commit 3cad68d, recorded from the checkout at
-that commit; the trunk on the rebuilt tile's views with its three repair
-rounds, recorded on tile views with the derates from a checkout of commit
-60cf80e; and the trunk's ECO round of commit 3cad68d on the ECO tile's
-views with the derates, recorded from the checkout at commit 4c33f85.
+that commit; and the trunk on the RTL of commit 9a3e0fc with its three
+repair rounds and its ECO round, both revisions recorded on tile views with
+the derates from the checkout at commit 0d8d3be.
 
 Setup at SS and hold at FF of the tile, the trunk and flat timing, and the
 power of both levels, are estimates. They time the 64 macros from the kit's
@@ -239,21 +228,21 @@ give.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, base | 1.08 GHz (925.9 ps) at SS | estimates; tile: setup +26.0 ps at SS, hold +10.7 ps at FF; trunk: setup +6.2 ps at SS, hold +11.3 ps at FF; flat: setup +15.5 ps, hold +4.2 ps | runs/rebuild.rst, runs/view-derates.rst |
-| Core clock, ECO | 1.125 GHz (888.9 ps) | estimates; tile: setup -7.3 ps at SS (open), hold +11.2 ps at FF; trunk: setup +5.9 ps at SS, hold +11.3 ps at FF; flat: setup +0.2 ps at SS, hold +0.8 ps at SS and +3.0 ps at FF | runs/eco-held-wires.rst |
-| ECO changes | at most 2% of cells added and 5% moved, no flop added | tile: 0.50% added, 0.34% moved, no flop added; trunk: 0.56% added, 0.02% moved, no flop added | `make eco-count-tile`, `make eco-count-trunk` |
+| Core clock, base | 1.08 GHz (925.9 ps) at SS | estimates; tile: setup +26.0 ps at SS, hold +10.7 ps at FF; trunk: setup +5.0 ps at SS, hold +13.2 ps; flat: setup +0.8 ps at SS, hold -3.3 ps at SS (open) and +7.6 ps at FF | runs/rebuild.rst |
+| Core clock, ECO | 1.125 GHz (888.9 ps) | estimates; tile: setup -7.3 ps at SS (open), hold +11.2 ps at FF; trunk: setup +10.5 ps at SS, hold +13.2 ps; flat: setup +0.3 ps at SS, hold +4.3 ps at SS and +9.4 ps at FF | runs/eco-held-wires.rst, runs/rebuild.rst |
+| ECO changes | at most 2% of cells added and 5% moved, no flop added | tile: 0.50% added, 0.34% moved, no flop added; trunk: 0.22% added, 0.02% moved, no flop added | `make eco-count-tile`, `make eco-count-trunk` |
 | Fabric clock | 800 MHz | trunk: met (part of the setup and hold figures above) | runs/rebuild.rst |
 | Throughput | at most 288 cycles per pixel at 8 lanes (2,304 / `MAC_LANES`) | 288 cycles per pixel, tile and trunk benches | `make bench-tile`, `make bench-trunk` |
 | Tile cells | 28,000 estimated, at most 84,000 synthesized | 47,937 synthesized, 61,101 placed (61,405 in the ECO revision) | runs/rebuild.rst |
-| Trunk cells, own | 12,000 estimated, at most 36,000 synthesized | 27,050 synthesized at commit 9a3e0fc (26,968 before it, 38,119 placed and 38,332 in the ECO revision) | runs/rebuild.rst, runs/view-derates.rst |
-| SLVT share | at most 32% per level | tile 3.50% (ECO revision 5.50%); trunk 0.52% (ECO revision 0.62%) by `make vt-share-tile`, `make vt-share-trunk`, `make vt-share-trunk-eco` | runs/rebuild.rst, runs/view-derates.rst |
+| Trunk cells, own | 12,000 estimated, at most 36,000 synthesized | 27,050 synthesized at commit 9a3e0fc (26,968 before it), 37,483 placed and 37,564 in the ECO revision | runs/rebuild.rst |
+| SLVT share | at most 32% per level | tile 3.50% (ECO revision 5.50%); trunk 1.04% (ECO revision 1.19%) by `make vt-share-tile`, `make vt-share-trunk`, `make vt-share-trunk-eco` | runs/rebuild.rst |
 | Tile utilization at start | 53% | 52.8% at the start, 57.4% after the first repair round | runs/tile-control-trees.rst, runs/tile-repair.rst |
 | Channels between tiles | at most 12 um | 12.00 um | `make signoff-floorplan` on the final layouts |
 | Routing layers | tile M1 to M5, trunk M1 to M7 | tile routed in M2 to M5, trunk in M2 to M7 | runs/signoff-first.rst, runs/trunk-route.rst |
-| Static IR drop | 1.0% tile, 2.0% trunk | tile 0.73% (ECO revision passes too); trunk: sign-off's solver 5.3853% VDD and 5.7363% VSS (tool row; ECO revision 5.5399% and 5.9011%), `make ir-tiles` 0.552% VDD and 0.549% VSS (ECO revision 0.576% and 0.573%) | runs/rebuild.rst |
+| Static IR drop | 1.0% tile, 2.0% trunk | tile 0.73% (ECO revision passes too); trunk: sign-off's solver 5.3853% VDD and 5.7363% VSS (tool row; ECO revision 5.5399% and 5.9011%), `make ir-tiles` 0.420% VDD and 0.360% VSS (ECO revision 0.438% and 0.376%) | runs/rebuild.rst |
 | DRC, LVS | no class beyond a stock block's | tile and trunk, both revisions: DRC passes, LVS passes, 0 router violations | runs/rebuild.rst, runs/eco-held-wires.rst |
 | Outline | trunk 1.8 to 2.2 times as wide as tall and at most 352,000 um2, tile at most 36,000 um2 | trunk 832.48 x 417.22 um, 1.995 to 1, 347,327 um2; tile 88.56 x 401.22 um, 35,532 um2, both routed | runs/tile-outline.rst, runs/trunk-outline.rst |
-| Power | (no limit) | estimates; tile 65.0 mW (66.9 mW at 888.9 ps); trunk 537.6 mW (553.0 mW at 888.9 ps), each tile with its own run | sign-off runs above |
+| Power | (no limit) | estimates; tile 65.0 mW (66.9 mW at 888.9 ps); trunk 537.7 mW (553.1 mW at 888.9 ps), each tile with its own run | sign-off runs above |
 | Mutants | 26 of 30, 14 of 20 in control logic | tile 93% and 85%; trunk 90% and 95% | `make bench-tile`, `make bench-trunk` at commit 9a3e0fc (runs/mutant-survivors.rst) |
 | Coverage | 90% of lines and branches | tile 100% of lines, 99.6% of branches; trunk 99.1% and 98.7% | `make bench-tile`, `make bench-trunk` at commit 9a3e0fc, which CI runs at every landing |
 
@@ -267,9 +256,11 @@ with the flow of commit 8918f8a at 8 threads. Its tile equals the earlier
 recorded tile up to the first repair round's route and differs from there;
 the trunk is a new trunk on the new tile's views. The tile's first three
 ECO rounds are those of runs/rebuild.rst, its fourth with the scripts of
-commit 3cad68d (runs/eco-held-wires.rst), and the trunk's ECO round with
-those of commit 3cad68d on the ECO tile's views with the derates
-(runs/eco-held-wires.rst). All runs are on the frozen RTL.
+commit 3cad68d (runs/eco-held-wires.rst). The trunk was built again with
+the flow as of commit f4fa549 on the RTL of commit 9a3e0fc, its ECO round
+on the ECO tile's views with the derates (runs/rebuild.rst). The tile's
+runs are on the frozen RTL, the trunk's on the frozen RTL with that one
+change.
 
 ## Tools
 
