@@ -677,3 +677,6 @@ ECO round made on the trial base (+13.0 ps at SS, -12.6 ps at FF by the
 flow) was run again on the restored one. A margin on the
 ``fout_*`` inputs alone was not tried. The flat miss stands in
 ``signoff/pending`` with its figure.
+
+``doc/figures/trunk_routed.png`` was drawn again by ``make trunk-picture``
+from the repaired base of the changed RTL.
