@@ -552,7 +552,7 @@ each route, both corners in one session:
      - 37,483, 1.04%
    * - ECO ``setup`` (888.9 ps, from -30.0 / -4.6)
      - 81 added, 7 resized, 49 swapped in Vt, 7 moved
-     - 
+     - +15.1 / -12.5
      - +8.8 / -10.4, no slew miss
      - 37,564, 1.19%
 
@@ -674,7 +674,13 @@ That sign-off run was stopped after its slack check, and the margin was
 taken out of the round again. The recorded third round's databases were
 restored from a copy, so the base keeps the layout recorded above, and the
 ECO round made on the trial base (+13.0 ps at SS, -12.6 ps at FF by the
-flow) was run again on the restored one. A margin on the
+flow) was run again on the restored one. It repeated the recorded round
+to the digit (81 added, +8.8 ps at SS, 37,564 cells). Both sign-off runs
+were then made again on the restored layouts, from the checkout of this
+record, and gave the same verdicts and figures (``runs/signoff.csv``
+unchanged). ``make views`` rules then wrote the hand-off views of both
+levels of both revisions from these layouts and runs (GDS, LEF, Liberty at
+three corners, netlist, SPEF, SDC of both modes). A margin on the
 ``fout_*`` inputs alone was not tried. The flat miss stands in
 ``signoff/pending`` with its figure.
 
