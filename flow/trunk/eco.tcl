@@ -161,6 +161,7 @@ dict set eco_rounds split {
   repair_timing -setup -setup_margin 30 -sequence vt_swap,sizeup -verbose
   repair_timing -hold -hold_margin 15 -setup_margin 20 -verbose
   repair_hold_loads 15
+  port_hold_slow 76 45
   hold_buffers_to_loads 40
   repair_timing -setup -setup_margin 20 -sequence vt_swap,sizeup -verbose
 }
@@ -174,6 +175,40 @@ proc feature_port_hold_margin {margin} {
   source /opt/signoff/sdc.tcl
   set ports [get_ports -filter "direction == input" {fin_* fout_*}]
   set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$margin}] $ports
+}
+
+# Flat timing takes the port budgets' mean clock arrival over the tiles'
+# flops too, which lies 61.3 ps before the trunk registers' mean at SS and
+# 9.2 ps at FF: the trunk's registers are balanced to the tile's latest
+# register, and its delay chains slow down more at SS than the tile's tree.
+# A core_clk input with the level's 15 ps at FF can then miss hold at SS
+# when timed flat (fout_ready into the status word's output stage, -3.3 ps),
+# while a margin at both corners buys FF hold that only costs setup at SS.
+# Each load of a core_clk input short of the margin (ps) at the slow corner
+# gets one more hold buffer a pass, as long as its setup slack (ps) allows.
+proc port_hold_slow {margin setup_floor} {
+  set ports [get_ports -filter "direction == input" {fin_* fout_* scan_in*}]
+  set count 0
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set pins [lmap path [find_timing_paths -path_delay min -scenes slow -from $ports -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max $margin] { get_property $path endpoint }]
+    set loads {}
+    foreach pin $pins {
+      if {[get_property $pin is_port] || [get_property $pin slack_max] < $setup_floor} continue
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net eq "NULL" || [$net isDoNotTouch]} continue
+      lappend loads [get_full_name $pin]
+    }
+    if {![llength $loads]} break
+    foreach load $loads {
+      incr count
+      insert_buffer -buffer_cell $::env(HOLD_BUF_CELL) -load_pins $load \
+        -buffer_name port_hold_$count -net_name port_hold_net_$count
+    }
+  }
+  set short [llength [find_timing_paths -path_delay min -scenes slow -from $ports -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $margin]]
+  utl::info FLW 976 "$count hold buffers on core_clk inputs at the slow corner, $short loads still short of $margin ps"
 }
 
 # ECO revision at 888.9 ps on the ECO tile's views. Setup takes Vt swaps,
