@@ -686,3 +686,84 @@ three corners, netlist, SPEF, SDC of both modes). A margin on the
 
 ``doc/figures/trunk_routed.png`` was drawn again by ``make trunk-picture``
 from the repaired base of the changed RTL.
+
+Rebuild with the flat-timing step in the third trunk round
+----------------------------------------------------------
+
+The machine was replaced once more with an empty build folder. The trunk's
+third base round (``split``) now gives each load of a ``core_clk`` input
+(``fin_*``, ``fout_ready``, ``scan_in``) that is short of 76 ps of hold at
+SS one more hold buffer a pass, while its setup keeps 45 ps
+(``port_hold_slow`` in ``flow/trunk/eco.tcl``, commit 105bb46). The 76 ps
+are the 61.3 ps by which flat timing's reference lies earlier at SS, plus
+the level's 15 ps. FF keeps the level's margin, because there the offset
+is only 9.2 ps.
+
+From the checkout at commit 105bb46, ``make NUM_CORES=8 trunk-tile-views``
+rebuilt the tile and its views in 3 hours 5 minutes. It repeats the record
+at every stage read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Other figures
+   * - Global route
+     - -15.6, 11 endpoints
+     - +2.6
+     - 58,713 cells
+   * - Routed base
+     - -73.3, TNS -723.7
+     - -9.0
+     - 136 slew misses
+   * - First repair round
+     - +12.7
+     - -6.5
+     - 1,907 cells added, 241 resized, 697 swapped in Vt, 154 moved
+   * - Second repair round
+     - +26.0
+     - +10.7
+     - 61,101 cells, SLVT 3.50%, no slew miss
+
+On that routed base, an edits-only round in a scratch folder ran the new
+step alone on the tile's inputs (``tin_*``, ``cfg_*``, ``scan_in``). It put
+39 buffers and left no load short of the margin, so the step runs as
+written. That round is not part of any layout.
+
+``signoff run signoff/tile.toml --only parasitics -j 2`` (231 s) wrote the
+parasitics that the tile's first ECO round reads, and ``make NUM_CORES=8
+tile-eco`` started beside the trunk. Its first two rounds repeat the record
+(``setup``: 119 added, -37.5 ps at SS and +12.1 ps at FF routed;
+``resize``: 55 added, -9.2 ps and +11.8 ps).
+
+``make NUM_CORES=8 trunk-repair`` started on the tile's views. The trunk
+repeats the record through its routed base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Cells
+   * - Global route
+     - -8.0, 89 endpoints
+     - -28.1, 203 endpoints
+     - 35,312
+   * - Routed base
+     - -14.4, 90 endpoints
+     - -13.6, 85 endpoints
+     - 35,312
+
+At SS the routed base clocks the trunk's registers at 818.5 ps on average
+and the ``fout_*`` and ``fin_ready`` registers at 853.0 to 876.3 ps, while
+the tiles' clock pins lie at 422.8 to 456.9 ps.
+
+The machine's stop ended the trunk's first repair round and the tile's
+third ECO round (``wire``). The trunk's three repair rounds with the new
+step, its ECO round, both trunk sign-off runs, ``make flat-timing``, the
+other layout checks and the hand-off views have not run on this flow. The
+trunk figures elsewhere in this record are those of the layouts made with
+the flow of commit f4fa549, whose flat timing misses hold by 3.3 ps at SS.

@@ -89,9 +89,12 @@ targets pass on that layout. Flat timing fails on one endpoint: hold -3.3
 ps at SS on `fout_ready` into the status word's output stage, which the
 trunk's sign-off reads at +58.0 ps, because flat timing counts the port
 budgets from the mean clock arrival over the tiles' flops too, 61.3 ps
-earlier at SS. A third repair round with more hold margin on the feature
-inputs mended that path but missed setup by 22.3 ps on `fin_data`, so it
-was set aside (runs/rebuild.rst).
+earlier at SS. These trunk layouts are the last that finished, made with
+the flow of commit f4fa549. From commit 105bb46 the trunk's third repair
+round holds every `core_clk` input to 76 ps of hold at SS. The trunk has
+not yet been laid out with that round: a rebuild from an empty build
+folder repeated the tile and the trunk's routed base to the digit and
+stopped in the trunk's first repair round (runs/rebuild.rst).
 
 Trunk, ECO revision at 888.9 ps: one `setup` round on that base (`make
 trunk-eco`), timed on the ECO tile's views with the derates, with every
@@ -164,10 +167,12 @@ Open:
 
 - Trunk, base revision: flat timing reads hold -3.3 ps at SS on
   `fout_ready` into `u_status/u_output/out_valid` (`flat-timing` in
-  `signoff/pending`). The trunk's own sign-off reads that path at +58.0 ps;
-  the two count the port budgets from different mean clock arrivals. More
-  hold margin on every feature input cost 22.3 ps of setup on `fin_data`,
-  and a margin on the `fout_*` inputs alone has not been tried
+  `signoff/pending`) on the layout of the flow of commit f4fa549. The
+  trunk's own sign-off reads that path at +58.0 ps, since the two count
+  the port budgets from different mean clock arrivals. The third repair
+  round of commit 105bb46 holds the `core_clk` inputs to 76 ps of hold at
+  SS for it. Its layout, the ECO round on it, both trunk sign-off runs,
+  the layout checks and the hand-off views have still to run
   (runs/rebuild.rst).
 - Tile, ECO revision: setup -7.3 ps at SS at 888.9 ps on two of conv1's
   lane 6 accumulators (`tile_eco:slack`), after rounds routed afresh,
