@@ -330,7 +330,9 @@ both values, so the choice changes no software. The testbench prints ``FIGURE
 pixel_cycles N`` (the mean cycles between output pixels in the workload's
 steady state) and ``FIGURE mac_lanes N``, and the specification's goals hold
 ``pixel_cycles`` to at most 288 and ``pixel_cycles x mac_lanes`` to at most
-2,304.
+2,304. The workload run of both testbenches fails when that mean exceeds one
+slot, since its input comes at full rate and every tile must then take and
+emit one pixel a slot.
 
 A chain of eight active tiles lags its input by 8 x (2W + 4) slots, which at W
 = 240 is 3,872 slots, or 1,115,136 cycles and 1.03 ms at 1.08 GHz with 8

@@ -298,3 +298,43 @@ logic, one proved equivalent. Four survive: trunk 3, 21 and 26 of the table
 above, and trunk 110, which is now the change that the table lists as trunk
 109 (``rst_n`` stuck at 1 as the reset condition of ``slot_cycle``), drawn
 in tile 5 instead. The tile's draw is unchanged (28 of 30 and 17 of 20).
+
+Slot start with one result in the output stage
+----------------------------------------------
+
+A fault outside the check's draw passed every bench run of both levels. In
+the tile's sequencer, ``room <= committed <= 3'd1`` was changed to ``room <=
+committed <= 3'd0``. A tile then starts a slot only while its output stage is
+empty and no result is in flight. The running slot's own result counts as
+in flight until it reaches the output stage, about 13 cycles after the slot
+ends, so every slot waits for the one before it to leave the tile. No output
+word changes and no watchdog is reached. Only the spacing of the output
+pixels grows, from 288 to 305 cycles at 8 lanes. The workload runs printed
+that figure and never judged it. The specification's goal of at most 288
+cycles holds the figure of the recorded run without a mutant, and the
+mutants check reads only pass or fail.
+
+The workload run of each bench now fails when the mean spacing of the
+output pixels inside a frame exceeds one slot. Its input comes at full rate,
+so the Tile timing section of the interface chapter (in steady state a tile
+takes and emits one pixel per slot) fixes the spacing at exactly one slot.
+Each bench was run through ``signoff run --only design,bench`` on the RTL as
+committed and on a copy of the checkout with the one-line change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - RTL as committed
+     - With the change
+   * - tile
+     - bench 11 of 11, ``pixel_cycles`` 288
+     - ``test=workload`` fails: pixels 305.00 cycles apart on average, a
+       slot is 288 cycles
+   * - trunk
+     - bench 15 of 15, ``pixel_cycles`` 288
+     - ``test=workload`` fails: pixels 305.00 cycles apart on average, a
+       slot is 288 cycles
+
+Before the new check the copy with the change passed the trunk bench 15 of
+15, with ``bench_pixel_cycles`` 305 against 288.

@@ -541,6 +541,12 @@ module npu_tile_tb;
     $display("FIGURE mac_lanes %0d", MAC_LANES);
     $display("FIGURE pixel_cycles %0.2f", real'(interval_sum) / real'(interval_count));
     $display("FIGURE cycles %0d", cycle_count - start_cycle);
+
+    // one pixel a slot in steady state
+    if (interval_sum > interval_count * SLOT_CYCLES) begin
+      fail($sformatf("case t_workload: pixels %0.2f cycles apart on average, a slot is %0d cycles",
+                     real'(interval_sum) / real'(interval_count), SLOT_CYCLES));
+    end
   endtask
 
   // pixels come a little slower than one a slot, so that the tile waits for input inside a

@@ -1059,6 +1059,12 @@ module npu_trunk_tb;
     $display("FIGURE mac_lanes %0d", MAC_LANES);
     $display("FIGURE pixel_cycles %0.2f", real'(interval_sum) / real'(interval_count));
     $display("FIGURE cycles %0d", cycle_count - start_cycle);
+
+    // one pixel a slot in steady state
+    if (interval_sum > interval_count * SLOT_CYCLES) begin
+      fail($sformatf("case k_workload: pixels %0.2f cycles apart on average, a slot is %0d cycles",
+                     real'(interval_sum) / real'(interval_count), SLOT_CYCLES));
+    end
   endtask
 
   // the case's first frame is sent again behind it, so that a fifth frame meets the
