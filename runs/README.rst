@@ -908,6 +908,6 @@ placement check and its faults), trunk-clock-plan (the trunk's tree and the
 early branch for the port registers, derived before any tree was built),
 trunk-scan (the trunk's chains), eco-rounds (the round script and the
 edit-only and stopped rounds), mutant-survivors
-(the survivors traced to the ports), release-runs (``signoff run
+(the survivors traced to the ports, and the check of output pixel spacing), release-runs (``signoff run
 --release`` at every level). Trunk figures rest on tile views from the
 placed tile unless the record says otherwise, and are estimates.

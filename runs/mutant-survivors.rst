@@ -338,3 +338,27 @@ committed and on a copy of the checkout with the one-line change:
 
 Before the new check the copy with the change passed the trunk bench 15 of
 15, with ``bench_pixel_cycles`` 305 against 288.
+
+The checks that CI runs were run again on the changed benches at commit
+9dc12e0 (``make bench-tile``, ``make bench-trunk``, 6 jobs each). The draw,
+its verdicts and coverage are those of the table above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Bench
+     - Mutants
+     - Coverage
+     - Survivors
+   * - tile
+     - 11 of 11 in 84 s
+     - 28 of 30, 17 of 20 in control logic, in 267 s
+     - 100% of lines, 99.6% of branches
+     - 25, 29, 93, 99, 109
+   * - trunk
+     - 15 of 15 in 108 s (runs 48 s in all)
+     - 27 of 30, 19 of 20 in control logic with one proved equivalent, in
+       819 s
+     - 99.1% of lines, 98.7% of branches
+     - 3, 21, 26, 110

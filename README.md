@@ -126,7 +126,9 @@ Closed:
   --only lock,design,bench,mutants,coverage` passes at both levels, and CI
   runs it at every landing (`make check`). The trunk's bench holds every
   port to the reset windows with sources that offer through each reset
-  (runs/reset-ready.rst).
+  (runs/reset-ready.rst). The workload runs of both benches fail when the
+  output pixels of a frame come more than one slot apart on average
+  (runs/mutant-survivors.rst).
 - Constraints by level and mode (`constraints/`), `signoff run --early`.
 - The outline: trunk 832.48 x 417.22 um (1.995 to 1), tile 88.56 x 401.22
   um with three gaps in each macro column.
@@ -237,7 +239,7 @@ give.
 | Core clock, ECO | 1.125 GHz (888.9 ps) | estimates; tile: setup -7.3 ps at SS (open), hold +11.2 ps at FF; trunk: setup +10.5 ps at SS, hold +13.2 ps; flat: setup +0.3 ps at SS, hold +4.3 ps at SS and +9.4 ps at FF | runs/eco-held-wires.rst, runs/rebuild.rst |
 | ECO changes | at most 2% of cells added and 5% moved, no flop added | tile: 0.50% added, 0.34% moved, no flop added; trunk: 0.22% added, 0.02% moved, no flop added | `make eco-count-tile`, `make eco-count-trunk` |
 | Fabric clock | 800 MHz | trunk: met (part of the setup and hold figures above) | runs/rebuild.rst |
-| Throughput | at most 288 cycles per pixel at 8 lanes (2,304 / `MAC_LANES`) | 288 cycles per pixel, tile and trunk benches | `make bench-tile`, `make bench-trunk` |
+| Throughput | at most 288 cycles per pixel at 8 lanes (2,304 / `MAC_LANES`) | 288 cycles per pixel, tile and trunk benches, whose workload runs fail above one slot | `make bench-tile`, `make bench-trunk` at commit 9dc12e0 |
 | Tile cells | 28,000 estimated, at most 84,000 synthesized | 47,937 synthesized, 61,101 placed (61,405 in the ECO revision) | runs/rebuild.rst |
 | Trunk cells, own | 12,000 estimated, at most 36,000 synthesized | 27,050 synthesized at commit 9a3e0fc (26,968 before it), 37,483 placed and 37,564 in the ECO revision | runs/rebuild.rst |
 | SLVT share | at most 32% per level | tile 3.50% (ECO revision 5.50%); trunk 1.04% (ECO revision 1.19%) by `make vt-share-tile`, `make vt-share-trunk`, `make vt-share-trunk-eco` | runs/rebuild.rst |
@@ -248,8 +250,8 @@ give.
 | DRC, LVS | no class beyond a stock block's | tile and trunk, both revisions: DRC passes, LVS passes, 0 router violations | runs/rebuild.rst, runs/eco-held-wires.rst |
 | Outline | trunk 1.8 to 2.2 times as wide as tall and at most 352,000 um2, tile at most 36,000 um2 | trunk 832.48 x 417.22 um, 1.995 to 1, 347,327 um2; tile 88.56 x 401.22 um, 35,532 um2, both routed | runs/tile-outline.rst, runs/trunk-outline.rst |
 | Power | (no limit) | estimates; tile 65.0 mW (66.9 mW at 888.9 ps); trunk 537.7 mW (553.1 mW at 888.9 ps), each tile with its own run | sign-off runs above |
-| Mutants | 26 of 30, 14 of 20 in control logic | tile 93% and 85%; trunk 90% and 95% | `make bench-tile`, `make bench-trunk` at commit 9a3e0fc (runs/mutant-survivors.rst) |
-| Coverage | 90% of lines and branches | tile 100% of lines, 99.6% of branches; trunk 99.1% and 98.7% | `make bench-tile`, `make bench-trunk` at commit 9a3e0fc, which CI runs at every landing |
+| Mutants | 26 of 30, 14 of 20 in control logic | tile 93% and 85%; trunk 90% and 95% | `make bench-tile`, `make bench-trunk` at commit 9dc12e0 (runs/mutant-survivors.rst) |
+| Coverage | 90% of lines and branches | tile 100% of lines, 99.6% of branches; trunk 99.1% and 98.7% | `make bench-tile`, `make bench-trunk` at commit 9dc12e0, which CI runs at every landing |
 
 `MAC_LANES` was set to 8 after the first synthesis (55,431 tile cells at 16
 lanes, 30,080 of them in the lanes), the value within 8 to 16 nearest the
