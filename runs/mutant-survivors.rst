@@ -306,13 +306,12 @@ A fault outside the check's draw passed every bench run of both levels. In
 the tile's sequencer, ``room <= committed <= 3'd1`` was changed to ``room <=
 committed <= 3'd0``. A tile then starts a slot only while its output stage is
 empty and no result is in flight. The running slot's own result counts as
-in flight until it reaches the output stage, about 13 cycles after the slot
-ends, so every slot waits for the one before it to leave the tile. No output
-word changes and no watchdog is reached. Only the spacing of the output
-pixels grows, from 288 to 305 cycles at 8 lanes. The workload runs printed
-that figure and never judged it. The specification's goal of at most 288
-cycles holds the figure of the recorded run without a mutant, and the
-mutants check reads only pass or fail.
+in flight until it reaches the output stage, so every slot waits for the one
+before it to leave the tile. No output word changes and no watchdog is
+reached. Only the spacing of the output pixels grows, from 288 to 305 cycles
+at 8 lanes. The workload runs printed that figure and never judged it. The
+specification's goal of at most 288 cycles is judged on the figure of a
+sign-off run, while the mutants check reads only whether a run passes.
 
 The workload run of each bench now fails when the mean spacing of the
 output pixels inside a frame exceeds one slot. Its input comes at full rate,
