@@ -767,3 +767,38 @@ step, its ECO round, both trunk sign-off runs, ``make flat-timing``, the
 other layout checks and the hand-off views have not run on this flow. The
 trunk figures elsewhere in this record are those of the layouts made with
 the flow of commit f4fa549, whose flat timing misses hold by 3.3 ps at SS.
+
+A later rebuild, again from an empty build folder, from the checkout at
+commit a0d5ed2 (``make NUM_CORES=8 trunk-tile-views``), ran on a machine
+whose stages took longer than before: 34 minutes in global route and 80
+in detailed route, 2 hours 45 minutes to the routed base, and 93 minutes
+for the first repair round. It repeats the record at every stage read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Other figures
+   * - Global route
+     - -15.6, TNS -77.7
+     - +2.6
+     - 
+   * - Routed base
+     - -73.3, TNS -723.7
+     - -9.0
+     - 
+   * - First repair round
+     - +12.7
+     - -6.5
+     - 60,620 cells, SLVT 3.45%, 7 slew misses
+   * - Second repair round, edits
+     - +22.3
+     - +15.0
+     - 61,101 cells, SLVT 3.50%
+
+The stop came during the second repair round's detailed route, so the
+trunk's flow did not start. Its three repair rounds with the step of
+commit 105bb46, its ECO round, both trunk sign-off runs, ``make
+flat-timing`` and the hand-off views have still not run on this flow.

@@ -92,9 +92,9 @@ budgets from the mean clock arrival over the tiles' flops too, 61.3 ps
 earlier at SS. These trunk layouts are the last that finished, made with
 the flow of commit f4fa549. From commit 105bb46 the trunk's third repair
 round holds every `core_clk` input to 76 ps of hold at SS. The trunk has
-not yet been laid out with that round: a rebuild from an empty build
-folder repeated the tile and the trunk's routed base to the digit and
-stopped in the trunk's first repair round (runs/rebuild.rst).
+not yet been laid out with that round: two rebuilds from an empty build
+folder repeated the tile to the digit, and stopped in the trunk's first
+repair round and in the tile's second (runs/rebuild.rst).
 
 Trunk, ECO revision at 888.9 ps: one `setup` round on that base (`make
 trunk-eco`), timed on the ECO tile's views with the derates, with every
