@@ -793,12 +793,12 @@ for the first repair round. It repeats the record at every stage read:
      - +12.7
      - -6.5
      - 60,620 cells, SLVT 3.45%, 7 slew misses
-   * - Second repair round, edits
-     - +22.3
-     - +15.0
-     - 61,101 cells, SLVT 3.50%
+   * - Second repair round
+     - +26.0
+     - +10.7
+     - 61,101 cells, SLVT 3.50%, no slew miss
 
-The stop came during the second repair round's detailed route, so the
-trunk's flow did not start. Its three repair rounds with the step of
+The stop came while the repaired tile's final report and views were being
+written, so the trunk's flow did not start. Its three repair rounds with the step of
 commit 105bb46, its ECO round, both trunk sign-off runs, ``make
 flat-timing`` and the hand-off views have still not run on this flow.

@@ -94,7 +94,7 @@ the flow of commit f4fa549. From commit 105bb46 the trunk's third repair
 round holds every `core_clk` input to 76 ps of hold at SS. The trunk has
 not yet been laid out with that round: two rebuilds from an empty build
 folder repeated the tile to the digit, and stopped in the trunk's first
-repair round and in the tile's second (runs/rebuild.rst).
+repair round and before the tile's views (runs/rebuild.rst).
 
 Trunk, ECO revision at 888.9 ps: one `setup` round on that base (`make
 trunk-eco`), timed on the ECO tile's views with the derates, with every
